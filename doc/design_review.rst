@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+writing it, each working concrete cases through it. Every fault they could
+show is listed here with its fix and the test or run that covers it. A
+second reading added cases R14 to R18. Status is given as of the run named
+in the last column; "open" means the covering test or run has not passed
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Histogram read sampled at the end of cycle 5 and write at the end of
+       cycle 8 are three edges apart, so with two-deep forwarding a hit three
+       detections after another reads the word on the edge on which port B
+       writes it, and a count is lost.
+     - serious
+     - Write moved to the end of cycle 7 (DOUT captured at the end of cycle
+       6), so the two previous writes are the only ones in flight and two-deep
+       word forwarding covers every distance. A transport stage would add a
+       level.
+     - Partition bench run ``forwarding`` (distances 1 to 4, every
+       combination) and scenario bench run ``hits``; RTL assertion that no
+       port A read and port B write of one address share an edge unforwarded.
+   * - R2
+     - A quadrant with no tags never reaches an epoch's reference time, so
+       its snapshot and freeze never happen and the loop stalls or moves at a
+       core-time point that the model cannot reproduce.
+     - serious
+     - Idle time markers from the FIFO write side carry tag time and move
+       epochs; epoch k+1 is computed from the snapshots of epoch k-1; the
+       host masks a quadrant that has seen no tag.
+     - Scenario bench run ``silent`` (one quadrant silent for three epoch
+       periods, one at very low flux) against the model; partition bench run
+       ``markers``.
+   * - R3
+     - Two clock switches in quick succession stop core_clk for about 120 ns;
+       with about 5 FIFO entries in synchronization the 16-entry tag FIFO
+       overflows at one tag per tdc_clk cycle.
+     - serious
+     - A new select is held until the previous switch has ended and core_clk
+       has run 4 us on its source.
+     - Scenario bench run ``switch`` (five switches under sustained traffic,
+       two back to back, DROPPED = 0); control bench run ``clocks``; netlist
+       clock-switch simulation.
+   * - R4
+     - The throughput figure counted cycles in which the FIFO held an entry:
+       at 100 MHz tags and a 120 MHz core a pipeline that never stalls scores
+       833, not 1,000.
+     - serious
+     - The figure counts cycles in which the FIFO's read side is not empty
+       (OCCUPIED against POPPED).
+     - Scenario bench run ``workload`` prints ``FIGURE
+       detections_per_kcycle``.
+   * - R5
+     - clk_nav stops while selected: core_clk stops, ingress fills, and the
+       nav gate can only close on a clk_nav edge, so no packet can return the
+       core to clk_osc.
+     - serious
+     - A clk_osc monitor of a clk_nav toggle; after 16 cycles without one it
+       resets the nav side of the mux, kills the nav gated clock, falls back
+       to clk_osc and sets NAV_LOST.
+     - Control bench run ``clocks`` (clk_nav stopping high and low in
+       mid-traffic); netlist clock-switch simulation.
+   * - R6
+     - A core reset discards words already in the ingress FIFO, so the core
+       reads a data word as a header and can write a register; a half-sent
+       response loses its tail.
+     - serious
+     - Framing on clk_osc with a first-word FIFO bit, resets decoded at
+       ingress, ready low until the reset ends, the rest of a cut packet
+       discarded, egress completes every packet whose header it has sent.
+     - Control bench runs ``cut_in`` and ``cut_out`` (a core reset at each
+       word position of a long packet in both directions, and a packet in the
+       first cycle after the reset).
+   * - R7
+     - With one synchronizer per domain a FIFO cannot be held in reset from
+       either side, and a tdc reset clears the only flops that could count
+       the tags it drops.
+     - serious
+     - Each reset source is synchronized once into each domain that must see
+       it; a soft reset holds tags, drains, then clears both pointers
+       together; DROPPED lives on tdc_clk and only rst_n clears it.
+     - Control bench runs ``resets`` and ``reset_sweep`` (each reset alone in
+       mid-traffic and in each cycle of a transfer, PROCESSED + DROPPED =
+       tags presented, an access in the first cycle after each reset).
+   * - R8
+     - A 250 um hub stripe between two partition rows broke the 25 um channel
+       limit, and a 25 um channel holds about 118 tracks against 133 tag
+       signals and about 920 partition pins.
+     - serious
+     - One row of four partitions along the north with 25 um channels; a
+       south band holds the top logic, its macros and the keep-out; every
+       partition's pins face the band.
+     - Floorplan check in CI (channel widths, keep-out, pin sides).
+   * - R9
+     - The top macros (784 and 417 um wide) did not fit a 340 um column, and
+       rotated their Metal4 supply stripes ran parallel to the Metal5 straps.
+     - serious
+     - Top macros R0 or MX in the south band; the partitions' rotated macros
+       are joined by TopMetal1 straps with via stacks to their Metal4 pins.
+     - Sign-off grid and macros checks; floorplan check of macro orientation.
+   * - R10
+     - "Tags valid from 1.0 ns to 4.5 ns" could mean a stable window around
+       the capture edge rather than the earliest change and latest arrival.
+     - serious if the reading is wrong
+     - Not changed: a valid time after a clock edge is the usual statement of
+       an output's minimum and maximum delay. The specification states the
+       reading and the integration notes ask the TDC's owner to confirm it.
+     - Top-level timing of the tag ports in every functional mode and
+       corner.
+   * - R11
+     - A dump must read and clear 1,024 words; binning restarting at a fixed
+       epoch before the clear ends loses counts, and waiting for the clear
+       ties the restart to core_clk.
+     - serious
+     - Freeze window named by two epochs, one aligned stream once all
+       quadrants are frozen, windows shorter than the stream at 102.3 MHz
+       plus margin refused.
+     - Scenario bench runs ``dump_osc`` and ``dump_nav`` (shortest accepted
+       window, a refused short window).
+   * - R12
+     - Four 16-bit bins summed into a 16-bit bin clip after 0.34 s at full
+       rate.
+     - minor
+     - Summed bins saturate and flag it; the specification bounds the
+       binning window.
+     - Scenario bench run ``saturate``.
+   * - R13
+     - The mux's nav-side flops get no clock in scan shift, so they are
+       unscanned and unconstrained there.
+     - minor
+     - Test clock muxes on all four roots.
+     - Sign-off constrained check in scan_shift; scan shift simulation.
+   * - R14
+     - Case analysis on the mux enables removes the enable timing at both mux
+       gates, so a disable can leave a 0.23 ns pulse on core_clk that no mode
+       times.
+     - serious
+     - Each source has a latch-based clock gate whose enable is free; the
+       unselected source is stopped at its gate's output in the constraints,
+       so both gates' enable checks are timed in both functional modes, and
+       the enable flops are placed beside the gates.
+     - Timing of the gate enables in func_osc and func_nav; netlist
+       clock-switch simulation with a pulse-width monitor.
+   * - R15
+     - A reset clears flops, not SRAM: the first dump after power-up or after
+       a reset in mid-dump sums random or stale counts.
+     - serious
+     - After every core reset each quadrant writes zero to all 1,024 words
+       (the CLEAR phase of the reset sequence, with tags held off).
+     - Partition bench run ``resets``; control bench run ``resets``.
+   * - R16
+     - A core reset that drains the egress FIFO waits for the host's
+       ``pkt_out_ready`` and can hang both ports.
+     - serious
+     - The core reset clears the egress FIFO without draining; egress
+       completes a started packet with 0xDEAD_BEEF words; every reset has a
+       fixed length.
+     - Control bench run ``cut_out``.
+   * - R17
+     - A second dump overwrites the summed histogram while the search still
+       reads it.
+     - serious
+     - A DUMP is refused (ERROR 3) from the acceptance of a dump until its
+       search ends.
+     - Scenario bench runs ``dump_osc`` and ``dump_nav``.
+   * - R18
+     - A quadrant's 16-bit bin wraps (and carries into its neighbour) after
+       1.34 s at full rate, and escapes the saturation flag.
+     - serious
+     - Each quadrant bin saturates at 65,535 without carry; a sticky
+       HIST_OVERFLOW is passed with the dump into SATURATED.
+     - Partition bench run ``saturate``; scenario bench run ``saturate``.
