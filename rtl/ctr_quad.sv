@@ -41,4 +41,184 @@ module ctr_quad #(
   output logic [3:0]  scan_out
 );
 
+  localparam int COUNTER_BITS = 20;
+
+  // chains are stitched in layout
+  assign scan_out = '0;
+
+  // tag capture and FIFO
+  logic        entry_valid;
+  logic        entry_marker;
+  logic [31:0] entry_time;
+  logic [31:0] dropped_gray;
+
+  quad_tag_fifo u_tag_fifo (
+    .tdc_clk         (tdc_clk),
+    .tdc_rst_n       (tdc_rst_n),
+    .tdc_por_n       (tdc_por_n),
+    .tag_hold        (tag_hold),
+    .fifo_clear_tdc  (fifo_clear_tdc),
+    .tag_valid       (tag_valid),
+    .tag_time        (tag_time),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fifo_clear_core (fifo_clear_core),
+    .entry_valid     (entry_valid),
+    .entry_marker    (entry_marker),
+    .entry_time      (entry_time),
+    .dropped_gray    (dropped_gray),
+    .scan_en         (scan_en)
+  );
+
+  // phase mapping
+  logic        pending_empty;
+  logic        popped_tag;
+  logic        noepoch_tag;
+  logic        unbinned_tag;
+  logic        late_tag;
+  logic        map_tag;
+  logic        map_activate;
+  logic        map_bin;
+  logic [14:0] map_half_chip;
+
+  quad_mapper u_mapper (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .epoch_toggle  (epoch_toggle),
+    .epoch_time    (epoch_time),
+    .epoch_phase   (epoch_phase),
+    .epoch_rate    (epoch_rate),
+    .epoch_flags   (epoch_flags),
+    .pending_empty (pending_empty),
+    .entry_valid   (entry_valid),
+    .entry_marker  (entry_marker),
+    .entry_time    (entry_time),
+    .popped_tag    (popped_tag),
+    .noepoch_tag   (noepoch_tag),
+    .unbinned_tag  (unbinned_tag),
+    .late_tag      (late_tag),
+    .map_tag       (map_tag),
+    .map_activate  (map_activate),
+    .map_bin       (map_bin),
+    .map_half_chip (map_half_chip)
+  );
+
+  // tracking is sampled as an entry reaches the macros, in the cycle the host's
+  // code access would use them, so the two never meet on the code port
+  logic track;
+  logic lookup;
+
+  assign lookup = map_tag && track;
+
+  // code window
+  logic                 code_access;
+  logic                 code_write;
+  logic [8:0]           code_address;
+  logic [31:0]          code_wdata;
+  logic [31:0]          code_rdata;
+  logic                 window_count;
+  logic                 window_activate;
+  logic                 window_bin;
+  logic                 window_odd;
+  logic [LAG_COUNT/2:0] window_chips;
+
+  quad_code_fetch #(
+    .LAG_COUNT (LAG_COUNT)
+  ) u_code_fetch (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .lookup          (lookup),
+    .activate        (map_activate),
+    .bin             (map_bin),
+    .half_chip       (map_half_chip),
+    .code_access     (code_access),
+    .code_write      (code_write),
+    .code_address    (code_address),
+    .code_wdata      (code_wdata),
+    .code_rdata      (code_rdata),
+    .window_count    (window_count),
+    .window_activate (window_activate),
+    .window_bin      (window_bin),
+    .window_odd      (window_odd),
+    .window_chips    (window_chips)
+  );
+
+  // lag counters
+  logic [LAG_COUNT*COUNTER_BITS-1:0] snapshots;
+
+  quad_lags #(
+    .LAG_COUNT (LAG_COUNT)
+  ) u_lags (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .count      (window_count),
+    .activate   (window_activate),
+    .odd        (window_odd),
+    .chips      (window_chips),
+    .snapshots  (snapshots)
+  );
+
+  // histogram
+  logic frozen;
+  logic overflow;
+  logic dump_done;
+  logic clear_busy;
+
+  quad_hist u_hist (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .increment  (lookup && map_bin),
+    .bin        (map_half_chip[10:0]),
+    .frozen     (frozen),
+    .dump_read  (dump_read),
+    .dump_addr  (dump_addr),
+    .dump_data  (dump_data),
+    .overflow   (overflow),
+    .dump_done  (dump_done),
+    .clear_busy (clear_busy)
+  );
+
+  // registers and status
+  quad_regs #(
+    .LAG_COUNT (LAG_COUNT)
+  ) u_regs (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .core_por_n     (core_por_n),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .track          (track),
+    .code_access    (code_access),
+    .code_write     (code_write),
+    .code_address   (code_address),
+    .code_wdata     (code_wdata),
+    .code_rdata     (code_rdata),
+    .entry_valid    (entry_valid),
+    .entry_marker   (entry_marker),
+    .entry_time     (entry_time),
+    .popped_tag     (popped_tag),
+    .noepoch_tag    (noepoch_tag),
+    .unbinned_tag   (unbinned_tag),
+    .late_tag       (late_tag),
+    .snapshot_taken (window_activate),
+    .snapshot_bin   (window_bin),
+    .overflow       (overflow),
+    .dump_done      (dump_done),
+    .clear_busy     (clear_busy),
+    .pending_empty  (pending_empty),
+    .dropped_gray   (dropped_gray),
+    .snapshots      (snapshots),
+    .frozen         (frozen),
+    .stat_tag_time  (stat_tag_time),
+    .stat_flags     (stat_flags)
+  );
+
 endmodule

@@ -1,0 +1,98 @@
+{
+  "top": "ctr_top",
+  "files": [
+    "rtl/ctr_async_fifo.sv",
+    "rtl/ctr_cfg_bus.sv",
+    "rtl/ctr_clkrst.sv",
+    "rtl/ctr_clock_gate.sv",
+    "rtl/ctr_clock_mux.sv",
+    "rtl/ctr_cmd.sv",
+    "rtl/ctr_dll.sv",
+    "rtl/ctr_gated_register.sv",
+    "rtl/ctr_nco.sv",
+    "rtl/ctr_pkt_rx.sv",
+    "rtl/ctr_pkt_tx.sv",
+    "rtl/ctr_quad.sv",
+    "rtl/ctr_reset_sync.sv",
+    "rtl/ctr_search.sv",
+    "rtl/ctr_sram_1p256x32.sv",
+    "rtl/ctr_sram_1p512x32.sv",
+    "rtl/ctr_sram_1p512x64.sv",
+    "rtl/ctr_sram_2p512x32.sv",
+    "rtl/ctr_sync.sv",
+    "rtl/ctr_test_clock_mux.sv",
+    "rtl/ctr_top.sv",
+    "rtl/quad_code_fetch.sv",
+    "rtl/quad_hist.sv",
+    "rtl/quad_lags.sv",
+    "rtl/quad_mapper.sv",
+    "rtl/quad_regs.sv",
+    "rtl/quad_tag_fifo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_osc",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_nav",
+      "period_ns": 9.775,
+      "target_ns": 9.775
+    },
+    {
+      "port": "tdc_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ctr_top_tb",
+    "files": [
+      "tb/ctr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ctr_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ctr_top.cfg.tcl",
+    "sdc": [
+      "constraints/ctr_top/func_osc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detections_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
