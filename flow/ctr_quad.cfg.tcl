@@ -1,0 +1,40 @@
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {}
+
+# floorplan
+set utilization_target 0.52
+# clock tree, repair and port buffers on top of the scan netlist
+set cell_allowance 0.15
+set core_rows 420
+set core_margin_x 5.28
+set core_margin_y 7.56
+set min_logic_width 120.0
+set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set hist_orientation R90
+set code_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set code_orientation R270
+set macro_gap 10.08
+set macro_halo 10.0
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set tdc_pins {tdc_clk tdc_rst_n tdc_por_n tag_hold fifo_clear_tdc tag_valid tag_time*}
+
+# grid
+set rail_width 0.44
+set mesh_width 2.2
+set mesh_pitch 75.6
+set strap_width 5.0
+set strap_pitch 30.0
+set supply_pin_layers {TopMetal1}
+
+# scan
+set scan_plan {{tdc_clk} 1 {core_clk} 3}
+set scan_max_length 800
+set sync_first_stage {*sync*.stage\[0\]*}
+
+# placement
+set place_density 0.62
+set routing_layers Metal2-Metal5
+set scan_first_chain 0

@@ -1,0 +1,92 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site_width 0.48
+set row_height 3.78
+
+proc by_name {insts} { lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts }
+proc insts_of {block pattern} {
+  by_name [lmap inst [$block getInsts] { if {![string match $pattern [[$inst getMaster] getName]]} continue; set inst }]
+}
+
+# die from the partition outline: one row of partitions over the band
+set partitions [insts_of $block ctr_quad]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double([um 1])}]
+set partition_height [expr {[$partition_master getHeight] / double([um 1])}]
+set count [llength $partitions]
+set band_height [expr {$band_rows * $row_height}]
+set core_width [snap [expr {$count * $partition_width + ($count - 1) * $partition_channel}] $site_width]
+set core_height [snap [expr {$band_height + $partition_height}] $row_height]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+set report [open $build/outline.txt w]
+puts $report [format "partition                      %10.2f x %.2f um, %d copies" $partition_width $partition_height $count]
+puts $report [format "channels                       %10.2f um" $partition_channel]
+puts $report [format "band                           %10.2f um" $band_height]
+puts $report [format "core                           %10.2f x %.2f um" $core_width $core_height]
+puts $report [format "die                            %10.2f x %.2f um" $die_width $die_height]
+close $report
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double([um 1])}]
+set core_ly [expr {[$core yMin] / double([um 1])}]
+set core_ux [expr {[$core xMax] / double([um 1])}]
+set core_uy [expr {[$core yMax] / double([um 1])}]
+set band_top [expr {$core_ly + $band_height}]
+
+# partitions in a row along the north edge, all R0
+set x $core_lx
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_uy - $partition_height}]] -orientation R0 -exact
+  set left($inst) $x
+  set x [expr {$x + $partition_width + $partition_channel}]
+}
+
+# keep-out at the south-east corner: no cells and no signal wires
+set keepout [list [expr {$die_width - $keepout_size}] 0 $die_width $keepout_size]
+create_blockage -region $keepout
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+    {*}[lmap value $keepout { um $value }]
+}
+
+# macros at the bottom of the band east of the centre, pins facing north
+set x [expr {$die_width - $keepout_size - $macro_keepout_gap}]
+foreach inst [lsort -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} \
+    [concat {*}[lmap macro $macros { insts_of $block $macro }]]] {
+  set width [expr {[[$inst getMaster] getWidth] / double([um 1])}]
+  set x [snap [expr {$x - $width}] $site_width]
+  if {$x + $width > $die_width - $keepout_size - $macro_keepout_gap} { set x [expr {$x - $site_width}] }
+  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $macro_orientation -exact
+  set x [expr {$x - $macro_gap}]
+}
+if {$x + $macro_gap < $core_lx + $core_width / 2} { puts "WARNING: top macros reach west of the band's centre" }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# no logic in the partition row, channels included
+create_blockage -region [list $core_lx [expr {$band_top + $row_height}] $core_ux $core_uy]
+
+# pins by edge
+proc ports_like {block patterns} {
+  set names {}
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    foreach pattern $patterns { if {[string match $pattern $name]} { lappend names $name; break } }
+  }
+  return $names
+}
+set channel_left [expr {$left([$block findInst [lindex $clock_channel 0]]) + $partition_width}]
+set channel_right $left([$block findInst [lindex $clock_channel 1]])
+set_io_pin_constraint -pin_names [ports_like $block $west_pins] -region left:$core_ly-$band_top
+set_io_pin_constraint -pin_names [ports_like $block $north_pins] -region top:$channel_left-$channel_right
+set_io_pin_constraint -pin_names [ports_like $block $east_pins] \
+  -region right:[expr {$keepout_size + 10}]-$band_top
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,174 @@
+proc scan_enable_net {block} {
+  set port [$block findBTerm scan_en]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_en]
+    $port connect $net
+  }
+  return $net
+}
+
+# every flop becomes a scan flop of the same name and connections
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_master [$db findMaster sg13g2_sdfrbp_1]
+  set enable [scan_enable_net $block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_dfrbp* [$master getName]]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL"} { dict set nets [[$term getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SCE] connect $enable
+    incr count
+  }
+  puts "scan: $count flops swapped to [$scan_master getName]"
+}
+
+# the clock that reaches a flop, by the timer's clocks at its clock pin
+proc flop_domain {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+  set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+  if {[llength $clocks] == 1} { return [lindex $clocks 0] }
+  return [join $clocks ,]
+}
+
+proc q_net {block inst} {
+  set term [$inst findITerm Q]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $term connect $net
+  }
+  return $net
+}
+
+# hand a tied-off scan output over to the last flop of its chain
+proc drive_scan_out {block index flop} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    set drivers [lmap term [$old getITerms] { if {![$term isOutputSignal]} continue; set term }]
+    if {[llength [$old getITerms]] == [llength $drivers] && [llength [$old getBTerms]] == 0} {
+      foreach term $drivers { odb::dbInst_destroy [$term getInst] }
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect [q_net $block $flop]
+}
+
+# rows of flops in a boustrophedon by location
+proc scan_order {insts} {
+  set strip [um 60]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key [$inst getName] $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 3 }
+}
+
+# chains by clock domain and location, each at most max_length long,
+# with a lockup latch where a chain passes from one tree to the next
+proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set flops [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue; set inst }]
+  set by_domain {}
+  foreach inst $flops { dict lappend by_domain [flop_domain $inst] $inst }
+  dict for {domain insts} $by_domain { puts "scan: domain $domain, [llength $insts] flops" }
+
+  set chain $first_chain
+  set taken {}
+  set report {}
+  foreach {patterns count} $plan {
+    set members {}
+    set domains {}
+    foreach pattern $patterns {
+      dict for {domain insts} $by_domain {
+        if {$domain in $taken || ![string match $pattern $domain]} continue
+        lappend taken $domain
+        lappend domains $domain
+        lappend members {*}[scan_order $insts]
+      }
+    }
+    set total [llength $members]
+    if {$total == 0} { error "scan: no flops for chains of $patterns" }
+    set length [expr {($total + $count - 1) / $count}]
+    # stitched all the same, so that the layout goes on; the floorplan check fails it
+    if {$length > $max_length} { puts "scan: WARNING $total flops of $patterns need chains of $length, over $max_length" }
+    for {set index 0} {$index < $count} {incr index} {
+      set part [lrange $members [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+      if {![llength $part]} continue
+      # no chain may end on a synchronizer's first stage
+      set last [llength $part]
+      while {$last > 0 && [string match $first_stage_pattern [string map {\\ {}} [[lindex $part $last-1] getName]]]} { incr last -1 }
+      if {$last == 0} { error "scan: chain $chain holds only synchronizer first stages" }
+      set part [concat [lreplace $part $last-1 $last-1] [list [lindex $part $last-1]]]
+      set lockups [connect_chain $db $block $chain $part]
+      lappend report [list $chain [llength $part] $lockups [flop_domain [lindex $part end]] [[lindex $part end] getName]]
+      incr chain
+    }
+  }
+  dict for {domain insts} $by_domain {
+    if {$domain ni $taken} { error "scan: domain $domain is in no chain" }
+  }
+  return $report
+}
+
+proc connect_chain {db block chain part} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  set lockups 0
+  set previous ""
+  foreach inst $part {
+    if {$previous ne "" && [flop_domain $previous] ne [flop_domain $inst]} {
+      set net [insert_lockup $db $block $previous $net]
+      incr lockups
+    }
+    [$inst findITerm SCD] connect $net
+    set net [q_net $block $inst]
+    set previous $inst
+  }
+  drive_scan_out $block $chain [lindex $part end]
+  return $lockups
+}
+
+# a latch open while the launching clock is low holds the last bit of a
+# tree over the next tree's edge
+proc insert_lockup {db block flop net} {
+  set name "[$flop getName]_lockup"
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
+  set high [odb::dbNet_create $block "${name}_high"]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $tie setLocation $x $y
+  $latch setPlacementStatus PLACED
+  $tie setPlacementStatus PLACED
+  return $out
+}
