@@ -68,7 +68,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dump_osc",
+      "+test=dump_nav",
+      "+test=hits",
+      "+test=silent",
+      "+test=switch",
+      "+test=saturate",
+      "+test=hits +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"
   },
@@ -78,7 +85,8 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "ctr_quad"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

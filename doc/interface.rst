@@ -219,13 +219,14 @@ spacing s = DLL_SPACING (1 to L/2 - 1; other values act as 1)::
     E   = S_(m-s)
     La  = S_(m+s)
     F   = (S_0 + S_(L-1)) >> 1
-    num = E - La                                   (signed)
+    num = La - E                                   (signed)
     den = E + La - 2F + POISSON_W                  (signed; 1 where below 1)
     D   = clamp(trunc(num * 4096 / den), -32768, 32767)
     a_k = D * 2^KP     (32-bit two's complement, KP = DLL_GAIN[3:0])
     b_k = D >>> KI     (arithmetic shift, KI = DLL_GAIN[7:4])
 
-``trunc`` rounds toward zero. With CTRL.LOOP at 0, a_k and b_k are 0. Epoch
+``trunc`` rounds toward zero. A local phase behind the received code gives
+La above E, so D is positive and advances the phase. With CTRL.LOOP at 0, a_k and b_k are 0. Epoch
 k+1 is broadcast as soon as it is computed and a telemetry packet for it is
 sent. Epoch 0 is broadcast at start and epoch 1 when every unmasked
 quadrant has activated epoch 0.
@@ -347,8 +348,10 @@ NOEPOCH        0x206   r     tags popped with no current epoch
 SNAP_COUNT     0x207   r     epoch activations since core reset
 LAST_TIME      0x208   r     time of the last tag or marker popped
 OCCUPIED       0x209   r     core cycles in which the FIFO's read side was
-                             not empty, since core reset
-POPPED         0x20A   r     entries (tags and markers) popped, since core reset
+                             not empty, since core reset, as captured by the
+                             last read of POPPED
+POPPED         0x20A   r     entries (tags and markers) popped, since core
+                             reset; a read also captures OCCUPIED
 LAG_SNAP       0x220   r     +j: snapshot of lag counter j, j < LAG_COUNT
 =============  ======  ====  ==================================================
 

@@ -59,6 +59,8 @@ module ctr_clkrst (
   logic                     tdc_kind;
   logic                     tdc_kind_next;
   logic                     core_reset_osc_n;
+  logic                     core_soft_rst_n;
+  logic                     tdc_soft_rst_n;
   logic                     tdc_reset_osc_n;
   logic                     tag_hold_osc;
   logic                     fifo_clear_osc;
@@ -132,7 +134,7 @@ module ctr_clkrst (
     .clk       (core_clk),
     .arst_n    (core_reset_osc_n),
     .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_soft_rst_n)
   );
 
   ctr_reset_sync u_core_por_sync (
@@ -146,7 +148,7 @@ module ctr_clkrst (
     .clk       (tdc_root_clk),
     .arst_n    (tdc_reset_osc_n),
     .test_mode (test_mode),
-    .rst_n     (tdc_rst_n)
+    .rst_n     (tdc_soft_rst_n)
   );
 
   ctr_reset_sync u_tdc_por_sync (
@@ -155,6 +157,12 @@ module ctr_clkrst (
     .test_mode (test_mode),
     .rst_n     (tdc_por_n)
   );
+
+  // The power-on reset reaches each domain through its own synchronizer, not
+  // only behind the clk_osc sequence registers, so a domain is in reset from
+  // the moment rst_n falls.
+  assign core_rst_n = core_soft_rst_n & core_por_n;
+  assign tdc_rst_n = tdc_soft_rst_n & tdc_por_n;
 
   // reset sequence
   always_comb begin

@@ -200,7 +200,7 @@ module ctr_cmd #(
   assign top_register = offset <= 12'h010;
   assign fold_access  = offset[11:9] == 3'b010;
   assign sum_access   = offset[11:10] == 2'b10;
-  assign quad_mapped  = (offset <= 12'h208) |
+  assign quad_mapped  = (offset <= 12'h20A) |
                         ((offset >= LAG_BASE) & (offset < LAG_BASE + 12'(LAG_COUNT)));
   assign memory_locked = dump_pending | search_busy;
 

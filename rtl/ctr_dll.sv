@@ -168,7 +168,7 @@ module ctr_dll #(
         end
         DLL_PREPARE: begin
           floor_sum <= edge_half;
-          numerator <= $signed({1'b0, early_sum}) - $signed({1'b0, late_sum});
+          numerator <= $signed({1'b0, late_sum}) - $signed({1'b0, early_sum});
           outer_sum <= {1'b0, early_sum} + {1'b0, late_sum};
           state     <= DLL_DENOMINATOR;
         end

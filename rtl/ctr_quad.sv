@@ -51,6 +51,7 @@ module ctr_quad #(
   logic        entry_marker;
   logic [31:0] entry_time;
   logic [31:0] dropped_gray;
+  logic        fifo_occupied;
 
   quad_tag_fifo u_tag_fifo (
     .tdc_clk         (tdc_clk),
@@ -67,6 +68,7 @@ module ctr_quad #(
     .entry_marker    (entry_marker),
     .entry_time      (entry_time),
     .dropped_gray    (dropped_gray),
+    .occupied        (fifo_occupied),
     .scan_en         (scan_en)
   );
 
@@ -201,6 +203,7 @@ module ctr_quad #(
     .code_address   (code_address),
     .code_wdata     (code_wdata),
     .code_rdata     (code_rdata),
+    .fifo_occupied  (fifo_occupied),
     .entry_valid    (entry_valid),
     .entry_marker   (entry_marker),
     .entry_time     (entry_time),

@@ -19,6 +19,7 @@ module quad_regs #(
   output logic [31:0]             code_wdata,
   input  logic [31:0]             code_rdata,
 
+  input  logic                    fifo_occupied,
   input  logic                    entry_valid,
   input  logic                    entry_marker,
   input  logic [31:0]             entry_time,
@@ -53,6 +54,8 @@ module quad_regs #(
   localparam logic [ADDRESS_BITS-1:0] NOEPOCH = 10'h206;
   localparam logic [ADDRESS_BITS-1:0] SNAP_COUNT = 10'h207;
   localparam logic [ADDRESS_BITS-1:0] LAST_TIME = 10'h208;
+  localparam logic [ADDRESS_BITS-1:0] OCCUPIED = 10'h209;
+  localparam logic [ADDRESS_BITS-1:0] POPPED = 10'h20A;
   localparam logic [ADDRESS_BITS-LAG_INDEX_BITS-1:0] LAG_SNAP_PAGE = 5'b10001;
 
   // request, registered on entry
@@ -96,6 +99,10 @@ module quad_regs #(
   logic [DATA_BITS-1:0] noepoch;
   logic [DATA_BITS-1:0] snap_count;
   logic [DATA_BITS-1:0] last_time;
+  logic                 occupied_delayed;
+  logic [DATA_BITS-1:0] occupied_cycles;
+  logic [DATA_BITS-1:0] occupied_captured;
+  logic [DATA_BITS-1:0] popped_entries;
   logic                 hist_overflow;
   logic                 epoch_late;
   logic                 code_refused;
@@ -116,6 +123,10 @@ module quad_regs #(
       noepoch <= '0;
       snap_count <= '0;
       last_time <= '0;
+      occupied_delayed <= 1'b0;
+      occupied_cycles <= '0;
+      occupied_captured <= '0;
+      popped_entries <= '0;
       hist_overflow <= 1'b0;
       epoch_late <= 1'b0;
       code_refused <= 1'b0;
@@ -132,6 +143,20 @@ module quad_regs #(
       end
       if (entry_valid) begin
         last_time <= entry_time;
+      end
+
+      // throughput: pops against cycles with the read side not empty. The
+      // occupancy is delayed to line up with the popped entry, and a read of
+      // POPPED captures it, so that the pair is read from one instant.
+      occupied_delayed <= fifo_occupied;
+      if (occupied_delayed) begin
+        occupied_cycles <= occupied_cycles + 1'b1;
+      end
+      if (entry_valid) begin
+        popped_entries <= popped_entries + 1'b1;
+      end
+      if (request && !request_write && (request_address == POPPED)) begin
+        occupied_captured <= occupied_cycles;
       end
       if (entry_valid && !entry_marker) begin
         seen_tag <= 1'b1;
@@ -208,6 +233,8 @@ module quad_regs #(
         NOEPOCH:    read_data = noepoch;
         SNAP_COUNT: read_data = snap_count;
         LAST_TIME:  read_data = last_time;
+        OCCUPIED:   read_data = occupied_captured;
+        POPPED:     read_data = popped_entries;
         default:    read_data = '0;
       endcase
     end

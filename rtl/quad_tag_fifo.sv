@@ -14,6 +14,7 @@ module quad_tag_fifo (
   output logic        entry_marker,
   output logic [31:0] entry_time,
   output logic [31:0] dropped_gray,
+  output logic        occupied,
 
   input  logic        scan_en
 );
@@ -160,7 +161,9 @@ module quad_tag_fifo (
   logic [POINTER_BITS-1:0] write_gray_core;
   logic                    pop;
 
-  assign pop = (read_gray != write_gray_core) && !fifo_clear_core;
+  // a clear empties the read side, so its cycles count as empty
+  assign occupied = (read_gray != write_gray_core) && !fifo_clear_core;
+  assign pop = occupied;
   assign read_binary_next = read_binary + 1'b1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -1,0 +1,127 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ctr_model import (  # noqa: E402
+    MASK32, BINS, BIN_MAX, LAG_COUNT, CtrModel, Epoch, Quadrant, ModelError, discriminator,
+    loop_terms, map_phase, search, first_mismatch, header, TELEMETRY, R_CTRL, R_EPOCH_PERIOD,
+    R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN, R_POISSON_W,
+)
+from ctr_stimulus import xorshift32  # noqa: E402
+
+
+def test_bin_of_a_tag():
+    # 4,096 LSB at 2^-9 half-chips per LSB is 8 half-chips after half-chip 5
+    epoch = Epoch(0, 0x1000, 5 << 17, 1 << 23)
+    assert map_phase(0x2000, epoch) == (13, False)
+
+
+def test_bin_folds_and_time_wraps():
+    # 512 LSB across the wrap of tag time, from half-chip 2,050, bin 2,050 - 2,048
+    epoch = Epoch(0, 0xFFFFFF00, (2050 << 17) | 0x1FFFF, 1 << 23)
+    hc, late = map_phase(0x00000100, epoch)
+    assert (hc, hc % BINS, late) == (2051, 3, False)
+
+
+def test_late_tag_maps_with_low_bits():
+    epoch = Epoch(0, 0, 0, 1 << 23)
+    assert map_phase((1 << 24) + 0x1000, epoch) == (8, True)
+
+
+def test_one_dll_step():
+    sums = [0] * LAG_COUNT
+    m = LAG_COUNT // 2
+    sums[m - 1], sums[m + 1], sums[0], sums[-1] = 300, 200, 101, 100
+    early, late, floor, d = discriminator(sums, 1, 0)
+    # (200 - 300) * 4096 / (300 + 200 - 200) = -1365.3, truncated toward zero
+    assert (early, late, floor, d) == (300, 200, 100, -1365)
+    # the integral term shifts arithmetically: -1365 / 16 = -85.3 goes to -86
+    assert loop_terms(d, 0x42, True) == ((-5460) & MASK32, -86)
+    assert loop_terms(d, 0x42, False) == (0, 0)
+    sums[m - 1], sums[m + 1] = 200, 300
+    d = discriminator(sums, 1, 0)[3]
+    assert d == 1365
+    assert loop_terms(d, 0x42, True) == (5460, 85)
+
+
+def test_discriminator_limits():
+    sums = [0] * LAG_COUNT
+    m = LAG_COUNT // 2
+    sums[m - 1], sums[0], sums[-1] = 40000, 20000, 20000
+    # den = 40000 - 40000 + 0 is raised to 1 and D clamps
+    assert discriminator(sums, 1, 0)[3] == -32768
+    # a spacing out of range acts as 1
+    assert discriminator(sums, 0, 0) == discriminator(sums, 1, 0)
+
+
+def test_nco_epoch_from_snapshots():
+    model = CtrModel()
+    for address, value in ((R_EPOCH_PERIOD, 1 << 18), (R_EPOCH_TIME0, 0x1000),
+                           (R_PHASE0, 0x100 << 17), (R_RATE0, 1 << 22), (R_DLL_GAIN, 0x21),
+                           (R_POISSON_W, 50)):
+        model.reg_write(address, value)
+    model.reg_write(R_CTRL, 0xF3)
+    m = LAG_COUNT // 2
+    snapshot = [10] * LAG_COUNT
+    snapshot[m - 1], snapshot[m + 1] = 40, 20
+    for q in model.quads:
+        q.pop(0x1000, True)
+    model.after_activation()
+    assert model.last.number == 1
+    for q in model.quads:
+        q.lags = list(snapshot)
+        q.pop(0x1000 + (1 << 18), True)
+    model.after_activation()
+    # E 160, La 80, F 40; D = -80 * 4096 / (240 - 80 + 50) = -1560.38
+    advance = ((1 << 22) * (1 << 18)) >> 15
+    assert model.telemetry[-1] == [header(TELEMETRY, 8), 2, 160, 80, 40, (-1560) & MASK32,
+                                   (1 << 22) - (1560 >> 2),
+                                   ((0x100 << 17) + 2 * advance - (1560 << 1)) & MASK32,
+                                   0x1000 + 2 * (1 << 18)]
+
+
+def test_bin_saturates_without_carry():
+    quad = Quadrant(0)
+    quad.code = [0] * 512
+    quad.track = True
+    quad.broadcast(Epoch(0, 0, 6 << 17, 0))
+    quad.pop(0, False)
+    quad.hist[6] = BIN_MAX - 1
+    quad.pop(1, False)
+    assert (quad.hist[6], quad.hist_overflow) == (BIN_MAX, False)
+    quad.pop(2, False)
+    quad.pop(3, False)
+    assert (quad.hist[6], quad.hist[7], quad.hist_overflow) == (BIN_MAX, 0, True)
+
+
+def test_search_tie_goes_to_first_offset():
+    summed = [0] * BINS
+    summed[9] = 5
+    fold = [(3, 1, 0, 2)[b % 4] for b in range(BINS)]
+    # C(o) = 5 * fold[(9 + o) % 4]: 15 at 2047 and again at 3, the scan starts at 2046
+    assert search(summed, fold, 2046, 6) == (2047, 15)
+    assert search(summed, fold, 0, 4) == (3, 15)
+
+
+def test_unwritten_code_is_refused():
+    quad = Quadrant(0)
+    quad.track = True
+    quad.broadcast(Epoch(0, 0, 0, 0))
+    with pytest.raises(ModelError):
+        quad.pop(0, False)
+
+
+def test_xorshift_matches_the_bench():
+    assert xorshift32(1) == 270369
+
+
+def test_comparison_catches_a_bad_expected_value():
+    expected = [[header(TELEMETRY, 8), 2, 160, 80, 40, 1560, 0x400186, 0x12345678, 0x41000]]
+    observed = [list(expected[0])]
+    assert first_mismatch(expected, observed) is None
+    observed[0][5] = 1561
+    assert "word 5" in first_mismatch(expected, observed)
+    assert first_mismatch(expected, observed[:0]) is not None
