@@ -1,0 +1,62 @@
+# top-level scenario testbench: cases, model tests, Verilator runs
+
+BENCH_TOP_DIR   ?= build/bench_top
+BENCH_TOP_RUNS  ?= workload dump_osc dump_nav hits silent switch saturate
+BENCH_THREADS   ?= 4
+PYTHON          ?= python3
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+BENCH_TOP_KIT := \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(CELL_MODELS)/sg13g2_stdcell.v \
+	$(CELL_MODELS)/sg13g2_udp.v
+
+BENCH_TOP_RTL := $(wildcard rtl/*.sv)
+BENCH_TOP_SOURCES := $(BENCH_TOP_KIT) $(BENCH_TOP_RTL) tb/ctr_top_tb.sv
+
+.PHONY: cases model-test bench-top bench-top-build bench-top-poppy
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_ctr_model.py
+
+$(BENCH_TOP_DIR)/files.f: $(BENCH_TOP_SOURCES)
+	mkdir -p $(BENCH_TOP_DIR)
+	printf '%s\n' $(BENCH_TOP_SOURCES) > $@
+
+bench-top-build: $(BENCH_TOP_DIR)/files.f
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module ctr_top_tb \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -Mdir $(BENCH_TOP_DIR)/obj -f $(BENCH_TOP_DIR)/files.f \
+	  > $(BENCH_TOP_DIR)/build.log 2>&1 || (tail -40 $(BENCH_TOP_DIR)/build.log; exit 1)
+
+# each run is one plusargs string, with the clk_osc period last as sign-off adds it;
+# the simulator's own report lines start with a dash and are skipped
+bench-top: bench-top-build
+	@fail=0; for run in $(BENCH_TOP_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  taskset -c 0-$$(($(BENCH_THREADS) - 1)) $(BENCH_TOP_DIR)/obj/Vctr_top_tb +test=$$run +period_ns=8.333 \
+	    > $(BENCH_TOP_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(BENCH_TOP_DIR)/$$run.log | tail -n 1); \
+	  printf '%-12s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BENCH_TOP_DIR)/$$run.log; then fail=1; fi; \
+	done; exit $$fail
+
+bench-top-poppy: $(BENCH_TOP_DIR)/files.f
+	@fail=0; for run in $(BENCH_TOP_RUNS); do \
+	  poppy sim -f $(BENCH_TOP_DIR)/files.f --top ctr_top_tb --seed 1 --threads $(BENCH_THREADS) \
+	    +test=$$run +period_ns=8.333 > $(BENCH_TOP_DIR)/poppy_$$run.log 2> $(BENCH_TOP_DIR)/poppy_$$run.err; \
+	  last=$$(grep -v '^- ' $(BENCH_TOP_DIR)/poppy_$$run.log | tail -n 1); \
+	  printf '%-12s %s\n' $$run "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
