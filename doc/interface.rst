@@ -314,7 +314,8 @@ DLL_SPACING    0x007   rw    3:0 s, reset 1
 POISSON_W      0x008   rw    15:0
 STATUS         0x009   r     0 clk_nav selected, 1 switch busy, 2 NAV_LOST
                              (sticky), 3 search busy, 4 dump pending
-STATUS_CLEAR   0x00A   w     writing 1 clears the sticky bit of STATUS
+STATUS_CLEAR   0x00A   w     a 1 in bit 2 clears NAV_LOST, within 16
+                             core_clk cycles (the bit lives on clk_osc)
 EPOCH_NUM      0x00B   r     last epoch number broadcast
 RATE           0x00C   r     r of the last epoch broadcast
 PHASE          0x00D   r     phi of the last epoch broadcast
@@ -340,7 +341,8 @@ CODE           0x000   rw    +0 to +511: code word w; w even in code memory 0
 QCTRL          0x200   rw    0 TRACK
 QSTATUS        0x201   r     0 HIST_OVERFLOW, 1 EPOCH_LATE, 2 CODE_REFUSED,
                              3 frozen, 4 seen a tag (sticky flags: 0 to 2)
-QSTATUS_CLEAR  0x202   w     writing 1 clears the sticky bit of QSTATUS
+QSTATUS_CLEAR  0x202   w     a 1 in bit 0, 1 or 2 clears that sticky bit of
+                             QSTATUS
 PROCESSED      0x203   r     tags popped from the FIFO, cleared only by rst_n
 DROPPED        0x204   r     tags dropped, cleared only by rst_n
 UNBINNED       0x205   r     tags mapped while binning was off
