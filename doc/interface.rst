@@ -137,7 +137,7 @@ the sticky flag EPOCH_LATE is set.
 Lag counters
 ~~~~~~~~~~~~
 
-A quadrant has ``LAG_COUNT`` (L, even, 12 to 32; built with 32) lag
+A quadrant has ``LAG_COUNT`` (L, even, 12 to 32; built with 24) lag
 counters of 20 bits. Counter *j* (0 to L-1) has the offset ``o_j = j - L/2``
 half-chips; counter L/2 is the prompt. For every tag mapped while the
 quadrant's TRACK bit is 1, counter *j* increments when the code chip

@@ -9,7 +9,7 @@ import heapq
 
 MASK32 = (1 << 32) - 1
 HALF_RANGE = 1 << 31
-LAG_COUNT = 32
+LAG_COUNT = 24
 MARKER_IDLE = 16
 BIN_MAX = 0xFFFF
 BINS = 2048

@@ -1,5 +1,5 @@
 module ctr_cmd #(
-  parameter int LAG_COUNT = 32
+  parameter int LAG_COUNT = 24
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,

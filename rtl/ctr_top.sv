@@ -24,7 +24,7 @@ module ctr_top (
 );
 
   // the partitions are built with their default LAG_COUNT, which this must equal
-  localparam int LAG_COUNT = 32;
+  localparam int LAG_COUNT = 24;
 
   logic                  osc_clk;
   logic                  core_clk;

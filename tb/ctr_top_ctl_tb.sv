@@ -2,7 +2,7 @@
 
 module ctr_top_ctl_tb;
 
-  localparam int LAG_COUNT = 32;
+  localparam int LAG_COUNT = 24;
   localparam int HOLD_CYCLES = 64;
   localparam int RESET_CYCLES = 16;
   localparam int CLEAR_CYCLES = 1536;
