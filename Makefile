@@ -11,7 +11,6 @@ SDC_DIR := $(CURDIR)/constraints
 MODES := func_osc func_nav scan_shift
 CORNERS := slow typ fast
 PYTHON ?= python3
-OPENROAD ?= openroad
 export PDK_ROOT FLOW_HOME
 
 # RTL from the design description, else the file list, else every source
@@ -37,7 +36,26 @@ define timed
 	@start=$$(date +%s); ( $(1) ); echo "$(2) $$(( $$(date +%s) - start )) s" >> $(@D)/runtimes.txt
 endef
 
-LAYOUT_COMMON = flow/common.tcl flow/$(1).cfg.tcl
+LAYOUT_COMMON = flow/common.tcl flow/$(1).cfg.tcl $(LAYOUT_HOOKS)
+
+# kit views for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+# cells that the kit's SRAM layouts leave empty
+EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# a run-time copy of the platform's layer technology that names the LEFs and
+# the layer map by full path, since the DEF reader would look for them beside the DEF
+# $(call layer_tech,LYT,OUT,LEFS)
+define layer_tech
+sed -e 's,<lef-files>.*</lef-files>,$(foreach f,$(3),<lef-files>$(abspath $(f))</lef-files>),' \
+  -e 's,<map-file>\(.*\)</map-file>,<map-file>$(dir $(1))\1</map-file>,' $(1) > $(2)
+endef
 
 # $(call level,DESIGN,DIR,BLACKBOXES,EXTRA_FLOORPLAN_INPUTS)
 define level
@@ -70,23 +88,66 @@ $(2)/4_place.stamp: $(2)/3_pdn.odb FORCE
 $(2)/4_place.odb: $(2)/4_place.stamp
 	$$(call timed,$$(call run_layout,$(1),$(2),place.tcl,4_place.log),place)
 
-$(2)/4_place_%.stamp: $(2)/4_place.odb FORCE
-	$$(call stamp,$$< flow/report.tcl $(call LAYOUT_COMMON,$(1)) $(SDC_DIR)/$(1)/$$*.sdc)
-
-$(2)/4_place_%.timing.txt: $(2)/4_place_%.stamp
-	$$(call timed,$$(call run_layout,$(1),$(2),report.tcl,4_place_$$*.report.log,STAGE=4_place MODE=$$*),report_$$*)
-
 $(2)/placed.png: $(2)/4_place.odb flow/image.tcl
-	cd $(2) && QT_QPA_PLATFORM=offscreen DEF=4_place.def QUAD_DIR=$(abspath $(QUAD_DIR)) DESIGN=$(1) BUILD_DIR=$(abspath $(2)) \
-	  taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(CURDIR)/flow/image.tcl > image.log 2>&1 || { tail image.log; exit 1; }
+	$$(call run_image,$(1),$(2),4_place.def,placed.png)
+endef
+
+# $(call stage,DESIGN,DIR,NAME,SCRIPT,INPUT,EXTRA_INPUTS)
+define stage
+$(2)/$(3).stamp: $(2)/$(5).odb FORCE
+	$$(call stamp,$$< flow/$(4) $(6) $(call LAYOUT_COMMON,$(1)) $(wildcard $(SDC_DIR)/$(1)/*.sdc))
+
+$(2)/$(3).odb: $(2)/$(3).stamp
+	$$(call timed,$$(call run_layout,$(1),$(2),$(4),$(3).log),$(3))
+endef
+
+# timing of a stage in each mode and corner: STAGE_MODE_CORNER.timing.txt
+corner_of = $(lastword $(subst _, ,$(1)))
+mode_of = $(patsubst %_$(call corner_of,$(1)),%,$(1))
+reports = $(foreach s,$(2),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(1)/$(s)_$(m)_$(c).timing.txt)))
+
+# $(call stage_reports,DESIGN,DIR,STAGE)
+define stage_reports
+$(2)/$(3)_%.stamp: $(2)/$(3).odb FORCE
+	$$(call stamp,$$< flow/report.tcl $(call LAYOUT_COMMON,$(1)) $(wildcard $(SDC_DIR)/$(1)/*.sdc))
+
+$(2)/$(3)_%.timing.txt: $(2)/$(3)_%.stamp
+	$$(call timed,$$(call run_layout,$(1),$(2),report.tcl,$(3)_$$*.report.log,STAGE=$(3) MODE=$$(call mode_of,$$*) CORNER=$$(call corner_of,$$*)),report_$(3)_$$*)
+endef
+
+STAGES := 4_place 5_cts 5_grt 5_route 6_final
+LAYOUT_STAGES = \
+  $(eval $(call stage,$(1),$(2),5_cts,cts.tcl,4_place,flow/clocks.tcl)) \
+  $(eval $(call stage,$(1),$(2),5_grt,grt.tcl,5_cts,)) \
+  $(eval $(call stage,$(1),$(2),5_route,route.tcl,5_grt,)) \
+  $(eval $(call stage,$(1),$(2),6_final,final.tcl,5_route,flow/clocks.tcl)) \
+  $(foreach s,$(STAGES),$(eval $(call stage_reports,$(1),$(2),$(s))))
+
+# final views of a routed level
+define finish
+$(2)/final.def $(2)/final.v: $(2)/6_final.odb
+	@test -f $$@
+
+$(2)/final.png: $(2)/final.def flow/image.tcl
+	$$(call run_image,$(1),$(2),final.def,final.png)
+
+$(2)/klayout.lyt: $$(PLATFORM_DIR)/sg13g2.lyt $(3)
+	$$(call layer_tech,$$<,$$@,$$(TECH_LEFS) $(3))
+
+$(2)/final.gds: $(2)/final.def $(2)/klayout.lyt $(4)
+	$$(call timed,$$(call run_gds,$(1),$(2),final.def,final.gds,$$(CELL_GDS) $(4),$$(EMPTY_CELLS)),gds)
 endef
 
 $(eval $(call level,ctr_quad,$(QUAD_DIR),))
 $(eval $(call level,ctr_top,$(TOP_DIR),ctr_quad,$(QUAD_DIR)/ctr_quad.lef $(foreach c,$(CORNERS),$(QUAD_DIR)/ctr_quad_$(c).lib)))
+$(call LAYOUT_STAGES,ctr_quad,$(QUAD_DIR))
+$(call LAYOUT_STAGES,ctr_top,$(TOP_DIR))
+$(eval $(call finish,ctr_quad,$(QUAD_DIR),,))
+$(eval $(call finish,ctr_top,$(TOP_DIR),$(QUAD_DIR)/ctr_quad.lef,$(QUAD_DIR)/final.gds))
 
-# partition views, one session for each corner
-$(QUAD_DIR)/abstract.stamp: $(QUAD_DIR)/4_place.odb FORCE
-	$(call stamp,$< flow/abstract.tcl $(call LAYOUT_COMMON,ctr_quad) $(SDC_DIR)/ctr_quad/func_osc.sdc)
+# partition views from the routed partition, one session for each corner
+$(QUAD_DIR)/abstract.stamp: $(QUAD_DIR)/6_final.odb FORCE
+	$(call stamp,$< flow/abstract.tcl flow/clocks.tcl $(call LAYOUT_COMMON,ctr_quad) $(SDC_DIR)/ctr_quad/func_osc.sdc)
 
 $(QUAD_DIR)/ctr_quad_%.lib: $(QUAD_DIR)/abstract.stamp
 	$(call timed,$(call run_layout,ctr_quad,$(QUAD_DIR),abstract.tcl,abstract_$*.log,CORNER=$*),abstract_$*)
@@ -94,13 +155,21 @@ $(QUAD_DIR)/ctr_quad_%.lib: $(QUAD_DIR)/abstract.stamp
 $(QUAD_DIR)/ctr_quad.lef: $(QUAD_DIR)/ctr_quad_slow.lib
 	@test -f $@
 
-.PHONY: synth-quad place-quad abstract-quad synth-top place-top images check-floorplan check-floorplan-selftest FORCE
+$(QUAD_DIR)/insertion.txt: $(foreach c,$(CORNERS),$(QUAD_DIR)/ctr_quad_$(c).lib)
+	@{ head -1 $(QUAD_DIR)/insertion_slow.txt; for c in $(CORNERS); do tail -n +2 $(QUAD_DIR)/insertion_$$c.txt; done; } > $@
+
+.PHONY: synth-quad place-quad route-quad gds-quad abstract-quad synth-top place-top route-top gds-top images
+.PHONY: check-floorplan check-floorplan-selftest FORCE
 synth-quad: $(QUAD_DIR)/synth.v
-place-quad: $(QUAD_DIR)/4_place.odb $(foreach m,$(MODES),$(QUAD_DIR)/4_place_$(m).timing.txt) $(QUAD_DIR)/placed.png
-abstract-quad: $(QUAD_DIR)/ctr_quad.lef $(foreach c,$(CORNERS),$(QUAD_DIR)/ctr_quad_$(c).lib)
+place-quad: $(QUAD_DIR)/4_place.odb $(call reports,$(QUAD_DIR),4_place) $(QUAD_DIR)/placed.png
+route-quad: $(QUAD_DIR)/final.def $(call reports,$(QUAD_DIR),$(STAGES)) $(QUAD_DIR)/final.png
+gds-quad: $(QUAD_DIR)/final.gds
+abstract-quad: $(QUAD_DIR)/ctr_quad.lef $(foreach c,$(CORNERS),$(QUAD_DIR)/ctr_quad_$(c).lib) $(QUAD_DIR)/insertion.txt
 synth-top: $(TOP_DIR)/synth.v
-place-top: $(TOP_DIR)/4_place.odb $(foreach m,$(MODES),$(TOP_DIR)/4_place_$(m).timing.txt) $(TOP_DIR)/placed.png
-images: $(QUAD_DIR)/placed.png $(TOP_DIR)/placed.png
+place-top: $(TOP_DIR)/4_place.odb $(call reports,$(TOP_DIR),4_place) $(TOP_DIR)/placed.png
+route-top: $(TOP_DIR)/final.def $(call reports,$(TOP_DIR),$(STAGES)) $(TOP_DIR)/final.png
+gds-top: $(TOP_DIR)/final.gds
+images: $(QUAD_DIR)/placed.png $(TOP_DIR)/placed.png $(QUAD_DIR)/final.png $(TOP_DIR)/final.png
 
 check-floorplan: $(QUAD_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level ctr_quad --def $(QUAD_DIR)/4_place.def --scan $(QUAD_DIR)/scan_chains.txt
@@ -116,3 +185,4 @@ check-floorplan-selftest:
 	else echo "check_floorplan did not reject tests/cases/floorplan_bad (exit $$status)"; exit 1; fi
 
 FORCE:
+include ci.mk

@@ -1,25 +1,29 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clocks.tcl
 
 set corner $::env(CORNER)
 read_views $corner
-read_db $build/4_place.odb
+read_db $build/6_final.odb
+read_wire_values
+set_routing_layers -signal $routing_layers
+extract_wires
 
 # the view must not carry the slow driver of the partition's own pins
 set source [open $::env(SDC_DIR)/$design/func_osc.sdc]
-set filtered [open $build/views_func_osc.sdc w]
+set filtered [open $build/views_func_osc_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
 }
 close $source
 close $filtered
-set ::clock_tree_built 0
-read_sdc $build/views_func_osc.sdc
+set ::clock_tree_built 1
+read_sdc $build/views_func_osc_$corner.sdc
+# the view keeps the arcs of the scan ports for the top's shift mode
 unset_case_analysis [get_ports {scan_en test_mode}]
-source $platform/setRC.tcl
-set_routing_layers -signal $routing_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+report_insertion $build/insertion_$corner.txt [mode_scenes func_osc $corner]
 if {$corner eq "slow"} {
   write_abstract_lef $build/$design.lef
 }

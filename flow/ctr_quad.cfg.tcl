@@ -38,3 +38,17 @@ set sync_first_stage {*sync*.stage\[0\]*}
 set place_density 0.62
 set routing_layers Metal2-Metal5
 set scan_first_chain 0
+
+# clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set repair_corners {slow fast}
+set repair_modes {func_osc scan_shift}
+set hold_margin 0.1
+set routed_hold_margin 0.05
+set macro_hold_uncertainty 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -7,6 +7,7 @@ set core_margin_y 11.34
 set band_rows 106
 set partition_channel 25.0
 set partition_halo 5.0
+set partition_pin_clearance 2.0
 set keepout_size 250.0
 set macro_orientation MX
 set macro_gap 24.96
@@ -39,5 +40,21 @@ set scan_max_length 800
 set sync_first_stage {*sync*.stage\[0\]*}
 
 # placement
-set place_density 0.55
+set place_density 0.45
 set routing_layers Metal2-Metal5
+
+# clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set repair_corners {slow fast}
+set repair_modes {func_osc func_nav scan_shift}
+set hold_margin 0.1
+set routed_hold_margin 0.05
+set macro_hold_uncertainty 0.1
+
+# routing
+# The band carries the partitions' traffic east and west: the partition's
+# adjustments left 300 to 460 tracks of global overflow there.
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

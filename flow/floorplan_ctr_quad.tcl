@@ -61,7 +61,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 
-source $platform/make_tracks.tcl
+make_routing_tracks
 
 # histogram macros stacked along the west edge, pins facing east
 set core [$block getCoreArea]

@@ -15,14 +15,16 @@ set partition_width [expr {[$partition_master getWidth] / double([um 1])}]
 set partition_height [expr {[$partition_master getHeight] / double([um 1])}]
 set count [llength $partitions]
 set band_height [expr {$band_rows * $row_height}]
-set core_width [snap [expr {$count * $partition_width + ($count - 1) * $partition_channel}] $site_width]
+# channels are whole sites, so that every partition's pins stay on the tracks
+set channel [expr {floor($partition_channel / $site_width + 1e-9) * $site_width}]
+set core_width [snap [expr {$count * $partition_width + ($count - 1) * $channel}] $site_width]
 set core_height [snap [expr {$band_height + $partition_height}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 set report [open $build/outline.txt w]
 puts $report [format "partition                      %10.2f x %.2f um, %d copies" $partition_width $partition_height $count]
-puts $report [format "channels                       %10.2f um" $partition_channel]
+puts $report [format "channels                       %10.2f um" $channel]
 puts $report [format "band                           %10.2f um" $band_height]
 puts $report [format "core                           %10.2f x %.2f um" $core_width $core_height]
 puts $report [format "die                            %10.2f x %.2f um" $die_width $die_height]
@@ -31,7 +33,7 @@ close $report
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
-source $platform/make_tracks.tcl
+make_routing_tracks
 
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double([um 1])}]
@@ -45,7 +47,18 @@ set x $core_lx
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x [expr {$core_uy - $partition_height}]] -orientation R0 -exact
   set left($inst) $x
-  set x [expr {$x + $partition_width + $partition_channel}]
+  set x [expr {$x + $partition_width + $channel}]
+}
+
+# The partitions' views leave gaps in their Metal5 obstructions, which the
+# router would use for long top wires across the partitions: keep the top's
+# wires in the band and the channels, clear of all but the pin edge.
+foreach inst $partitions {
+  set bottom [expr {$core_uy - $partition_height + $partition_pin_clearance}]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [um $left($inst)] [um $bottom] \
+      [um [expr {$left($inst) + $partition_width}]] [um $core_uy]
+  }
 }
 
 # keep-out at the south-east corner: no cells and no signal wires

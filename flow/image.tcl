@@ -13,4 +13,4 @@ foreach {block dir} $blocks {
 }
 read_def $build/$::env(DEF)
 # the supply straps would hide the cells
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/placed.png
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$::env(IMAGE)

@@ -2,13 +2,16 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
-read_views slow
+set corner $::env(CORNER)
+set tree_built [expr {$stage ne "4_place"}]
+read_views $corner
 read_db $build/$stage.odb
-set ::clock_tree_built 0
-read_sdc $::env(SDC_DIR)/$design/$mode.sdc
-source $platform/setRC.tcl
+read_wire_values
 set_routing_layers -signal $routing_layers
-estimate_parasitics -placement
+stage_parasitics $stage
+set ::clock_tree_built $tree_built
+read_sdc $::env(SDC_DIR)/$design/$mode.sdc
+if {$tree_built} { set_propagated_clock [all_clocks] }
 
 foreach side {max min} {
   foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
@@ -22,7 +25,8 @@ foreach side {max min} {
   }
 }
 
-set out [open $build/${stage}_$mode.timing.txt w]
+set name ${stage}_${mode}_$corner
+set out [open $build/$name.timing.txt w]
 puts $out "clock setup_wns setup_tns hold_wns hold_tns"
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set line [list $clock]
@@ -37,7 +41,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 }
 close $out
 
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/${stage}_$mode.paths.txt
-report_checks -path_delay min -group_path_count 3 >> $build/${stage}_$mode.paths.txt
-check_setup -verbose > $build/${stage}_$mode.check_setup.txt
-puts [exec cat $build/${stage}_$mode.timing.txt]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/$name.paths.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/$name.paths.txt
+check_setup -verbose > $build/$name.check_setup.txt
+puts [exec cat $build/$name.timing.txt]

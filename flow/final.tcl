@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clocks.tcl
+
+load_stage 5_route $repair_corners $repair_modes 1
+set_routing_layers -signal $routing_layers
+
+# plain fill only: the kit's decap cells break rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement
+
+check_routes $build/6_final.drc.rpt
+check_antennas -report_file $build/6_final.antenna.txt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/6_final.grid_$net.rpt
+}
+
+save_stage 6_final
+write_def $build/final.def
+write_verilog $build/final.v
+report_design_area
+
+extract_wires
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach mode [lsearch -all -inline -not $repair_modes scan_shift] {
+  set_mode $mode
+  set scenes [mode_scenes $mode $repair_corners]
+  report_insertion $build/6_final.insertion_$mode.txt $scenes
+  set late [report_macro_clocks $build/6_final.macro_clocks_$mode.txt $scenes]
+  if {$late} { puts "WARNING: $late macro clock pins arrive after the flops that capture their outputs in $mode" }
+  puts [exec cat $build/6_final.insertion_$mode.txt $build/6_final.macro_clocks_$mode.txt]
+}
