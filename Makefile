@@ -186,3 +186,4 @@ check-floorplan-selftest:
 
 FORCE:
 include ci.mk
+include checks.mk

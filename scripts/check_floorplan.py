@@ -59,7 +59,7 @@ def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"die": die, "components": [], "pins": [], "wire_layers": set(), "rows": []}
+    design = {"die": die, "components": [], "pins": [], "wire_layers": set(), "rows": [], "nets": ""}
     for x, y, sites, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         design["rows"].append((float(x) / units, float(y) / units, int(sites) * float(step) / units))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -81,7 +81,30 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if section:
         design["wire_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section.group(1)))
+        design["nets"] = section.group(1)
+    design["units"] = units
     return design
+
+
+def wires(design):
+    """Each routed piece of a signal net as (net, layer, box), in microns."""
+    units = design["units"]
+    for item in design["nets"].split(";"):
+        name = re.search(r"-\s+(\S+)", item)
+        if not name:
+            continue
+        item = re.sub(r"RECT\s*\([^)]*\)", "", item)
+        for statement in re.split(r"\s(?:\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|NEW)\s", item)[1:]:
+            layer = statement.split()[0]
+            x = y = None
+            corners = []
+            for px, py in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+                x = x if px == "*" else float(px) / units
+                y = y if py == "*" else float(py) / units
+                corners.append((x, y))
+            for start, end in zip(corners, corners[1:] or corners):
+                yield name.group(1).replace("\\", ""), layer, (min(start[0], end[0]), min(start[1], end[1]),
+                                                              max(start[0], end[0]), max(start[1], end[1]))
 
 
 def footprint(component, sizes):
@@ -97,7 +120,7 @@ def nearest_edge(x, y, die):
     return min(distances, key=distances.get), min(distances.values())
 
 
-def check(level, design, sizes, scan_file):
+def check(level, design, sizes, scan_file, band=None):
     rules = LEVELS[level]
     faults = []
     die = design["die"]
@@ -147,8 +170,10 @@ def check(level, design, sizes, scan_file):
                 continue
             if gap < 0:
                 faults.append(f"{first} overlaps {second}")
-            elif MAX_CHANNEL < gap < LOGIC_GAP:
-                faults.append(f"channel of {gap:.2f} um between {first} and {second}, over {MAX_CHANNEL} um")
+            elif gap < LOGIC_GAP:
+                print(f"{level}: channel of {gap:.2f} um between {first} and {second}")
+                if gap > MAX_CHANNEL:
+                    faults.append(f"channel of {gap:.2f} um between {first} and {second}, over {MAX_CHANNEL} um")
 
     # utilization over the core outside macro footprints
     if design["rows"]:
@@ -160,7 +185,7 @@ def check(level, design, sizes, scan_file):
                     if c[1] in sizes and c not in blocks and not c[1].startswith(NOT_COUNTED))
         utilization = cells / (core_area - macro_area)
         print(f"{level}: utilization {100 * utilization:.1f}% ({cells:.0f} um2 of {core_area - macro_area:.0f} um2)")
-        least, most = rules["utilization"] or (0.0, 1.0)
+        least, most = band or rules["utilization"] or (0.0, 1.0)
         if not least <= utilization <= most:
             faults.append(f"utilization {100 * utilization:.1f}% outside {100 * least:.0f} to {100 * most:.0f}%")
 
@@ -177,6 +202,12 @@ def check(level, design, sizes, scan_file):
         for name, layer, x, y, use in design["pins"]:
             if region[0] < x < region[2] and region[1] <= y < region[3] and use not in ("POWER", "GROUND"):
                 faults.append(f"pin {name} lies in the keep-out")
+        crossing = {}
+        for name, layer, (lx, ly, ux, uy) in wires(design):
+            if lx < region[2] and ux > region[0] and ly < region[3] and uy > region[1]:
+                crossing.setdefault(name, set()).add(layer)
+        for name, layers in crossing.items():
+            faults.append(f"net {name} is routed through the keep-out on {', '.join(sorted(layers))}")
         names = {c[0]: c for c in blocks}
         left, right = rules["clock_channel"]
         if left in names and right in names:
@@ -208,6 +239,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a partition's")
     parser.add_argument("--scan", help="scan_chains.txt of the same run")
+    parser.add_argument("--target", type=float, help="utilization target in percent, in place of the level's band")
+    parser.add_argument("--tolerance", type=float, default=3.0, help="points either side of --target")
     args = parser.parse_args()
 
     lefs = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -222,7 +255,10 @@ def main():
     if missing:
         print(f"check_floorplan: no size for {', '.join(missing)}")
         return 2
-    faults = check(args.level, design, sizes, args.scan)
+    band = None
+    if args.target is not None:
+        band = ((args.target - args.tolerance) / 100, (args.target + args.tolerance) / 100)
+    faults = check(args.level, design, sizes, args.scan, band)
     for fault in faults:
         print(f"FAIL {args.level}: {fault}")
     print(f"{args.level}: {len(faults)} faults in {args.def_file}")

@@ -48,3 +48,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tag_fifo.dropped_gray_tdc", "u_tag_fifo.read_gray", "u_tag_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and drop count, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tag_fifo.g_row[*].row_entry"]
+to = ["u_tag_fifo.entry_marker", "u_tag_fifo.entry_time"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_flags[6]", "stat_flags[7]"]
+reason = "reserved status bits, specified as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "scan clocks and resets are switched at the top; the port keeps the partition's interface as specified"
