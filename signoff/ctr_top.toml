@@ -63,3 +63,42 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 top = "ctr_top_ctl_tb"
 files = ["tb/ctr_top_ctl_tb.sv"]
 plusargs = ["+test=regs", "+test=backpressure +seed=3", "+test=core_reset", "+test=tdc_reset", "+test=por_reset +seed=4", "+test=reset_combo +seed=5 +verilator+rand+reset+2 +verilator+seed+5", "+test=reset_sweep", "+test=cut_ingress", "+test=cut_egress", "+test=clock_switch +seed=6", "+test=nav_loss"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.busy_status", "u_clkrst.fifo_clear_osc", "u_clkrst.nav_lost", "u_clkrst.tag_hold_osc", "u_clkrst.u_clock_mux.nav_enable", "u_clkrst.u_clock_mux.nav_toggle", "u_clkrst.u_clock_mux.osc_enable", "u_clkrst.u_clock_mux.select_nav", "u_cmd.nav_lost_clear", "u_pkt_rx.u_fifo.read_gray", "u_pkt_rx.u_fifo.write_gray", "u_pkt_tx.u_fifo.read_gray", "u_pkt_tx.u_fifo.write_gray"]
+reason = "levels, toggles and Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_clock_mux.u_nav_por_sync.u_sync.stage", "u_clkrst.u_core_por_sync.u_sync.stage", "u_clkrst.u_osc_rst_sync.u_sync.stage", "u_clkrst.u_tdc_por_sync.u_sync.stage"]
+reason = "the power-on reset, synchronized once into each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst.core_reset_osc_n", "u_clkrst.tdc_reset_osc_n", "u_clkrst.u_clock_mux.nav_side_run"]
+reason = "soft resets from the clk_osc sequence, synchronized once into each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pkt_rx.u_fifo.g_entry[*].entry", "u_pkt_tx.u_fifo.g_entry[*].entry"]
+reason = "packet FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkrst.u_clock_mux.pass_delay[1]"]
+to = ["u_clkrst.u_clock_mux.u_nav_kill"]
+reason = "the clk_nav kill gate: it closes only after clk_nav has not toggled for 16 clk_osc cycles and opens two cycles after the nav gate is held closed, so it never cuts a running clk_nav pulse; tested by the control bench's nav_loss run"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_quad*.scan_in"]
+reason = "scan inputs, held by the tester and read only in shift"
+
+[[crossing]]
+scheme = "static"
+from = ["u_quad*.scan_out"]
+to = ["scan_out"]
+reason = "scan outputs, read by the tester only in shift"

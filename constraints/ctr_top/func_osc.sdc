@@ -51,10 +51,11 @@ set_input_delay -clock tdc_clk -min 1.0 $tag_inputs
 
 # test ports, static here
 set test_inputs [get_ports {scan_clk test_mode scan_en scan_in[*]}]
-set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] $test_inputs
-set_input_delay -clock core_clk -min 0.0 $test_inputs
-set_output_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # reset
 set_input_delay -clock clk_osc 0.0 [get_ports rst_n]
