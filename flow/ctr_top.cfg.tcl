@@ -55,6 +55,6 @@ set macro_hold_uncertainty 0.1
 # routing
 # The band carries the partitions' traffic east and west: the partition's
 # adjustments left 300 to 460 tracks of global overflow there.
-set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1}
+set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

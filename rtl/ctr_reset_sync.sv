@@ -6,6 +6,12 @@ module ctr_reset_sync (
 );
 
   logic released;
+  logic source_n;
+
+  // The reset sources include registers that sit in scan chains, so in test
+  // mode the source is held off; otherwise shifting through them would clear
+  // this synchronizer's own flops, which are in chains too.
+  assign source_n = arst_n | test_mode;
 
   // asserts asynchronously, releases on the second edge
   ctr_sync #(
@@ -13,7 +19,7 @@ module ctr_reset_sync (
     .RESET_VALUE (1'b0)
   ) u_sync (
     .clk   (clk),
-    .rst_n (arst_n),
+    .rst_n (source_n),
     .d     (1'b1),
     .q     (released)
   );
