@@ -187,3 +187,5 @@ check-floorplan-selftest:
 FORCE:
 include ci.mk
 include checks.mk
+include release.mk
+include tools/sim.mk

@@ -1,0 +1,63 @@
+`timescale 1ns/1ps
+
+module ctr_top #(
+  parameter real PORT_SHIFT_NS = 2.5
+) (
+  input  logic        clk_osc,
+  input  logic        clk_nav,
+  input  logic        tdc_clk,
+  input  logic        scan_clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [19:0] scan_in,
+  output logic [19:0] scan_out,
+  input  logic [3:0]  tag_valid,
+  input  logic [31:0] tag_time0,
+  input  logic [31:0] tag_time1,
+  input  logic [31:0] tag_time2,
+  input  logic [31:0] tag_time3,
+  input  logic        pkt_in_valid,
+  output logic        pkt_in_ready,
+  input  logic [31:0] pkt_in_data,
+  output logic        pkt_out_valid,
+  input  logic        pkt_out_ready,
+  output logic [31:0] pkt_out_data
+);
+
+  logic        in_valid, out_ready;
+  logic [31:0] in_data;
+
+  // The packet ports are timed against the mean clk_osc arrival at the port
+  // registers, while the benches drive them just after the pin edge. With
+  // annotated delays the inputs are moved later by about that arrival, or
+  // they would change inside the registers' hold window.
+
+  always @(pkt_in_valid) in_valid <= #(PORT_SHIFT_NS) pkt_in_valid;
+  always @(pkt_in_data) in_data <= #(PORT_SHIFT_NS) pkt_in_data;
+  always @(pkt_out_ready) out_ready <= #(PORT_SHIFT_NS) pkt_out_ready;
+
+  ctr_top_routed routed (
+    .clk_osc       (clk_osc),
+    .clk_nav       (clk_nav),
+    .tdc_clk       (tdc_clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .tag_valid     (tag_valid),
+    .tag_time0     (tag_time0),
+    .tag_time1     (tag_time1),
+    .tag_time2     (tag_time2),
+    .tag_time3     (tag_time3),
+    .pkt_in_valid  (in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_in_data   (in_data),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (out_ready),
+    .pkt_out_data  (pkt_out_data)
+  );
+
+endmodule
