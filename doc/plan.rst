@@ -142,6 +142,44 @@ fill and decap excluded) over the core area outside macro footprints. The
 partition target is 52%. The outline is derived from the routed cell area
 of the first full pass and frozen at RTL freeze.
 
+Derived sizes
+~~~~~~~~~~~~~
+
+The partition's core height is fixed by the two histogram macros stacked
+along the west side (2 x 685.49 um plus channel and margins, 1,587.6 um), and
+its width follows from the 52% target:
+
+===========================================  ===============
+item                                         value
+===========================================  ===============
+synthesized standard-cell area               223,500 um2
+scan flops (3,000) and their growth          59,857 um2
+allowance for tree, repair and buffers, 15%  42,504 um2
+expected placed cell area                    325,860 um2
+free core area at 52%                        626,654 um2
+macro footprints                             400,277 um2
+core, width x height                         647.04 x 1,587.60 um
+partition outline                            657.60 x 1,602.72 um
+===========================================  ===============
+
+The routed partition reaches 50.2% (run R10 in runs/). The top's die,
+2,676 x 2,026 um, is four partition widths, three channels of 24.96 um (the
+track pitch's multiple nearest 25 um) and margins across, and the partition
+height plus a band of 106 rows (400.7 um) high.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed alone with each input arriving, and each output
+required, at 40% of its clock's period against the mean clock arrival at the
+partition's registers, which leaves 60% for the route through the band.
+The tags are the exception: they are timed against tdc_clk at the partition's
+pin, since the clock travels beside them, with the chip pin's 1.0 ns and
+4.5 ns widened by 0.5 ns for the skew between the tag and clock routes
+(earliest change 0.5 ns, latest arrival 5.0 ns). In scan_shift the
+partition is closed against 0.35 ns of skew either way between its core_clk
+and tdc_clk pins, which both carry scan_clk.
+
 Power grid
 ----------
 

@@ -114,10 +114,13 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
     for {set index 0} {$index < $count} {incr index} {
       set part [lrange $members [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
       if {![llength $part]} continue
-      # no chain may end on a synchronizer's first stage
+      # no chain may end on a synchronizer's first stage, and each ends on a
+      # register that the reset clears and no macro loads, so that scan_out
+      # is known after reset
       set last [llength $part]
-      while {$last > 0 && [string match $first_stage_pattern [string map {\\ {}} [[lindex $part $last-1] getName]]]} { incr last -1 }
-      if {$last == 0} { error "scan: chain $chain holds only synchronizer first stages" }
+      while {$last > 0 && ([string match $first_stage_pattern [string map {\\ {}} [[lindex $part $last-1] getName]]]
+                           || ![has_reset [lindex $part $last-1]] || [macro_loaded [lindex $part $last-1]])} { incr last -1 }
+      if {$last == 0} { error "scan: chain $chain has no register that may end it" }
       set part [concat [lreplace $part $last-1 $last-1] [list [lindex $part $last-1]]]
       set lockups [connect_chain $db $block $chain $part]
       lappend report [list $chain [llength $part] $lockups [flop_domain [lindex $part end]] [[lindex $part end] getName]]
@@ -128,6 +131,27 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
     if {$domain ni $taken} { error "scan: domain $domain is in no chain" }
   }
   return $report
+}
+
+# a register without a reset has its reset pin tied high
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+# a register that captures a macro's output every cycle holds the macro's
+# unknown contents after reset
+proc macro_loaded {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
 }
 
 proc connect_chain {db block chain part} {

@@ -1,0 +1,89 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Timing is
+func_osc at the slow corner (setup) and the fast corner (hold), with 5%
+derates and the specification's uncertainties, as the flow's own reports
+give it unless the row names a sign-off run. Cells are standard cells
+without fill. The records below the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - GR overflow
+     - DRC
+     - cells
+     - record
+   * - R01
+     - 0a0589b
+     - quad, top
+     - synthesis, LAG_COUNT 24
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 10,698 / 16,101
+     - `R01 <r01_first_synthesis.rst>`_
+   * - R02
+     - 901ae4e
+     - quad
+     - placement
+     - +0.538
+     - 0
+     - -0.323 (before tree)
+     - --
+     - --
+     - 13,153
+     - `R02 <r02_first_placement.rst>`_
+   * - R02
+     - 901ae4e
+     - top
+     - placement
+     - -0.372
+     - -0.71
+     - -0.683 (before tree)
+     - --
+     - --
+     - 21,184
+     - `R02 <r02_first_placement.rst>`_
+   * - R03
+     - ec3ac0c
+     - quad
+     - placement, LAG_COUNT 32
+     - +0.495
+     - 0
+     - -0.334 (before tree)
+     - --
+     - --
+     - 11,679 synthesized
+     - `R03 <r03_lag_count.rst>`_
+   * - R04
+     - 712e863
+     - quad
+     - routed, GDS
+     - +0.777
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 14,365
+     - `R04 <r04_first_routing.rst>`_
+   * - R04
+     - 712e863
+     - top
+     - routed, GDS
+     - +0.365
+     - 0
+     - +0.099
+     - 2 tracks
+     - 0
+     - 21,950
+     - `R04 <r04_first_routing.rst>`_
