@@ -57,7 +57,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=mapping"
+      "+test=workload +seed=1",
+      "+test=workload +seed=2 +core_ns=9.775",
+      "+test=histogram +seed=3",
+      "+test=forwarding +seed=4",
+      "+test=saturation +seed=5",
+      "+test=markers +seed=6",
+      "+test=fifo +seed=7",
+      "+test=resets +seed=8",
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=registers +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
