@@ -59,7 +59,23 @@ proc read_mode_sdc {mode tree_built} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
     set_macro_hold_uncertainty
+    if {$mode eq "scan_shift"} { set_shift_sync_hold_uncertainty }
   }
+}
+
+# In shift the top brings scan_clk to the partition's core_clk and tdc_clk
+# pins through two trees, up to 0.3 ns apart either way (flat timing), and the
+# pointer synchronizers between the two domains lose that much hold. Their
+# first stages get a hold uncertainty of their own in the flow.
+proc set_shift_sync_hold_uncertainty {} {
+  if {![info exists ::shift_sync_hold_uncertainty]} return
+  set pins {}
+  foreach cell [all_registers -cells] {
+    if {[string match "*_sync*stage?0?*" [get_full_name $cell]]} {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    }
+  }
+  if {[llength $pins]} { set_clock_uncertainty -hold $::shift_sync_hold_uncertainty $pins }
 }
 
 # Routing takes hold slack off the SRAMs' inputs, and the sign-off read

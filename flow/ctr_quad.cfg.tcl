@@ -47,6 +47,7 @@ set repair_modes {func_osc scan_shift}
 set hold_margin 0.1
 set routed_hold_margin 0.05
 set macro_hold_uncertainty 0.1
+set shift_sync_hold_uncertainty 0.4
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
