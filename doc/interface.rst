@@ -455,6 +455,23 @@ reset clears the egress FIFO in the middle of a packet, the missing payload
 words are sent as 0xDEAD_BEEF. Egress never waits for ``pkt_out_ready``
 to let a reset proceed.
 
+Further rules
+-------------
+
+- Telemetry is sent for each computed epoch, from epoch 2 on; with
+  CTRL.LOOP at 0, D is still computed and reported, and only a_k and b_k
+  are 0.
+- A DUMP with E2 not later than E1 is refused (ERROR 3).
+- A refused SUM or FOLD read gives ERROR 4 and then READ_DATA with data 0.
+- READ_DATA echoes the address word as it was sent; unused register bits
+  read 0.
+- LAST_TIME and EPOCH_NUM read 0 before the first entry or broadcast.
+- FREEZE and THAW on one epoch: THAW wins. UNBINNED counts every tag mapped
+  while binning is off, whatever TRACK is.
+- A dump clears HIST_OVERFLOW of the unmasked quadrants only.
+- Register reads and writes on the partition interface are answered exactly
+  4 core cycles after the request.
+
 Requests that meet
 ------------------
 

@@ -87,3 +87,91 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 21,950
      - `R04 <r04_first_routing.rst>`_
+   * - R05
+     - 2efe98a
+     - both
+     - routed, flat timing
+     - +0.222 (flat)
+     - 0
+     - -0.070 (flat, scan_shift fast)
+     - --
+     - 0
+     - 14,365 / 21,950
+     - `R05 <r05_shift_skew.rst>`_
+   * - R06
+     - a88e733
+     - both
+     - routed, flat timing
+     - +0.480 top
+     - 0
+     - +0.088 (flat)
+     - 2 tracks
+     - 0
+     - --
+     - `R06 <r05_shift_skew.rst>`_
+   * - R07
+     - 003ef6b
+     - top
+     - routed
+     - +0.642
+     - 0
+     - +0.098
+     - 492 tracks
+     - 0
+     - --
+     - `R07 <r07_top_congestion.rst>`_
+   * - R08
+     - uncommitted
+     - top
+     - routed, band 118 rows
+     - --
+     - --
+     - --
+     - 497 tracks
+     - 0
+     - --
+     - `R08 <r07_top_congestion.rst>`_
+   * - R09
+     - uncommitted
+     - top
+     - routed, Metal2 0.35
+     - +0.683
+     - 0
+     - +0.079
+     - 1 track
+     - 0
+     - --
+     - `R09 <r07_top_congestion.rst>`_
+   * - R10
+     - 7249c40
+     - both
+     - routed, scan shift sim
+     - +0.364 top
+     - 0
+     - +0.101
+     - 2 tracks
+     - 0
+     - --
+     - `R10 <r10_test_mode_resets.rst>`_
+   * - R12
+     - 8e79137
+     - both
+     - routed, own checks pass
+     - +0.023 (flat)
+     - 0
+     - +0.054 (flat)
+     - 1 track
+     - 0
+     - 14,632 / 22,105
+     - `R12 <r10_test_mode_resets.rst>`_
+   * - R13
+     - 8353dc0
+     - both
+     - routed, own checks pass
+     - +0.492 (flat)
+     - 0
+     - +0.053 (flat)
+     - 3 tracks
+     - 0
+     - 14,540 / 21,707
+     - `R13 <r13_clock_table.rst>`_

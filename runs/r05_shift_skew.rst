@@ -27,3 +27,10 @@ func_osc fast          +0.069 ns       +0.088 ns
 
 Sign-off does not see this miss, since it times the top against the
 partition's timing view. Only the flat check does.
+
+R13: the sign-off command reads a source latency only on a clock, not on a
+port (``read/scan_shift: tdc_clk: set a source latency on the clock``), so
+the latency came out of the partition's constraints again. The flow now
+gives the first stages of the synchronizers between the partition's two
+clock domains a hold uncertainty of 0.4 ns in scan_shift instead. Flat
+timing then reads +0.053 ns of hold in scan_shift at the fast corner.
