@@ -5,7 +5,7 @@ CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 CI_STEPS := ci-model ci-function ci-flow $(CI_EQUIVALENCE_STEP) ci-early ci-floorplan
 CI_PLACED_STEPS := ci-flow $(CI_EQUIVALENCE_STEP) ci-early ci-floorplan
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 MODEL_TESTS := $(wildcard model/test_*.py)
 CHECK_BAD_DIR := $(CI_DIR)/check_placed_bad
 

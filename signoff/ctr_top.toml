@@ -1,6 +1,9 @@
 include = "signoff/ctr_top.limits.toml"
 design = "design.json"
 
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/ctr_top/synth.v"
 def = "build/ctr_top/final.def"

@@ -1,0 +1,33 @@
+R14 RTL freeze
+==============
+
+The RTL is frozen at the commit that carries this record. Later RTL changes
+need a reason from a report, a review or a failing test, and each is
+recorded here.
+
+The changes made in the first full pass, each with its reason:
+
+=================================================  ==============================================
+change                                             reason
+=================================================  ==============================================
+loop sign (num = La - E)                           the model showed the phase error growing
+OCCUPIED and POPPED registers, read as a pair      the throughput figure had no register to read
+domain resets asserted directly by rst_n           random-start runs hit the forwarding assertion
+                                                   before reset had reached the core domain
+STATUS_CLEAR latency stated                        control bench, nav_loss run
+reset synchronizer sources held off in test mode   scan shift simulation, top chains 16 and 19
+LAG_COUNT 24                                       scan budget, R03
+=================================================  ==============================================
+
+Outlines derived at 52% partition utilization from this pass:
+
+=====================  ===============================================
+item                   value
+=====================  ===============================================
+partition outline      657.60 x 1,602.72 um (core 647.04 x 1,587.60)
+partition utilization  50.4% routed (R13), 48.1% placed
+top die                2,676 x 2,026 um, band of 106 rows (400.7 um)
+=====================  ===============================================
+
+The derivation is in the implementation plan (Derived sizes). From here on
+CI also runs the sign-off command's coverage check.
