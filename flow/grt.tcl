@@ -23,7 +23,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_antennas $antenna_cell
+# detailed routes run longer than the global estimate, and the sign-off
+# read ratios up to 220 against 200 on nets into the partitions without a
+# margin
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_antennas -report_file $build/5_grt.antenna.txt
 check_placement
 

@@ -110,9 +110,11 @@ module quad_hist (
   logic [WORD_BITS-1:0] low_word;
   logic [WORD_BITS-1:0] high_word;
 
+  // the gate also opens during reset, so that a reset held from power-up
+  // reaches the bank in simulation too
   ctr_clock_gate u_capture_gate (
     .clk         (core_clk),
-    .enable      (s6_read),
+    .enable      (s6_read || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

@@ -26,9 +26,11 @@ module quad_lags #(
   logic                    counter_clk;
   logic [COUNTER_BITS-1:0] counter [LAG_COUNT];
 
+  // the gate also opens during reset, so that a reset held from power-up
+  // reaches the bank in simulation too
   ctr_clock_gate u_counter_gate (
     .clk         (core_clk),
-    .enable      (count || activate),
+    .enable      (count || activate || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
@@ -55,7 +57,7 @@ module quad_lags #(
 
   ctr_clock_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (activate),
+    .enable      (activate || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );

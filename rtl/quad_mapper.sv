@@ -73,9 +73,11 @@ module quad_mapper (
   logic [RATE_BITS-1:0]  pending_rate;
   logic [1:0]            pending_flags;
 
+  // the gate also opens during reset, so that a reset held from power-up
+  // reaches the bank in simulation too
   ctr_clock_gate u_pending_gate (
     .clk         (core_clk),
-    .enable      (epoch_arrived),
+    .enable      (epoch_arrived || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -113,7 +115,7 @@ module quad_mapper (
 
   ctr_clock_gate u_current_gate (
     .clk         (core_clk),
-    .enable      (activate),
+    .enable      (activate || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
   );

@@ -120,9 +120,11 @@ module quad_tag_fifo (
     logic                  row_clk;
     logic [ENTRY_BITS-1:0] row_entry;
 
+    // the gate also opens during reset, so that a reset held from power-up
+    // reaches the row in simulation too
     ctr_clock_gate u_row_gate (
       .clk         (tdc_clk),
-      .enable      (push && (write_binary[ADDRESS_BITS-1:0] == row)),
+      .enable      ((push && (write_binary[ADDRESS_BITS-1:0] == row)) || !tdc_rst_n),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );

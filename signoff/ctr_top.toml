@@ -105,3 +105,8 @@ scheme = "static"
 from = ["u_quad*.scan_out"]
 to = ["scan_out"]
 reason = "scan outputs, read by the tester only in shift"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches where a top scan chain passes from one clock tree to the next"
