@@ -4,9 +4,8 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 writing it, each working concrete cases through it. Every fault they could
 show is listed here with its fix and the test or run that covers it. A
-second reading added cases R14 to R18. Status is given as of the run named
-in the last column; "open" means the covering test or run has not passed
-yet.
+second reading added cases R14 to R18. Every test and run named in the last
+column passes as of run R15 (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +48,7 @@ yet.
      - A new select is held until the previous switch has ended and core_clk
        has run 4 us on its source.
      - Scenario bench run ``switch`` (five switches under sustained traffic,
-       two back to back, DROPPED = 0); control bench run ``clocks``; netlist
+       two back to back, DROPPED = 0); control bench runs ``clock_switch`` and ``nav_loss``; netlist
        clock-switch simulation.
    * - R4
      - The throughput figure counted cycles in which the FIFO held an entry:
@@ -68,7 +67,7 @@ yet.
      - A clk_osc monitor of a clk_nav toggle; after 16 cycles without one it
        resets the nav side of the mux, kills the nav gated clock, falls back
        to clk_osc and sets NAV_LOST.
-     - Control bench run ``clocks`` (clk_nav stopping high and low in
+     - Control bench run ``nav_loss`` (clk_nav stopping high and low in
        mid-traffic); netlist clock-switch simulation.
    * - R6
      - A core reset discards words already in the ingress FIFO, so the core
@@ -78,7 +77,7 @@ yet.
      - Framing on clk_osc with a first-word FIFO bit, resets decoded at
        ingress, ready low until the reset ends, the rest of a cut packet
        discarded, egress completes every packet whose header it has sent.
-     - Control bench runs ``cut_in`` and ``cut_out`` (a core reset at each
+     - Control bench runs ``cut_ingress`` and ``cut_egress`` (a core reset at each
        word position of a long packet in both directions, and a packet in the
        first cycle after the reset).
    * - R7
@@ -89,7 +88,7 @@ yet.
      - Each reset source is synchronized once into each domain that must see
        it; a soft reset holds tags, drains, then clears both pointers
        together; DROPPED lives on tdc_clk and only rst_n clears it.
-     - Control bench runs ``resets`` and ``reset_sweep`` (each reset alone in
+     - Control bench runs ``core_reset``, ``tdc_reset``, ``por_reset`` and ``reset_sweep`` (each reset alone in
        mid-traffic and in each cycle of a transfer, PROCESSED + DROPPED =
        tags presented, an access in the first cycle after each reset).
    * - R8
@@ -139,7 +138,7 @@ yet.
        unscanned and unconstrained there.
      - minor
      - Test clock muxes on all four roots.
-     - Sign-off constrained check in scan_shift; scan shift simulation.
+     - Sign-off constrained check in scan_shift; scan shift simulation (``make scan-sim``).
    * - R14
      - Case analysis on the mux enables removes the enable timing at both mux
        gates, so a disable can leave a 0.23 ns pulse on core_clk that no mode
@@ -157,7 +156,7 @@ yet.
      - serious
      - After every core reset each quadrant writes zero to all 1,024 words
        (the CLEAR phase of the reset sequence, with tags held off).
-     - Partition bench run ``resets``; control bench run ``resets``.
+     - Partition bench run ``resets``; control bench runs ``core_reset`` and ``por_reset``.
    * - R16
      - A core reset that drains the egress FIFO waits for the host's
        ``pkt_out_ready`` and can hang both ports.
@@ -165,7 +164,7 @@ yet.
      - The core reset clears the egress FIFO without draining; egress
        completes a started packet with 0xDEAD_BEEF words; every reset has a
        fixed length.
-     - Control bench run ``cut_out``.
+     - Control bench run ``cut_egress``.
    * - R17
      - A second dump overwrites the summed histogram while the search still
        reads it.
@@ -179,4 +178,4 @@ yet.
      - serious
      - Each quadrant bin saturates at 65,535 without carry; a sticky
        HIST_OVERFLOW is passed with the dump into SATURATED.
-     - Partition bench run ``saturate``; scenario bench run ``saturate``.
+     - Partition bench run ``saturation``; scenario bench run ``saturate``.

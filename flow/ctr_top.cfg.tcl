@@ -57,4 +57,5 @@ set macro_hold_uncertainty 0.1
 # adjustments left 300 to 460 tracks of global overflow there.
 set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
+set partition_pin_diodes 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

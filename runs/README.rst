@@ -174,4 +174,15 @@ without fill. The records below the table give the cause and the fix.
      - 3 tracks
      - 0
      - 14,540 / 21,707
-     - `R13 <r13_clock_table.rst>`_
+     - `R13 <r05_shift_skew.rst>`_
+   * - R15
+     - 54dddbf
+     - both
+     - routed, signed off (partition)
+     - +0.383 (flat)
+     - 0
+     - +0.085 (flat)
+     - 1 track
+     - 0
+     - 14,515 / 21,933
+     - `R15 <r15_signoff.rst>`_

@@ -31,3 +31,14 @@ top die                2,676 x 2,026 um, band of 106 rows (400.7 um)
 
 The derivation is in the implementation plan (Derived sizes). From here on
 CI also runs the sign-off command's coverage check.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ==============================================
+change                                             reason
+=================================================  ==============================================
+partition clock gates also open during reset       top sign-off gatesim, silent run from random
+                                                   starts 2 and 3: the silent partition's
+                                                   snapshot bank kept its power-up value (R15)
+=================================================  ==============================================

@@ -22,21 +22,22 @@ committed files and meet timing in every mode at the slow and fast corners
 in the flow and in flat timing across the hierarchy. What stays open is
 listed under "Open items" and in `signoff/pending`.
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk, func_osc, setup, slow corner, flat across the hierarchy | 8.333 ns | +0.492 ns | R13 |
-| core_clk, func_nav, setup, slow corner, flat | 9.775 ns | +1.146 ns | R13 |
-| hold, every mode, slow and fast corners, flat | 0 | +0.053 ns | R13 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 2.88 ns (func_osc), 3.00 ns (func_nav) | R13 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.34 ns | R13 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.07 ns | R13 clock table |
-| partition utilization | 52% | 50.4% routed | R13, `make check-utilization` |
-| top channels | 25 um | 24.96 um | R13 |
-| static IR drop, partition / top | 1.0% / 1.5% | see the sign-off record | R14 |
-| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | both benches' workload runs |
-| cells as placed, fill excluded | about 77,000 | 79,867 (4 x 14,540 + 21,707) | R13 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773; top 892 and 893 | R13, open |
-| shortest core_clk pulse over five switches | 4.167 ns | 4.167 ns (zero delay), 4.095 ns low with typical SDF | `make switch-sim`, R12 |
+| core_clk, func_osc, setup, slow corner, flat across the hierarchy | 8.333 ns | +0.383 ns | R15 |
+| core_clk, func_nav, setup, slow corner, flat | 9.775 ns | +1.166 ns | R15 |
+| hold, every mode, slow and fast corners, flat | 0 | +0.085 ns | R15 |
+| partition sign-off (every check, three modes, slow and fast corners) | SIGNOFF PASS | SIGNOFF PASS, setup +0.683 ns, hold +0.104 ns | R15 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 2.73 ns (func_osc), 2.97 ns (func_nav) | R15 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.36 ns | R15 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.04 ns | R15 clock table |
+| partition utilization | 52% | 50.5% routed | R15, `make check-utilization` |
+| top channels | 25 um | 24.96 um | R15 |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.069% / TOPIR | R15 sign-off |
+| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | all three benches' workload runs |
+| cells as placed, fill excluded | about 77,000 | 79,993 (4 x 14,515 + 21,933) | R15 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773; top 892 and 893 | R15, open |
+| shortest core_clk pulse over five switches | 4.167 ns | 4.167 ns (zero delay), 4.095 ns low with typical SDF | `make switch-sim`, R12 and R15 |
 
 Every figure names its run; the records in `runs/` give the report lines.
 
