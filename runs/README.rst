@@ -186,3 +186,14 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,515 / 21,933
      - `R15 <r15_signoff.rst>`_
+   * - R16
+     - ff858fe
+     - top
+     - routed, SIGNOFF OPEN
+     - +0.558 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 1 track
+     - 0
+     - 22,505
+     - `R16 <r15_signoff.rst>`_

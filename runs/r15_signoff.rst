@@ -34,3 +34,12 @@ as in every earlier run. The top's whole run is in r15_signoff_ctr_top.txt.
 The top's DRC runs the kit's main rules only (``[decks] extra_rules =
 false``), as a release does over 10,000 cells; the partition's runs the
 extra rules as well.
+
+R16: with the 768 diodes beside the partitions' input pins the top's whole
+run passes antenna, and gives SIGNOFF OPEN with only the pending kill-gate
+item open (r16_signoff_ctr_top.txt): setup +0.558 ns, hold +0.093 ns,
+64.4 mW on the workload, IR drop 0.080% over the TopMetal2 supply pins,
+core_clk latency 3.52 ns, skew 0.21 ns at the top's registers, DRC (main
+rules) and LVS clean. The partition's run (r16_signoff_ctr_quad.txt) is the
+R15 one; R16 changed only the top. The die is 2,727 x 2,026 um, since the
+partition's outline follows its synthesized area.

@@ -14,16 +14,16 @@ ctr_quad,synth_cells,11013
 ctr_quad,timed_endpoints,27966
 ctr_quad,wire_length_um,850239
 ctr_top,bench_detections_per_kcycle,1000
-ctr_top,cell_area_um2,423024
+ctr_top,cell_area_um2,426903
 ctr_top,core_area_um2,5.4236e+06
 ctr_top,die_area_um2,5.52585e+06
 ctr_top,excepted_endpoints,992
 ctr_top,exceptions,19
-ctr_top,hold_slack_ns,0.103547
+ctr_top,hold_slack_ns,0.092722
 ctr_top,max_delays_ns,18.108
 ctr_top,period_ns,8.333
-ctr_top,power_mw,64.3775
-ctr_top,setup_slack_ns,0.408132
+ctr_top,power_mw,64.38
+ctr_top,setup_slack_ns,0.557971
 ctr_top,synth_cells,16080
 ctr_top,timed_endpoints,29058
-ctr_top,wire_length_um,2.25272e+06
+ctr_top,wire_length_um,2.25828e+06

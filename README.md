@@ -11,32 +11,36 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top, 2,676 x 2,026 um: the four partitions along the north, the
+The routed top (run R16), 2,727 x 2,026 um: the four partitions along the north, the
 band with the top logic and its two macros along the south, the keep-out at
 the south-east corner.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-committed files and meet timing in every mode at the slow and fast corners
-in the flow and in flat timing across the hierarchy. What stays open is
-listed under "Open items" and in `signoff/pending`.
+The design is **not signed off**. The partition gives SIGNOFF PASS (run R15).
+The top gives SIGNOFF OPEN (run R16): every check passes but `constrained`,
+whose one item is a fault of the sign-off command, pending with a reason
+starting `tool:`. Both levels are routed to GDS from the committed files and
+meet timing in every mode at the slow and fast corners, also in flat timing
+across the hierarchy. What stays open is listed under "Open items" and in
+`signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk, func_osc, setup, slow corner, flat across the hierarchy | 8.333 ns | +0.383 ns | R15 |
-| core_clk, func_nav, setup, slow corner, flat | 9.775 ns | +1.166 ns | R15 |
-| hold, every mode, slow and fast corners, flat | 0 | +0.085 ns | R15 |
+| core_clk, func_osc, setup, slow corner, flat across the hierarchy | 8.333 ns | +0.469 ns | R16 |
+| core_clk, func_nav, setup, slow corner, flat | 9.775 ns | +1.149 ns | R16 |
+| hold, every mode, slow and fast corners, flat | 0 | +0.085 ns | R16 |
 | partition sign-off (every check, three modes, slow and fast corners) | SIGNOFF PASS | SIGNOFF PASS, setup +0.683 ns, hold +0.104 ns | R15 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 2.73 ns (func_osc), 2.97 ns (func_nav) | R15 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.36 ns | R15 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.04 ns | R15 clock table |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `constrained` open (tool item); setup +0.558 ns, hold +0.093 ns, 64.4 mW | R16 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 2.81 ns (func_osc), 2.97 ns (func_nav) | R16 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.37 ns | R16 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.05 ns | R16 clock table |
 | partition utilization | 52% | 50.5% routed | R15, `make check-utilization` |
-| top channels | 25 um | 24.96 um | R15 |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.069% / TOPIR | R15 sign-off |
+| top channels | 25 um | 24.96 um | R16 |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.069% / 0.080%, fed over the supply pins | R15, R16 sign-off |
 | throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | all three benches' workload runs |
-| cells as placed, fill excluded | about 77,000 | 79,993 (4 x 14,515 + 21,933) | R15 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773; top 892 and 893 | R15, open |
+| cells as placed, fill excluded | about 77,000 | 80,565 (4 x 14,515 + 22,505, 768 diodes included) | R16 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773; top 892 and 893 | R16, open |
 | shortest core_clk pulse over five switches | 4.167 ns | 4.167 ns (zero delay), 4.095 ns low with typical SDF | `make switch-sim`, R12 and R15 |
 
 Every figure names its run; the records in `runs/` give the report lines.
