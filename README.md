@@ -82,10 +82,10 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels and the project's own checks (its steps were run one by one for R15 and R16, not yet as one command from a clean checkout) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the three modes' constraints for the chip top |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the three modes' constraints for the chip top (written, not yet run) |
 
 Make `build/` a link to a folder on a large disk before the first run.
 
