@@ -1,5 +1,5 @@
 include tools/ci.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
