@@ -35,10 +35,11 @@ QUAD_RUNS := \
   +test=registers +seed=10
 
 space := $(subst ,, )
-QUAD_RUN_COUNT := $(words $(subst |, ,$(subst $(space),_,$(QUAD_RUNS))))
-run_args = $(subst _, ,$(word $(1),$(subst |, ,$(subst $(space),_,$(QUAD_RUNS)))))
+QUAD_RUN_COUNT := $(words $(subst |, ,$(subst $(space),~,$(QUAD_RUNS))))
+# spaces inside a run stand as ~ while the list is split, since plusargs hold _
+run_args = $(subst ~, ,$(word $(1),$(subst |, ,$(subst $(space),~,$(QUAD_RUNS)))))
 
-.PHONY: bench-quad bench-quad-build bench-quad-run bench-quad-files
+.PHONY: bench-quad bench-quad-build bench-quad-run bench-quad-exec bench-quad-files
 
 $(QUAD_BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -59,7 +60,7 @@ bench-quad: bench-quad-build
 	@mkdir -p $(QUAD_BENCH_DIR)/logs
 	@start=$$(date +%s.%N); \
 	for n in $$(seq 1 $(QUAD_RUN_COUNT)); do echo $$n; done | \
-	  xargs -P 4 -I{} $(MAKE) -s -f tools/bench_quad.mk bench-quad-run RUN={}; \
+	  xargs -P 4 -I{} $(MAKE) -s -f tools/bench_quad.mk bench-quad-exec RUN={}; \
 	end=$$(date +%s.%N); \
 	for n in $$(seq 1 $(QUAD_RUN_COUNT)); do \
 	  log=$(QUAD_BENCH_DIR)/logs/run$$n.log; \
@@ -71,6 +72,11 @@ bench-quad: bench-quad-build
 	echo "sum of run times: $$sum s"
 
 bench-quad-run: bench-quad-build
+	@$(MAKE) -s -f tools/bench_quad.mk bench-quad-exec RUN=$(RUN)
+
+# one run of a built bench; without prerequisites, so that parallel runs do
+# not write the file list at once
+bench-quad-exec:
 	@mkdir -p $(QUAD_BENCH_DIR)/logs
 	@log=$(QUAD_BENCH_DIR)/logs/run$(RUN).log; \
 	echo "$(call run_args,$(RUN)) +period_ns=$(QUAD_BENCH_PERIOD)" > $$log.args; \
