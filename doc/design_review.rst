@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 writing it, each working concrete cases through it. Every fault they could
 show is listed here with its fix and the test or run that covers it. A
 second reading added cases R14 to R18. Every test and run named in the last
-column passes as of run R15 (runs/).
+column passes as of run R16 (runs/), on the RTL and on the routed
+netlists where the column names a netlist simulation.
 
 .. list-table::
    :header-rows: 1

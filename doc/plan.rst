@@ -162,8 +162,8 @@ core, width x height                         647.04 x 1,587.60 um
 partition outline                            657.60 x 1,602.72 um
 ===========================================  ===============
 
-The routed partition reaches 50.2% (run R10 in runs/). The top's die,
-2,676 x 2,026 um, is four partition widths, three channels of 24.96 um (the
+The routed partition reaches 50.5% (run R16 in runs/). The top's die,
+2,727 x 2,026 um in run R16, is four partition widths, three channels of 24.96 um (the
 track pitch's multiple nearest 25 um) and margins across, and the partition
 height plus a band of 106 rows (400.7 um) high.
 

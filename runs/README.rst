@@ -153,6 +153,17 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - --
      - `R10 <r10_test_mode_resets.rst>`_
+   * - R11
+     - uncommitted
+     - top
+     - routed, four-state reset sim failed
+     - --
+     - --
+     - --
+     - 2 tracks
+     - 0
+     - --
+     - `R11 <r10_test_mode_resets.rst>`_
    * - R12
      - 8e79137
      - both

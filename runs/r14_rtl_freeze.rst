@@ -25,8 +25,8 @@ Outlines derived at 52% partition utilization from this pass:
 item                   value
 =====================  ===============================================
 partition outline      657.60 x 1,602.72 um (core 647.04 x 1,587.60)
-partition utilization  50.4% routed (R13), 48.1% placed
-top die                2,676 x 2,026 um, band of 106 rows (400.7 um)
+partition utilization  50.5% routed (R16), 48.1% placed
+top die                2,727 x 2,026 um (R16), band of 106 rows (400.7 um)
 =====================  ===============================================
 
 The derivation is in the implementation plan (Derived sizes). From here on
