@@ -60,3 +60,7 @@ against = "pin"
 [[goal]]
 figure = "bench_detections_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5600000
