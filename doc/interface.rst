@@ -28,8 +28,8 @@ scan_clk           in     1       --          test clock, 25 MHz, scan shift onl
 rst_n              in     1       async       power-on reset, active low
 test_mode          in     1       static      1 in scan shift, 0 in functional modes
 scan_en            in     1       scan_clk    scan shift enable
-scan_in            in     20      scan_clk    scan chain inputs
-scan_out           out    20      scan_clk    scan chain outputs
+scan_in            in     21      scan_clk    scan chain inputs
+scan_out           out    21      scan_clk    scan chain outputs
 tdc_clk            in     1       --          tag clock forwarded by the TDC, 100 MHz
 tag_valid          in     4       tdc_clk     one bit per quadrant
 tag_time0..3       in     32      tdc_clk     time tag of quadrant 0 to 3
@@ -42,7 +42,7 @@ pkt_out_data       out    32      clk_osc
 =================  =====  ======  ==========  ===========================================
 
 Scan chains 0 to 15 belong to the partitions (chain ``4q+i`` is chain ``i``
-of quadrant ``q``), chains 16 to 19 to the top. Chain 0 of each partition
+of quadrant ``q``), chains 16 to 20 to the top. Chain 0 of each partition
 holds its tdc_clk registers.
 
 Time tags

@@ -5,8 +5,8 @@ module ctr_top (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out,
+  input  logic [20:0] scan_in,
+  output logic [20:0] scan_out,
 
   input  logic        tdc_clk,
   input  logic [3:0]  tag_valid,
@@ -64,7 +64,7 @@ module ctr_top (
   logic [3:0][31:0]      rd_data;
   logic [3:0][7:0]       stat_flags;
   logic [3:0][31:0]      unused_stat_tag_time;
-  logic [3:0]            unused_scan_in;
+  logic [4:0]            unused_scan_in;
 
   logic                  run;
   logic                  loop;
@@ -525,7 +525,7 @@ module ctr_top (
   );
 
   // top chains are stitched in layout
-  assign scan_out[19:16] = '0;
-  assign unused_scan_in  = scan_in[19:16];
+  assign scan_out[20:16] = '0;
+  assign unused_scan_in  = scan_in[20:16];
 
 endmodule

@@ -16,7 +16,7 @@ domain resets asserted directly by rst_n           random-start runs hit the for
                                                    before reset had reached the core domain
 STATUS_CLEAR latency stated                        control bench, nav_loss run
 reset synchronizer sources held off in test mode   scan shift simulation, top chains 16 and 19
-LAG_COUNT 24                                       scan budget, R03
+LAG_COUNT 24                                       block size, R03 (scan budget too)
 =================================================  ==============================================
 
 Outlines derived at 52% partition utilization from this pass:
@@ -41,4 +41,8 @@ change                                             reason
 partition clock gates also open during reset       top sign-off gatesim, silent run from random
                                                    starts 2 and 3: the silent partition's
                                                    snapshot bank kept its power-up value (R15)
+fifth top scan chain: scan_in and scan_out         check-floorplan: the top's four chains held
+widened from 20 to 21 bits, chain 20 at the top    892 and 893 flops against the plan's limit of
+                                                   800 a chain (3,571 top flops, R16); five top
+                                                   chains hold about 715 (R17)
 =================================================  ==============================================

@@ -43,8 +43,8 @@ module ctr_top_tb;
   // ports
   logic        clk_osc, clk_nav, tdc_clk, scan_clk, rst_n;
   logic        test_mode, scan_en;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
   logic [3:0]  tag_valid;
   logic [31:0] tag_time [4];
   logic        pkt_in_valid, pkt_in_ready;

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module scan_shifter #(
-  parameter int CHAINS = 20
+  parameter int CHAINS = 21
 ) (
   output logic              scan_clk,
   output logic [CHAINS-1:0] scan_in,
@@ -103,9 +103,9 @@ endmodule
 module scan_shift_top_tb;
 
   logic        scan_clk;
-  logic [19:0] scan_in, scan_out;
+  logic [20:0] scan_in, scan_out;
 
-  scan_shifter #(.CHAINS(20)) shifter (
+  scan_shifter #(.CHAINS(21)) shifter (
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)

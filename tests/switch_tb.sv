@@ -301,7 +301,7 @@ module switch_tb;
     .rst_n         (rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (20'd0),
+    .scan_in       (21'd0),
     .scan_out      (),
     .tag_valid     (tag_valid),
     .tag_time0     (tag_time[0]),

@@ -13,7 +13,7 @@ module xprop_tb;
   localparam logic [31:0] ID_VALUE = 32'h5E1C_0001;
 
   logic        clk_osc, clk_nav, tdc_clk, scan_clk, rst_n;
-  logic [19:0] scan_out;
+  logic [20:0] scan_out;
   logic        pkt_in_valid, pkt_in_ready;
   logic [31:0] pkt_in_data;
   logic        pkt_out_valid;
@@ -27,7 +27,7 @@ module xprop_tb;
     .rst_n         (rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (20'd0),
+    .scan_in       (21'd0),
     .scan_out      (scan_out),
     .tag_valid     (4'd0),
     .tag_time0     (32'd0),
@@ -66,7 +66,7 @@ module xprop_tb;
   bit     watching;
   int     watched_cycles, data_words, read_data_words;
   int     unknown_ready, unknown_valid, unknown_data;
-  int     unknown_scan [20];
+  int     unknown_scan [21];
   logic [31:0] received [4];
 
   always @(negedge clk_osc) begin
@@ -74,7 +74,7 @@ module xprop_tb;
       watched_cycles++;
       if ($isunknown(pkt_in_ready)) unknown_ready++;
       if ($isunknown(pkt_out_valid)) unknown_valid++;
-      for (int c = 0; c < 20; c++)
+      for (int c = 0; c < 21; c++)
         if ($isunknown(scan_out[c])) unknown_scan[c]++;
       if (pkt_out_valid === 1'b1) begin
         if ($isunknown(pkt_out_data)) unknown_data++;
@@ -147,7 +147,7 @@ module xprop_tb;
     $display("%s xprop READ_DATA of ID: %08h %08h %08h", verdict(data_words == 3
              && received[0] === 32'h8202_0000 && received[1] === 32'h0 && received[2] === ID_VALUE),
              received[0], received[1], received[2]);
-    for (int c = 0; c < 20; c++)
+    for (int c = 0; c < 21; c++)
       $display("%s xprop scan_out[%0d]: %0d unknown in %0d cycles", verdict(unknown_scan[c] == 0), c,
                unknown_scan[c], watched_cycles);
     $display("XPROP DONE at %0.3f us", $realtime / 1000.0);
