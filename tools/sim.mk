@@ -39,7 +39,8 @@ define scan_level
 	$(PYTHON) scripts/scan_sim.py check --level $(1) $(4) --out $(5) --log $(5)/sim.log --netlists $(3) || status=1
 endef
 
-.PHONY: scan-sim xprop-sim switch-sim netsim scan-sim-selftest xprop-sim-selftest switch-sim-selftest netsim-selftest
+.PHONY: scan-sim xprop-sim switch-sim switch-sim-doc netsim scan-sim-selftest xprop-sim-selftest switch-sim-selftest \
+  netsim-selftest
 
 scan-sim:
 	@mkdir -p $(NETSIM_DIR)/scan_quad $(NETSIM_DIR)/scan_top; status=0; \
@@ -53,55 +54,83 @@ xprop-sim:
 	@$(NETSIM) -f $(NETSIM_DIR)/xprop/files.f --top xprop_tb > $(NETSIM_DIR)/xprop/sim.log 2>&1 || true
 	@$(PYTHON) scripts/netsim_check.py xprop --log $(NETSIM_DIR)/xprop/sim.log --netlists $(QUAD_NETLIST) $(TOP_NETLIST)
 
-# The timed runs take their delays from the routed DEFs at the typical corner.
-# OpenROAD cannot read the router's database, so the DEF is extracted again.
-# Its SDF leaves the typical value of each triple empty, so the runs take max.
+# benches of the switch runs
+SCENARIO_TB ?= tb/ctr_top_tb.sv
+SWITCH_TB ?= tests/switch_tb.sv
+TIMED_TOP ?= tests/timed_top.sv
+
+# The timed runs take their delays at the slow and the fast corner from SDF
+# that the router's timer writes from the final parasitics, as flat timing
+# reads them, and the corner's Liberty views. Each SDF holds one corner and
+# leaves the typical value of each triple empty, so the runs take max.
 SDF_DIR := $(NETSIM_DIR)/switch_sdf
-SDF_CORNER ?= typ
+SDF_CORNERS ?= slow fast
 # The partitions take their own SDF, so the top's SDF must not time them again
 # at their pins. That leaves the top's wires into the partition pins unannotated.
-sdf_of = +define+NETLIST=dut.routed -sdf_macro none -sdf max:$(1).dut.routed=$(SDF_DIR)/ctr_top.sdf \
-  $(foreach q,0 1 2 3,-sdf max:$(1).dut.routed.u_quad$(q)=$(SDF_DIR)/ctr_quad.sdf)
-OPENROAD_SDF = timeout $(NETSIM_WALL) taskset -c $(NETSIM_CPUS) openroad -exit -no_init scripts/write_sdf.tcl
+# $(call sdf_of,BENCH_TOP,CORNER)
+sdf_of = +define+NETLIST=dut.routed -sdf_macro none -sdf max:$(1).dut.routed=$(SDF_DIR)/ctr_top_$(2).sdf \
+  $(foreach q,0 1 2 3,-sdf max:$(1).dut.routed.u_quad$(q)=$(SDF_DIR)/ctr_quad_$(2).sdf)
+SDF_WRITER = timeout $(NETSIM_WALL) taskset -c $(NETSIM_CPUS) $(LAYPNR) -threads $(NETSIM_THREADS) -no_init -exit \
+  $(CURDIR)/scripts/write_sdf.tcl
 
-# A level's netlist and DEF are copied together, and must come from one run of
-# the final stage, since the layout may be rewritten while this runs.
+# A level's netlist and DEF must come from one run of the final stage, since
+# the layout may be rewritten while this runs; the parasitics were extracted
+# from that DEF.
 define sdf_views
-	mkdir -p $(SDF_DIR); { \
+	rm -rf $(SDF_DIR); mkdir -p $(SDF_DIR); { \
 	for level in $(QUAD_DIR)/final $(TOP_DIR)/final; do \
 	  if [ ! -f $$level.v ] || [ ! -f $$level.def ]; then echo "FAIL switch SDF: no routed $$level.v and $$level.def"; \
 	  elif [ $$(( $$(stat -c %Y $$level.v) - $$(stat -c %Y $$level.def) )) -gt 10 ] \
 	      || [ $$(( $$(stat -c %Y $$level.def) - $$(stat -c %Y $$level.v) )) -gt 10 ]; then \
 	    echo "FAIL switch SDF: $$level.v and $$level.def come from different runs"; fi; \
 	done; \
-	cp $(QUAD_DIR)/final.v $(QUAD_DIR)/final.def $(SDF_DIR)/ || true; \
-	sed 's/^module ctr_top (/module ctr_top_routed (/' $(TOP_DIR)/final.v > $(SDF_DIR)/ctr_top_routed.v || true; \
-	cp $(TOP_DIR)/final.def $(SDF_DIR)/ctr_top.def || true; \
-	CORNER=$(SDF_CORNER) DEF=$(SDF_DIR)/final.def OUT=$(SDF_DIR)/ctr_quad \
-	  $(OPENROAD_SDF) > $(SDF_DIR)/ctr_quad.log 2>&1 || echo "FAIL switch SDF: no SDF of ctr_quad, see $(SDF_DIR)/ctr_quad.log"; \
-	CORNER=$(SDF_CORNER) DEF=$(SDF_DIR)/ctr_top.def OUT=$(SDF_DIR)/ctr_top BLOCK_LEF=$(QUAD_DIR)/ctr_quad.lef \
-	  BLOCK_LIB=$(QUAD_DIR)/ctr_quad_$(SDF_CORNER).lib \
-	  $(OPENROAD_SDF) > $(SDF_DIR)/ctr_top.log 2>&1 || echo "FAIL switch SDF: no SDF of ctr_top, see $(SDF_DIR)/ctr_top.log"; \
+	cp $(QUAD_DIR)/final.v $(SDF_DIR)/ctr_quad.v || true; \
+	cp $(TOP_DIR)/final.v $(SDF_DIR)/ctr_top.v || true; \
+	sed 's/^module ctr_top (/module ctr_top_routed (/' $(SDF_DIR)/ctr_top.v > $(SDF_DIR)/ctr_top_routed.v || true; \
+	for corner in $(SDF_CORNERS); do \
+	  for level in ctr_quad:$(QUAD_DIR) ctr_top:$(TOP_DIR); do \
+	    design=$${level%%:*}; \
+	    env DESIGN=$$design BUILD_DIR=$(abspath $(SDF_DIR)) QUAD_DIR=$(abspath $(QUAD_DIR)) THREADS=$(NETSIM_THREADS) \
+	      CORNER=$$corner NETLIST=$(SDF_DIR)/$$design.v LAYOUT_DIR=$${level#*:} SPEF_DIR=$(CHECK_DIR)/parasitics \
+	      SIGNOFF_DIR=$(SIGNOFF_DIR) OUT=$(SDF_DIR)/$${design}_$$corner.sdf \
+	      $(SDF_WRITER) > $(SDF_DIR)/$${design}_$$corner.log 2>&1 \
+	      || echo "FAIL switch SDF: no SDF of $$design at $$corner, see $(SDF_DIR)/$${design}_$$corner.log"; \
+	  done; \
+	done; \
 	} > $(SDF_DIR)/views.txt 2>&1
 endef
 
 # the scenario bench's switch case with the monitor as a second top, then the
-# clk_nav stops, at zero delay and again with the routed delays
-switch-sim:
-	@$(call netsim_files,$(NETSIM_DIR)/switch/files.f,$(QUAD_NETLIST) $(TOP_NETLIST) tb/ctr_top_tb.sv tests/switch_tb.sv)
-	@$(NETSIM) -f $(NETSIM_DIR)/switch/files.f --top ctr_top_tb --top switch_scenario_probe \
-	  +test=switch +period_ns=8.333 > $(NETSIM_DIR)/switch/scenario.log 2>&1 || true
-	@$(NETSIM) -f $(NETSIM_DIR)/switch/files.f --top switch_tb > $(NETSIM_DIR)/switch/nav_stop.log 2>&1 || true
-	@$(call sdf_views)
-	@$(call netsim_files,$(SDF_DIR)/files.f,$(SDF_DIR)/final.v $(SDF_DIR)/ctr_top_routed.v tests/timed_top.sv \
-	  tb/ctr_top_tb.sv tests/switch_tb.sv)
-	@$(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top ctr_top_tb --top switch_scenario_probe $(call sdf_of,ctr_top_tb) \
-	  -tchk_report $(SDF_DIR)/checks_scenario.txt +test=switch +period_ns=8.333 > $(SDF_DIR)/scenario.log 2>&1 || true
-	@$(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top switch_tb $(call sdf_of,switch_tb) -tchk_report $(SDF_DIR)/checks_nav_stop.txt \
-	  > $(SDF_DIR)/nav_stop.log 2>&1 || true
-	@$(PYTHON) scripts/netsim_check.py switch --log $(NETSIM_DIR)/switch/scenario.log \
-	  --nav-log $(NETSIM_DIR)/switch/nav_stop.log --netlists $(QUAD_NETLIST) $(TOP_NETLIST) \
-	  --sdf-dir $(SDF_DIR) --sdf-netlists $(QUAD_DIR)/final.v $(TOP_DIR)/final.v
+# clk_nav stops, at zero delay and again with the routed delays of each corner
+# $(call switch_sim,CHECK_OPTIONS)
+define switch_sim
+@$(call netsim_files,$(NETSIM_DIR)/switch/files.f,$(QUAD_NETLIST) $(TOP_NETLIST) $(SCENARIO_TB) $(SWITCH_TB))
+@$(NETSIM) -f $(NETSIM_DIR)/switch/files.f --top ctr_top_tb --top switch_scenario_probe \
+  +test=switch +period_ns=8.333 > $(NETSIM_DIR)/switch/scenario.log 2>&1 || true
+@$(NETSIM) -f $(NETSIM_DIR)/switch/files.f --top switch_tb > $(NETSIM_DIR)/switch/nav_stop.log 2>&1 || true
+@$(call sdf_views)
+@$(call netsim_files,$(SDF_DIR)/files.f,$(SDF_DIR)/ctr_quad.v $(SDF_DIR)/ctr_top_routed.v $(TIMED_TOP) \
+  $(SCENARIO_TB) $(SWITCH_TB))
+@for corner in $(SDF_CORNERS); do mkdir -p $(SDF_DIR)/$$corner; \
+  $(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top ctr_top_tb --top switch_scenario_probe $(call sdf_of,ctr_top_tb,$$corner) \
+    -tchk_report $(SDF_DIR)/$$corner/checks_scenario.txt +test=switch +period_ns=8.333 \
+    > $(SDF_DIR)/$$corner/scenario.log 2>&1 || true; \
+  $(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top switch_tb $(call sdf_of,switch_tb,$$corner) \
+    -tchk_report $(SDF_DIR)/$$corner/checks_nav_stop.txt > $(SDF_DIR)/$$corner/nav_stop.log 2>&1 || true; \
+done
+@$(PYTHON) scripts/netsim_check.py switch --log $(NETSIM_DIR)/switch/scenario.log \
+  --nav-log $(NETSIM_DIR)/switch/nav_stop.log --netlists $(QUAD_NETLIST) $(TOP_NETLIST) \
+  --sdf-dir $(SDF_DIR) --sdf-corners $(SDF_CORNERS) --sdf-netlists $(QUAD_DIR)/final.v $(TOP_DIR)/final.v $(1)
+endef
+
+switch-sim: $(SPEFS)
+	$(call switch_sim)
+
+# The document names the run, given as RUN=R17, and the commit of the scripts.
+switch-sim-doc: $(SPEFS)
+	@[ -n "$(RUN)" ] || { echo "switch-sim-doc: name the run of the netlists, e.g. RUN=R17"; exit 1; }
+	$(call switch_sim,--doc doc/clock_switch.rst --run $(RUN) --commit $$(git rev-parse --short HEAD) \
+	  --target "make switch-sim-doc")
 
 netsim: scan-sim xprop-sim switch-sim
 
@@ -137,7 +166,7 @@ switch-sim-selftest:
 	@mkdir -p $(NETSIM_DIR)/switch_bad
 	@$(PYTHON) tests/cases/switch_bad/damage.py $(TOP_NETLIST) $(NETSIM_DIR)/switch_bad/ctr_top.v
 	@$(call netsim_files,$(NETSIM_DIR)/switch_bad/files.f,$(QUAD_NETLIST) $(NETSIM_DIR)/switch_bad/ctr_top.v \
-	  tb/ctr_top_tb.sv tests/switch_tb.sv)
+	  $(SCENARIO_TB) $(SWITCH_TB))
 	@$(NETSIM) -f $(NETSIM_DIR)/switch_bad/files.f --top ctr_top_tb --top switch_scenario_probe \
 	  +test=switch +period_ns=8.333 > $(NETSIM_DIR)/switch_bad/scenario.log 2>&1 || true
 	@$(NETSIM) -f $(NETSIM_DIR)/switch_bad/files.f --top switch_tb > $(NETSIM_DIR)/switch_bad/nav_stop.log 2>&1 || true
