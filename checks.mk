@@ -3,11 +3,12 @@
 CHECK_DIR ?= build/checks
 SIGNOFF_DIR ?= build/signoff
 CHECK_CORNERS := slow fast
-CLOCK_MODES := func_osc func_nav
+CLOCK_MODES := $(MODES)
 FLAT_SCENES = $(foreach m,$(MODES),$(foreach c,$(CHECK_CORNERS),$(m)_$(c)))
 CLOCK_SCENES = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CHECK_CORNERS),$(m)_$(c)))
 
-.PHONY: flat-timing flat-timing-selftest clock-table clock-table-selftest check-utilization check-utilization-selftest
+.PHONY: flat-timing flat-timing-selftest clock-table clock-table-doc clock-table-selftest check-utilization \
+  check-utilization-selftest
 
 # parasitics of each level's final layout
 # $(call parasitics,DESIGN,DIR,EXTRA_INPUTS)
@@ -78,33 +79,45 @@ flat-timing-selftest: $(SPEFS)
 	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "flat timing rejected $(FLAT_BAD) for each defect"; \
 	else echo "flat timing did not reject $(FLAT_BAD) as it should (exit $$status)"; exit 1; fi
 
-# clock arrivals of the flat design at the slow and fast corner, and the table
-# $(call clock_table,OUT_DIR,SDC_DIR)
+# clock arrivals of the flat design in every mode at the slow and fast corner, and the table
+# $(call clock_table,OUT_DIR,SDC_DIR[,TABLE_OPTIONS])
 define clock_table
-$(call flat_sessions,clock_arrivals.tcl,$(1),$(CLOCK_SCENES),$(2),$(CHECK_DIR)/parasitics,$(SIGNOFF_DIR),tsv); \
-$(PYTHON) scripts/clock_table.py --out $(1).rst $(foreach s,$(CLOCK_SCENES),$(1)/$(s).tsv)
+start=$$(date +%s); $(call flat_sessions,clock_arrivals.tcl,$(1),$(CLOCK_SCENES),$(2),$(CHECK_DIR)/parasitics,$(SIGNOFF_DIR),tsv); \
+status=0; $(PYTHON) scripts/clock_table.py --out $(1).rst $(3) $(foreach s,$(CLOCK_SCENES),$(1)/$(s).tsv) || status=$$?; \
+echo "clock table: $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
 clock-table: $(SPEFS)
 	@$(call clock_table,$(CHECK_DIR)/clock_table,$(SDC_DIR))
 
-# The bad case puts ideal latencies on a few sinks of the current layouts.
+# The document names the run, given as RUN=R17, and the commit of the scripts.
+clock-table-doc: $(SPEFS)
+	@[ -n "$(RUN)" ] || { echo "clock-table-doc: name the run of the layouts, e.g. RUN=R17"; exit 1; }
+	@$(call clock_table,$(CHECK_DIR)/clock_table,$(SDC_DIR),--doc doc/clock_table.rst --run $(RUN) \
+	  --commit $$(git rev-parse --short HEAD) --target "make clock-table-doc")
+
+# The bad case puts ideal latencies on a few sinks of the current layouts in
+# the functional modes, and on one partition's tdc_clk pin in scan_shift.
 CLOCK_BAD := tests/cases/clock_table_bad
 CLOCK_BAD_DIR := $(CHECK_DIR)/clock_table_bad
 
 clock-table-selftest: $(SPEFS)
 	@rm -rf $(CLOCK_BAD_DIR); mkdir -p $(CLOCK_BAD_DIR)/constraints/ctr_top
 	@cp $(SDC_DIR)/ctr_top/*.sdc $(CLOCK_BAD_DIR)/constraints/ctr_top/
-	@for mode in $(CLOCK_MODES); do cat $(CLOCK_BAD)/extra.sdc >> $(CLOCK_BAD_DIR)/constraints/ctr_top/$$mode.sdc; done
+	@for mode in func_osc func_nav; do cat $(CLOCK_BAD)/extra.sdc >> $(CLOCK_BAD_DIR)/constraints/ctr_top/$$mode.sdc; done
+	@cat $(CLOCK_BAD)/shift.sdc >> $(CLOCK_BAD_DIR)/constraints/ctr_top/scan_shift.sdc
 	@status=0; ( $(call clock_table,$(CLOCK_BAD_DIR)/out,$(CLOCK_BAD_DIR)/constraints) ) \
 	  > $(CLOCK_BAD_DIR)/check.txt 2>&1 || status=$$?; cat $(CLOCK_BAD_DIR)/check.txt; missing=0; \
 	for reason in "FAIL core_clk insertion [0-9.]+ ns in func_osc at slow, over 5.1 ns" \
 	    "FAIL core_clk skew [0-9.]+ ns in func_nav at fast, over 0.7 ns" \
 	    "FAIL tdc_clk skew [0-9.]+ ns in func_osc at slow, over 0.5 ns" \
-	    "FAIL u_quad1/u_hist.u_hist_low.u_macro is clocked [0-9.]+ ns after its DOUT capture flops in func_nav at slow"; do \
+	    "FAIL u_quad1/u_hist.u_hist_low.u_macro is clocked [0-9.]+ ns after its DOUT capture flops in func_nav at slow" \
+	    "FAIL scan_clk reaches the tdc_clk pin of u_quad2 [0-9.]+ ns after its core_clk pin in scan_shift at slow, over 0.35 ns" \
+	    "FAIL scan_clk reaches the tdc_clk pin of u_quad2 [0-9.]+ ns after its core_clk pin in scan_shift at fast, over 0.35 ns"; do \
 	  grep -qE -- "$$reason" $(CLOCK_BAD_DIR)/check.txt || { echo "not reported: $$reason"; missing=1; }; \
 	done; \
 	if grep -E 'FAIL .*u_quad[023]/.*_macro' $(CLOCK_BAD_DIR)/check.txt; then echo "an undamaged macro was reported"; missing=1; fi; \
+	if grep -E '^FAIL .*_macro .*in scan_shift' $(CLOCK_BAD_DIR)/check.txt; then echo "a macro was reported in scan_shift"; missing=1; fi; \
 	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "the clock table rejected $(CLOCK_BAD) for each defect"; \
 	else echo "the clock table did not reject $(CLOCK_BAD) as it should (exit $$status)"; exit 1; fi
 

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+) (.*)$")
@@ -25,7 +26,7 @@ def results(log, run, done, wanted):
 
 def xprop(args):
     wanted = ["reset sequence:", "pkt_in_ready:", "pkt_out_valid:", "pkt_out_data:",
-              "READ_DATA of ID:"] + [f"scan_out[{c}]:" for c in range(20)]
+              "READ_DATA of ID:"] + [f"scan_out[{c}]:" for c in range(21)]
     return results(args.log, "xprop", "XPROP DONE", wanted)
 
 
@@ -52,20 +53,191 @@ def switch_runs(log, nav_log, label):
     return [re.sub(r"^(PASS|FAIL) (switch|nav_stop) ", rf"\1 \2{label} ", line) for line in found]
 
 
+PULSES = re.compile(r"^(PASS|FAIL) (\w+) pulses: shortest high ([\d.]+) ns, shortest low ([\d.]+) ns in \d+ core "
+                    r"clock cycles, limit ([\d.]+) ns \(([\d.]+) ns rise and fall delay difference\), (\d+) shorter")
+SWITCHES = re.compile(r"^(PASS|FAIL) (\w+) switches: (\d+) source changes of the core clock seen, (\d+) expected")
+QUADRANT = re.compile(r"^(PASS|FAIL) (\w+) quadrant (\d): tags presented (\d+), processed (\d+), dropped (\d+)")
+TELEMETRY = re.compile(r"^(PASS|FAIL) (\w+) telemetry: (.*)$")
+HALF_OSC_NS = 4.167
+ANNOTATION = re.compile(r"^\[sdf\] (\S+) \(\w+, scope (\S+)\): cells (\d+)/(\d+) matched \((\d+) not found.*?"
+                        r"IOPATH \d+ \((\d+) applied\).*?parse errors (\d+)")
+PARTITIONS = [f"u_quad{q}" for q in range(4)]
+# Both benches have released rst_n by then, the switch bench after 24 clk_osc
+# cycles and the clk_nav stop bench after 100 ns.
+RESET_PS = 250000
+
+
+def timing_checks(report):
+    """Time in ps and instance below the netlist of every violation listed."""
+    lines = report.read_text().splitlines()
+    if not lines or not lines[0].startswith("t\tinstance"):
+        raise ValueError(f"{report}: no header")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        rows.append((int(fields[0]), re.sub(r"^\w+\.dut\.routed\.", "", fields[1])))
+    return rows
+
+
+def annotation(log, run, bench):
+    """A FAIL unless the top and each partition copy took its SDF."""
+    path = Path(log)
+    text = path.read_text(errors="replace") if path.exists() else ""
+    scopes = {match.group(2): match for match in (ANNOTATION.match(line) for line in text.splitlines()) if match}
+    found = []
+    top = f"{bench}.dut.routed"
+    for scope in [top] + [f"{top}.{copy}" for copy in PARTITIONS]:
+        match = scopes.get(scope)
+        if not match:
+            found.append(f"FAIL {run} SDF: no annotation of {scope}, see {log}")
+            continue
+        missing, applied, errors = int(match.group(5)), int(match.group(6)), int(match.group(7))
+        # the top's SDF names the partition copies, which take their own
+        allowed = len(PARTITIONS) if scope == top else 0
+        if errors or not applied or missing > allowed:
+            found.append(f"FAIL {run} SDF: {scope} took {match.group(3)} of {match.group(4)} cells and "
+                         f"{applied} delays, {errors} parse errors, see {log}")
+    return found
+
+
 def switch(args):
+    runs = [("zero delay", "")]
     found = switch_runs(args.log, args.nav_log, "")
     found.append("note: at zero delay the pulse widths leave out the cell delays")
+    checks = []
     if args.sdf_dir:
         folder = Path(args.sdf_dir)
-        found.append("timed runs with SDF from the routed DEFs: " + " ".join(args.sdf_netlists))
+        if not args.sdf_corners:
+            found.append("FAIL switch SDF: no corner named")
+        found.append("timed runs with SDF from the final parasitics: " + " ".join(args.sdf_netlists))
         views = folder / "views.txt"
         found += [line for line in views.read_text().splitlines() if line.startswith("FAIL")] if views.exists() \
             else [f"FAIL switch SDF: {views} missing"]
-        found += switch_runs(folder / "scenario.log", folder / "nav_stop.log", "_sdf")
-        for report in sorted(folder.glob("checks_*.txt")):
-            rows = len(report.read_text().splitlines()) - 1
-            found.append(f"note: timing checks are not judged, {max(rows, 0)} violations listed in {report}")
+        for corner in args.sdf_corners:
+            runs.append((f"SDF, {corner} corner", f"_{corner}"))
+            found += switch_runs(folder / corner / "scenario.log", folder / corner / "nav_stop.log", f"_{corner}")
+            found += annotation(folder / corner / "scenario.log", f"switch_{corner}", "ctr_top_tb")
+            found += annotation(folder / corner / "nav_stop.log", f"nav_stop_{corner}", "switch_tb")
+            for bench in ("scenario", "nav_stop"):
+                report = folder / corner / f"checks_{bench}.txt"
+                if not report.exists():
+                    found.append(f"FAIL switch SDF: no timing check report {report}")
+                    continue
+                try:
+                    rows = timing_checks(report)
+                except (ValueError, IndexError):
+                    found.append(f"FAIL switch SDF: unreadable timing check report {report}")
+                    continue
+                checks.append((bench, corner, rows))
+                found.append(f"note: timing checks are not judged, {len(rows)} violations listed in {report}")
+    if args.doc:
+        Path(args.doc).write_text(switch_doc(args, runs, found, checks))
+        found.append(f"note: figures written to {args.doc}")
     return found
+
+
+def switch_doc(args, runs, found, checks):
+    """The pulse and detection figures of every run as RST."""
+    figures = {}
+    for line in found:
+        for kind, pattern in (("pulses", PULSES), ("switches", SWITCHES), ("quadrant", QUADRANT),
+                              ("telemetry", TELEMETRY)):
+            match = pattern.match(line)
+            if match:
+                figures.setdefault((match.group(2), kind), []).append(match.groups())
+
+    pulse_rows, count_rows = [], []
+    for delays, label in runs:
+        for bench, run in (("switch case", "switch"), ("clk_nav stops", "nav_stop")):
+            name = run + label
+            pulses = figures.get((name, "pulses"))
+            if pulses:
+                verdict, _, high, low, limit, difference, shorter = pulses[0]
+                pulse_rows.append([bench, delays, high, low, f"{HALF_OSC_NS:.3f}", difference, limit, shorter, verdict])
+            else:
+                pulse_rows.append([bench, delays] + ["--"] * 6 + ["FAIL"])
+            quadrants = sorted(figures.get((name, "quadrant"), []), key=lambda groups: groups[2])
+            switches = figures.get((name, "switches"))
+            telemetry = figures.get((name, "telemetry"))
+            good = len(quadrants) == 4 and all(groups[0] == "PASS" for groups in quadrants + (switches or [])) \
+                and bool(switches) and (run != "switch" or (telemetry and telemetry[0][0] == "PASS"))
+            count_rows.append([
+                bench, delays,
+                f"{switches[0][2]} of {switches[0][3]}" if switches else "--",
+                " / ".join(groups[3] for groups in quadrants) or "--",
+                " / ".join(groups[4] for groups in quadrants) or "--",
+                " / ".join(groups[5] for groups in quadrants) or "--",
+                "equal" if telemetry and telemetry[0][0] == "PASS" else "not compared" if run != "switch" else "differ",
+                "PASS" if good else "FAIL"])
+
+    def table(title, header, rows):
+        widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+        rule = "   " + "  ".join("=" * width for width in widths)
+        lines = [f".. table:: {title}", "", rule,
+                 "   " + "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip(), rule]
+        lines += ["   " + "  ".join(f"{str(text):<{width}}" for text, width in zip(row, widths)).rstrip()
+                  for row in rows]
+        return lines + [rule, ""]
+
+    def paragraph(text):
+        return textwrap.wrap(" ".join(text.split()), 78) + [""]
+
+    corners = " and ".join(args.sdf_corners) if args.sdf_corners else "no"
+    lines = [f".. Generated by scripts/netsim_check.py through {args.target} RUN={args.run}, from run {args.run} "
+             f"at commit {args.commit}; do not edit.", "", "Clock switch simulation", "=" * 23, ""]
+    lines += paragraph(
+        "core_clk is clk_osc or clk_nav, chosen by the glitch-free mux at the top. Each source's gate closes and "
+        "opens on that source's falling edge, so no core_clk pulse may be shorter than the shorter half period of "
+        f"the two sources, half a clk_osc period ({HALF_OSC_NS} ns).")
+    lines += paragraph(
+        f"The figures are those of the routed netlists of run {args.run}, simulated with the benches of commit "
+        f"{args.commit} in four states from an unknown start. The scenario bench's switch case switches core_clk "
+        "five times under traffic on all four quadrants and compares every TELEMETRY packet and read response "
+        "with the reference model. A second bench stops clk_nav high and then low while it drives the core, and "
+        "core_clk must fall back to clk_osc. A monitor on the mux output (u_clkrst.u_clock_mux.u_merge) measures "
+        "every core_clk pulse after reset and counts the tags presented to each quadrant against its PROCESSED "
+        "and DROPPED counters, which must add up to them. In the switch case no tag may be dropped.")
+    lines += paragraph(
+        f"Each bench runs at zero delay and with SDF at the {corners} corners. The SDF of each level is written "
+        "from the parasitics of its final layout and the corner's Liberty views, the partition's own timing view "
+        "among them for the top, and each partition copy takes the partition's SDF. With cell delays every pulse "
+        "of a steady source is shortened by the difference of its rise and fall delay from the source pin to the "
+        "mux output. The monitor measures that difference on steady cycles of both sources and takes it, and one "
+        "step of the 1 ps precision, off the limit.")
+    lines += ["Pulses", "------", ""]
+    lines += table("shortest core_clk pulses at the mux output (ns)",
+                   ["bench", "delays", "high", "low", "half clk_osc", "rise-fall", "limit", "shorter", "result"],
+                   pulse_rows)
+    lines += ["Detections", "----------", ""]
+    lines += paragraph("Tags are given for quadrants 0 to 3 in turn.")
+    lines += table("source changes and tags of each quadrant",
+                   ["bench", "delays", "switches", "presented", "processed", "dropped", "model", "result"],
+                   count_rows)
+    if checks:
+        table_rows, others = [], {}
+        for bench, corner, rows in checks:
+            name = "switch case" if bench == "scenario" else "clk_nav stops"
+            later = [instance for time, instance in rows if time >= RESET_PS]
+            synchronizers = [instance for instance in later if "_sync" in instance]
+            rest = [instance for instance in later if "_sync" not in instance]
+            for instance in rest:
+                others.setdefault(instance, []).append(f"{name} at {corner}")
+            table_rows.append([name, corner, len(rows), len(rows) - len(later), len(synchronizers), len(rest)])
+        lines += ["Timing checks", "-------------", ""]
+        lines += paragraph(
+            "The cell models' timing checks are listed in each run's folder, not judged. Violations before "
+            f"{RESET_PS / 1e6:g} us fall in the start from an unknown state and the reset, which both benches "
+            "release by then. Synchronizer stages are the registers whose names hold _sync.")
+        lines += table("timing check violations listed",
+                       ["bench", "corner", "all", "before reset ends", "synchronizers", "elsewhere"], table_rows)
+        if others:
+            lines += paragraph("After the reset the violations elsewhere fall on " + ", ".join(
+                f"{instance} ({len(runs)} in {', '.join(sorted(set(runs)))})"
+                for instance, runs in sorted(others.items())[:10]) + ".")
+    faults = [line[len("FAIL "):] for line in found if line.startswith("FAIL")]
+    lines += ["Faults", "------", ""]
+    lines += [f"- {fault}" for fault in faults] + [""] if faults else ["None.", ""]
+    return "\n".join(lines)
 
 
 def main():
@@ -76,7 +248,14 @@ def main():
     parser.add_argument("--netlists", nargs="*", default=[])
     parser.add_argument("--sdf-dir")
     parser.add_argument("--sdf-netlists", nargs="*", default=[])
+    parser.add_argument("--sdf-corners", nargs="*", default=[])
+    parser.add_argument("--doc", help="RST figures of the switch runs, which name the run")
+    parser.add_argument("--run", default="")
+    parser.add_argument("--commit", default="")
+    parser.add_argument("--target", default="make switch-sim")
     args = parser.parse_args()
+    if args.doc and not (args.run and args.commit):
+        parser.error("--doc needs --run and --commit")
     if args.netlists:
         print("netlists: " + " ".join(args.netlists))
     found = xprop(args) if args.run == "xprop" else switch(args)

@@ -1,28 +1,52 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [info script]] ../flow/common.tcl]
+set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
-array set cells {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set srams {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist}
 
-set_thread_count 4
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+# Liberty of the corner, with the partition's own timing view at the top
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$srams($corner).lib
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells($corner).lib
-if {[info exists ::env(BLOCK_LEF)]} {
-  read_lef $::env(BLOCK_LEF)
-  read_liberty $::env(BLOCK_LIB)
+foreach {block dir} $blocks {
+  read_liberty $dir/${block}_$corner.lib
 }
-read_def $::env(DEF)
+read_verilog $::env(NETLIST)
+link_design $design
 
-# extraction, then the delays on the extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT).spef
-read_spef $::env(OUT).spef
-write_sdf -divider . $::env(OUT).sdf
+# the final parasitics as flat timing takes them, a sign-off run's of the
+# corner where newer than the layout and the checks' own extraction otherwise
+set spef $::env(SPEF_DIR)/$design.spef
+foreach file [lsort [glob -nocomplain $::env(SIGNOFF_DIR)/$design/parasitics/$corner*.spef]] {
+  if {[file mtime $file] > [file mtime $::env(LAYOUT_DIR)/final.def]} {
+    set spef $file
+    break
+  }
+}
+puts "write_sdf: $design at $corner with $spef"
+read_spef $spef
+
+# A net with loads that the parasitics miss would be written with estimated
+# delays. Open pins and nets without loads have no wires. An open pin's net
+# reads as NULL.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} {
+    lappend unannotated "$name (not found)"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "NULL" || ![llength $net]} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend unannotated $name }
+}
+if {[regexp {Found ([1-9]\d*) partially unannotated} $annotation] || [llength $unannotated]} {
+  error "$design: [llength $unannotated] drivers without parasitics in $spef, such as [lrange $unannotated 0 4]"
+}
+
+# Without -compute_unused_arcs the set and reset arcs, which timing leaves
+# out, would be written as 0 and the timed runs would clear flops at once.
+write_sdf -divider . -compute_unused_arcs $::env(OUT)
