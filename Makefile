@@ -120,7 +120,7 @@ LAYOUT_STAGES = \
   $(eval $(call stage,$(1),$(2),5_cts,cts.tcl,4_place,flow/clocks.tcl)) \
   $(eval $(call stage,$(1),$(2),5_grt,grt.tcl,5_cts,)) \
   $(eval $(call stage,$(1),$(2),5_route,route.tcl,5_grt,)) \
-  $(eval $(call stage,$(1),$(2),6_final,final.tcl,5_route,flow/clocks.tcl)) \
+  $(eval $(call stage,$(1),$(2),6_final,final.tcl,5_route,flow/clocks.tcl flow/fill.json)) \
   $(foreach s,$(STAGES),$(eval $(call stage_reports,$(1),$(2),$(s))))
 
 # final views of a routed level
@@ -179,10 +179,13 @@ check-floorplan: $(QUAD_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 # the check must reject the bad case for the pin on the wrong edge, not for any other reason
 check-floorplan-selftest:
 	@mkdir -p build; status=0; $(PYTHON) scripts/check_floorplan.py --level ctr_quad \
-	  --def tests/cases/floorplan_bad/ctr_quad.def > build/check_floorplan_selftest.txt || status=$$?; cat build/check_floorplan_selftest.txt; \
-	if [ $$status -eq 1 ] && grep -q "pin rd_valid .* is on the N edge, not S" build/check_floorplan_selftest.txt; then \
+	  --def tests/cases/floorplan_bad/ctr_quad.def > build/check_floorplan_selftest.txt || status=$$?; \
+	top=0; $(PYTHON) scripts/check_floorplan.py --level ctr_top \
+	  --def tests/cases/floorplan_bad/ctr_top.def >> build/check_floorplan_selftest.txt || top=$$?; cat build/check_floorplan_selftest.txt; \
+	if [ $$status -eq 1 ] && grep -q "pin rd_valid .* is on the N edge, not S" build/check_floorplan_selftest.txt \
+	    && [ $$top -eq 1 ] && grep -q "FAIL ctr_top: aspect 1.346 outside 1.45 to 1.55" build/check_floorplan_selftest.txt; then \
 	  echo "check_floorplan rejected tests/cases/floorplan_bad as it should"; \
-	else echo "check_floorplan did not reject tests/cases/floorplan_bad (exit $$status)"; exit 1; fi
+	else echo "check_floorplan did not reject tests/cases/floorplan_bad (exit $$status, $$top)"; exit 1; fi
 
 FORCE:
 include ci.mk

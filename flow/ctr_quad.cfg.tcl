@@ -5,7 +5,8 @@ set blocks {}
 set utilization_target 0.52
 # clock tree, repair and port buffers on top of the scan netlist
 set cell_allowance 0.15
-set core_rows 420
+set core_rows 390
+set core_sites 1428
 set core_margin_x 5.28
 set core_margin_y 7.56
 set min_logic_width 120.0
@@ -14,7 +15,7 @@ set hist_orientation R90
 set code_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set code_orientation R270
 set macro_gap 10.08
-set macro_halo 10.0
+set macro_halo 15.0
 
 # pins
 set pin_layer_vertical Metal2
@@ -53,3 +54,4 @@ set shift_sync_hold_uncertainty 0.4
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}

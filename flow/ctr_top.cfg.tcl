@@ -4,14 +4,13 @@ set blocks [list ctr_quad $::env(QUAD_DIR)]
 # floorplan
 set core_margin_x 10.08
 set core_margin_y 11.34
-set band_rows 106
+set band_rows 112
 set partition_channel 25.0
 set partition_halo 5.0
 set partition_pin_clearance 2.0
 set keepout_size 250.0
 set macro_orientation MX
 set macro_gap 24.96
-set macro_keepout_gap 30.0
 set macro_halo 10.0
 
 # pins
@@ -34,7 +33,7 @@ set sram_strap_pitch 20.0
 set supply_pin_layers {TopMetal2}
 
 # scan
-set scan_plan {{clk_nav clk_osc tdc_clk core_clk} 4}
+set scan_plan {{clk_nav clk_osc tdc_clk core_clk} 5}
 set scan_first_chain 16
 set scan_max_length 800
 set sync_first_stage {*sync*.stage\[0\]*}
@@ -55,7 +54,8 @@ set macro_hold_uncertainty 0.1
 # routing
 # The band carries the partitions' traffic east and west: the partition's
 # adjustments left 300 to 460 tracks of global overflow there.
-set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.1}
+set layer_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set partition_pin_diodes 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}

@@ -9,6 +9,35 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# metal fill for the density rules
+density_fill -rules $flow_dir/fill.json
+set block [ord::get_db_block]
+set unit [$block getDefUnits]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [dict keys $blocks]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# The partitions hold their own fill, and the chip's process monitor
+# takes the corner keep-out, so the top fills neither.
+if {[info exists keepout_size]} {
+  set die [$block getDieArea]
+  lappend keepouts [list [expr {[$die xMax] - round($keepout_size * $unit)}] [$die yMin] [$die xMax] \
+    [expr {[$die yMin] + round($keepout_size * $unit)}]]
+}
+set removed 0
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  set drop [expr {[[$fill getTechLayer] getName] ni $fill_layers}]
+  foreach area $keepouts {
+    lassign $area lx ly ux uy
+    if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} { set drop 1; break }
+  }
+  if {$drop} { odb::dbFill_destroy $fill; incr removed }
+}
+puts "final: [llength [$block getFills]] fill shapes, $removed removed outside the fill layers or in keep-outs"
+
 check_routes $build/6_final.drc.rpt
 check_antennas -report_file $build/6_final.antenna.txt
 foreach net {VDD VSS} {

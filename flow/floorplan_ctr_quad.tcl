@@ -35,9 +35,16 @@ set code_inst [lindex [lsort [lmap inst [$block getInsts] {
 set hist_width [expr {[[$hist_inst getMaster] getHeight] / double([um 1])}]
 set code_width [expr {[[$code_inst getMaster] getHeight] / double([um 1])}]
 set least_width [expr {$hist_width + $code_width + 2 * $macro_halo + $min_logic_width}]
+set estimated_width [snap $core_width $site_width]
 set clamped [expr {$core_width < $least_width}]
 if {$clamped} { set core_width $least_width }
 set core_width [snap $core_width $site_width]
+
+# the outline is frozen in the settings once the routed area is known
+if {[info exists core_sites]} {
+  set core_width [expr {$core_sites * $site_width}]
+  if {$core_width < $least_width} { error "core of $core_sites sites is narrower than the macro columns and the logic column" }
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization [expr {$placed_area / ($core_width * $core_height - $macro_area)}]
@@ -51,10 +58,11 @@ puts $report [format "expected placed cell area      %10.1f um2" $placed_area]
 puts $report [format "free core area at %2.0f%%          %10.1f um2" [expr {100 * $utilization_target}] $free_area]
 puts $report [format "macro footprints               %10.1f um2" $macro_area]
 puts $report [format "core height (fixed)            %10.2f um" $core_height]
-puts $report [format "core width                     %10.2f um%s" $core_width \
+puts $report [format "core width from the estimate   %10.2f um%s" $estimated_width \
   [expr {$clamped ? " (held at the macro columns plus the least logic column)" : ""}]]
+puts $report [format "core width%s             %10.2f um" [expr {[info exists core_sites] ? " (fixed)" : "        "}] $core_width]
 puts $report [format "die                            %10.2f x %.2f um" $die_width $die_height]
-puts $report [format "expected utilization           %10.1f %%" [expr {100 * $utilization}]]
+puts $report [format "utilization of the estimate    %10.1f %%" [expr {100 * $utilization}]]
 close $report
 
 initialize_floorplan -site CoreSite \

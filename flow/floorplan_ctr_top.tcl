@@ -69,17 +69,18 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     {*}[lmap value $keepout { um $value }]
 }
 
-# macros at the bottom of the band east of the centre, pins facing north
-set x [expr {$die_width - $keepout_size - $macro_keepout_gap}]
+# Macros at the bottom of the band from the west end, pins facing north,
+# under the top's own logic, so that the band east of them keeps its full
+# height for the partitions' traffic.
+set macro_top $core_ly
+set x [snap [expr {$core_lx + $macro_halo}] $site_width]
 foreach inst [lsort -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} \
     [concat {*}[lmap macro $macros { insts_of $block $macro }]]] {
   set width [expr {[[$inst getMaster] getWidth] / double([um 1])}]
-  set x [snap [expr {$x - $width}] $site_width]
-  if {$x + $width > $die_width - $keepout_size - $macro_keepout_gap} { set x [expr {$x - $site_width}] }
   place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $macro_orientation -exact
-  set x [expr {$x - $macro_gap}]
+  set x [expr {floor(($x + $width + $macro_gap) / $site_width + 1e-9) * $site_width}]
+  set macro_top [expr {max($macro_top, $core_ly + [[$inst getMaster] getHeight] / double([um 1]))}]
 }
-if {$x + $macro_gap < $core_lx + $core_width / 2} { puts "WARNING: top macros reach west of the band's centre" }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
@@ -98,7 +99,7 @@ proc ports_like {block patterns} {
 }
 set channel_left [expr {$left([$block findInst [lindex $clock_channel 0]]) + $partition_width}]
 set channel_right $left([$block findInst [lindex $clock_channel 1]])
-set_io_pin_constraint -pin_names [ports_like $block $west_pins] -region left:$core_ly-$band_top
+set_io_pin_constraint -pin_names [ports_like $block $west_pins] -region left:[expr {$macro_top + $macro_halo}]-$band_top
 set_io_pin_constraint -pin_names [ports_like $block $north_pins] -region top:$channel_left-$channel_right
 set_io_pin_constraint -pin_names [ports_like $block $east_pins] \
   -region right:[expr {$keepout_size + 10}]-$band_top

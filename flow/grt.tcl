@@ -32,9 +32,10 @@ if {[info exists partition_pin_diodes] && $partition_pin_diodes} {
   detailed_placement
 }
 
-# a few tracks of overflow in the top band are left to the detailed router,
-# which has cleared them in every run so far; the stage records them
-global_route -congestion_report_file $build/5_grt.congestion.rpt -verbose -allow_congestion
+# The router ends its rounds early once two gain next to nothing, which
+# left a few single tracks of overflow: give it its full rounds instead.
+file delete -force $build/5_grt.congestion.rpt
+global_route -congestion_report_file $build/5_grt.congestion.rpt -verbose -congestion_iterations 100
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -23,6 +23,7 @@ LEVELS = {
             ("RM_IHPSG13_1P_256x32_c2_bm_bist", {"E", "FW"}, "east"),
         ],
         "chains": 4,
+        "die_area": 1060000.0,
     },
     "ctr_top": {
         "utilization": None,
@@ -33,8 +34,11 @@ LEVELS = {
             ("RM_IHPSG13_1P_512x64_c2_bm_bist", {"N", "FS"}, "south"),
         ],
         "keepout": 250.0,
-        "clock_channel": ("u_quad1", "u_quad2"),
-        "chains": 4,
+        # north pins by channel, first match
+        "channels": [(("u_quad1", "u_quad2"), ["*"])],
+        "chains": 5,
+        "aspect": (1.45, 1.55),
+        "die_area": 5600000.0,
     },
 }
 
@@ -126,6 +130,14 @@ def check(level, design, sizes, scan_file, band=None):
     die = design["die"]
     blocks = [c for c in design["components"] if c[1] in sizes and c[1].startswith(("RM_", "ctr_"))]
 
+    # outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"{level}: die {width:.2f} x {height:.2f} um, {width * height:.0f} um2, aspect {width / height:.3f}")
+    if width * height > rules["die_area"]:
+        faults.append(f"die area {width * height:.0f} um2 over {rules['die_area']:.0f} um2")
+    if "aspect" in rules and not rules["aspect"][0] <= width / height <= rules["aspect"][1]:
+        faults.append(f"aspect {width / height:.3f} outside {rules['aspect'][0]} to {rules['aspect'][1]}")
+
     # pins on their edges, on signal layers
     for name, layer, x, y, use in design["pins"]:
         if use in ("POWER", "GROUND"):
@@ -209,15 +221,19 @@ def check(level, design, sizes, scan_file, band=None):
         for name, layers in crossing.items():
             faults.append(f"net {name} is routed through the keep-out on {', '.join(sorted(layers))}")
         names = {c[0]: c for c in blocks}
-        left, right = rules["clock_channel"]
-        if left in names and right in names:
-            low = footprint(names[left], sizes)[2]
-            high = footprint(names[right], sizes)[0]
-            for name, layer, x, y, use in design["pins"]:
-                if use in ("POWER", "GROUND"):
-                    continue
-                wanted = next(side for pattern, side in rules["pins"] if fnmatch.fnmatchcase(name, pattern))
-                if wanted == "N" and not low <= x <= high:
+        for name, layer, x, y, use in design["pins"]:
+            if use in ("POWER", "GROUND"):
+                continue
+            wanted = next(side for pattern, side in rules["pins"] if fnmatch.fnmatchcase(name, pattern))
+            if wanted != "N":
+                continue
+            (left, right), _ = next(entry for entry in rules["channels"]
+                                    if any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+                                           for pattern in entry[1]))
+            if left in names and right in names:
+                low = footprint(names[left], sizes)[2]
+                high = footprint(names[right], sizes)[0]
+                if not low <= x <= high:
                     faults.append(f"pin {name} is outside the channel between {left} and {right}")
 
     # scan chains

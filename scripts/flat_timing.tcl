@@ -30,7 +30,7 @@ foreach {side check} {max setup min hold} {
   } else {
     lappend details "worst $check across a partition boundary: [describe $crossing]"
   }
-  report_checks -path_delay $side -format full_clock_expanded >> $paths
+  report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded >> $paths
   if {$crossing ne ""} {
     report_checks -path_delay $side -through $boundary -format full_clock_expanded >> $paths
   }
@@ -72,6 +72,7 @@ if {$mode eq "func_nav"} {
     lappend faults "no bounded path to the clk_nav kill gate"
   } else {
     lappend details "clk_nav kill gate bound: [describe $bound]"
+    report_checks -to $kill -path_delay max -format full_clock_expanded >> $paths
     if {[get_property $bound slack] < 0} { lappend faults "clk_nav kill gate bound missed: [describe $bound]" }
   }
 }

@@ -1,6 +1,9 @@
 include = "signoff/ctr_quad.limits.toml"
 design = "designs/ctr_quad.json"
 
+[decks]
+density = true
+
 [files]
 synth = "build/ctr_quad/synth.v"
 def = "build/ctr_quad/final.def"

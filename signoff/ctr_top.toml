@@ -2,6 +2,7 @@ include = "signoff/ctr_top.limits.toml"
 design = "design.json"
 
 [decks]
+density = true
 extra_rules = false
 
 [files]

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ctr_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2725440 2026080 ) ;
+DIEAREA ( 0 0 ) ( 2725440 1816560 ) ;
 NETS 2 ;
     - pkt_out_data[2] ( PIN pkt_out_data[2] ) ( u_pkt_tx.u_out_buf_2 X ) + USE SIGNAL
       + ROUTED Metal3 ( 2400000 260400 ) ( 2725200 * )
