@@ -4,9 +4,10 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 writing it, each working concrete cases through it. Every fault they could
 show is listed here with its fix and the test or run that covers it. A
-second reading added cases R14 to R18. Every test and run named in the last
-column passes as of run R16 (runs/), on the RTL and on the routed
-netlists where the column names a netlist simulation.
+second reading added cases R14 to R18, and a reading of the reshaped
+outline and the fifth top scan chain added R19 and R20. Every test and run
+named in the last column passes as of run R19 (runs/), on the RTL and on
+the routed netlists where the column names a netlist simulation.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,24 @@ netlists where the column names a netlist simulation.
      - Each quadrant bin saturates at 65,535 without carry; a sticky
        HIST_OVERFLOW is passed with the dump into SATURATED.
      - Partition bench run ``saturation``; scenario bench run ``saturate``.
+   * - R19
+     - Sized from the synthesized estimate, the reshaped partition (390 rows,
+       707.52 um) leaves the top 0.1% under its die-area goal, so one more
+       band row or a few more flops breaks the goal.
+     - serious
+     - The partition's outline is fixed in its settings at 390 rows of 1,428
+       sites from R16's routed cell area at 52% (implementation plan,
+       section Derived sizes); check-floorplan holds both die-area goals.
+     - Runs R17 and R18 (die 5,571,979 um2 against 5,600,000 um2 with a
+       band of 112 rows), ``make check-floorplan``.
+   * - R20
+     - A fifth top scan chain fails at stitching (no ``scan_in[20]``) and at
+       check-floorplan (four top chains expected) unless the ports, the
+       stitching and the check change together.
+     - serious
+     - ``scan_in`` and ``scan_out`` are 21 bits wide in the RTL, the top's
+       scan plan has five chains, check-floorplan counts five, the scan
+       shift simulation takes all 21 chains, and equivalence is proved on
+       the new netlist.
+     - Runs R17 and R18: five top chains of 711 to 715 flops, ``make
+       scan-sim`` (21 chains), the sign-off's equiv and rtl checks.

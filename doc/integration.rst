@@ -1,9 +1,273 @@
 Selkirk-CTR integration notes
 =============================
 
-These notes are for the chip top that instantiates ``ctr_top``. The block's
-behaviour is in the interface specification and its floorplan and clocking
-in the implementation plan.
+``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
+its four partitions and 18 SRAM macros inside. The block's behaviour is in
+the interface specification, and its floorplan, clocking and sizes in the
+implementation plan. Where a figure has to come from the final layout
+run it is marked (final run) and is filled in from that run's reports.
+
+Outline
+-------
+
+The block is a rectangle of 2,879.04 x 1,935.36 um (5,571,979 um2), with an
+aspect of 1.488 against the specification's 1.5. The four partitions stand
+in a row along the north edge, and the top's logic and its two macros in a
+band of 423.36 um along the south edge, with the macros at its west end.
+The outline is fixed in the layout settings and derived in the
+implementation plan (section Derived sizes). It is first built in run R18.
+Coordinates below are from the block's south-west corner.
+
+A square of 250 x 250 um at the south-east corner (x 2,629.04 to 2,879.04
+um, y 0 to 250 um) is kept free for the chip's process monitor. It holds no
+cells of the block, no fill and no shapes on Metal1 to Metal5. Only the
+supply straps on TopMetal1 and TopMetal2 cross it.
+
+Pins
+----
+
+Signal pins are on Metal2 on the north edge and on Metal3 on the west and
+east edges. All north pins come down the centre channel between u_quad1
+and u_quad2. The router's pin placer sets each pin's position inside the
+window of its group, and the hand-off LEF gives the positions.
+
+=======  ===================================================  ====  ======  ==============================
+edge     ports                                                pins  layer   window
+=======  ===================================================  ====  ======  ==============================
+west     ``tdc_clk``, ``tag_valid[3:0]``, ``tag_time0`` to    133   Metal3  the band above the two
+         ``tag_time3``                                                      macros, to y 434.70 um
+north    ``clk_osc``, ``clk_nav``, ``scan_clk``, ``rst_n``,   48    Metal2  x 1,427.04 to 1,452.00 um,
+         ``test_mode``, ``scan_en``, ``scan_in[20:0]``,                     between u_quad1 and u_quad2
+         ``scan_out[20:0]``
+east     ``pkt_in_valid``, ``pkt_in_ready``,                  68    Metal3  y 260.00 to 434.70 um, above
+         ``pkt_in_data``, ``pkt_out_valid``,                                the keep-out
+         ``pkt_out_ready``, ``pkt_out_data``
+=======  ===================================================  ====  ======  ==============================
+
+The north window is 24.96 um wide, which is 52 Metal2 tracks.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal2 straps, 10 um wide, which
+alternate at a pitch of 60 um for each net, run east to west across the
+whole block and reach its west and east edges. Below them the block has
+TopMetal1 straps, a Metal4/Metal5 mesh and Metal1 rails. Its signals stay
+on Metal1 to Metal5.
+
+The specification limits the static IR drop to 2.5% per rail. The drops of
+the levels add, so the limit is shared as 1.0% in each partition and 1.5%
+at the top, which leaves none of the 2.5% to the chip's grid. The drop from
+the chip's supply pads to the TopMetal2 straps comes on top of the block's
+and must be budgeted and checked by the chip. The block's own drops,
+measured with the supply fed at the TopMetal2 straps, are:
+
+=========================  ======  ===========================
+level                      limit   measured static drop
+=========================  ======  ===========================
+partition                  1.0%    (final run)
+top                        1.5%    (final run)
+=========================  ======  ===========================
+
+Clocks
+------
+
+==========  ====  ==============  =========================================
+clock       pin   period          source on the chip
+==========  ====  ==============  =========================================
+clk_osc     N     8.333 ns        terminal oscillator, 120 MHz
+clk_nav     N     9.775 ns        navigation time base, 10 x 10.23 MHz
+tdc_clk     W     10.0 ns         forwarded by the TDC with the tags
+scan_clk    N     40.0 ns         test pad, scan shift only
+==========  ====  ==============  =========================================
+
+The block's constraints take every clock as ideal at the block's pin, so
+each budget below counts from the clock's edge at the pin. clk_osc, clk_nav
+and tdc_clk are asynchronous to each other. Every crossing between them
+inside the block is synchronized and bounded by a maximum delay, so the
+chip needs no fixed relation between their arrivals and no exception for
+them beyond declaring the clocks. The chip must keep ``test_mode`` and
+``scan_en`` low in mission mode.
+
+core_clk is clk_osc or clk_nav through the block's clock mux. Its tree
+starts at the clk_osc and clk_nav pins, whose routes to the mux are matched,
+and spreads over the top and the four partitions. For the chip's clock tree
+the block's clock pins are sinks with an insertion of their own. The chip
+must deliver clk_osc to the block's pin earlier, by the block's mean clk_osc
+insertion, than to the chip's registers on the packet ports, since the
+packet budgets count from the mean clk_osc arrival at the block's
+registers. The insertions, from the block's pins at the slow corner,
+are:
+
+=====================  ========================================  ==============  ===========
+clock                  to                                        limit           insertion
+=====================  ========================================  ==============  ===========
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    (final run)
+                                                                 0.7 ns
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    (final run)
+                                                                 0.7 ns
+clk_osc                its registers (mean), the packet side     none            (final run)
+                       among them
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     (final run)
+                       registers
+scan_clk, scan_shift   every register (mean)                     none            (final run)
+=====================  ========================================  ==============  ===========
+
+The clock table of the final run and its insertion report of the routed top
+give these figures.
+
+Port timing
+-----------
+
+The constraints assume a ``sg13g2_buf_4`` driving every input and 10 fF on
+every output. These budgets are the block's constraints and do not change
+with the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - modes
+     - budget
+     - against
+   * - ``pkt_in_valid``, ``pkt_in_data``, ``pkt_out_ready``
+     - func_osc, func_nav
+     - input delay 0.0 to 3.8 ns
+     - the mean clk_osc arrival at the block's registers
+   * - ``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_data``
+     - func_osc, func_nav
+     - output delay 0.0 to 4.2 ns
+     - the mean clk_osc arrival at the block's registers
+   * - ``tag_valid``, ``tag_time0`` to ``tag_time3``
+     - func_osc, func_nav
+     - input delay 1.0 to 4.5 ns
+     - tdc_clk at its pin
+   * - every input but the clocks
+     - scan_shift
+     - input delay 0.0 to 16.0 ns
+     - the mean scan_clk arrival at the block's registers
+   * - every output
+     - scan_shift
+     - output delay 0.0 to 16.0 ns
+     - the mean scan_clk arrival at the block's registers
+   * - ``rst_n``
+     - all
+     - asynchronous, bounded to 8.333 ns inside the block, no hold check
+     - no clock
+
+TDC interface
+~~~~~~~~~~~~~
+
+The block reads the TDC's tags as changing no earlier than 1.0 ns and
+settling no later than 4.5 ns after the rising edge of tdc_clk at the
+block's pins, and captures them on the next rising edge. The window is
+timed against tdc_clk at its pin, not at the capture registers, so any skew
+between the tdc_clk and tag routes on the chip comes out of the TDC's own
+window. The tags and tdc_clk must therefore reach the block's west edge with
+matched routes. The owner of the TDC is asked to confirm this reading of
+"tags valid from 1.0 ns to 4.5 ns after tdc_clk rises". If the TDC instead
+means a window in which the tags are stable, the capture edge and the input
+delays change.
+
+The TDC must keep tdc_clk running while ``rst_n`` is low. Tags sent while a
+reset sequence runs are dropped and counted in DROPPED (interface
+specification, section Tag FIFO and drops).
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously, may be released at any time, and is
+synchronized once into each clock domain. It must stay low for at least
+100 ns with every functional clock running (clk_osc, clk_nav and tdc_clk).
+After it rises, and after each soft reset sent as a packet, the block runs
+a reset sequence on clk_osc and holds ``pkt_in_ready`` low until the
+sequence ends. The sequence and its lengths are in the interface
+specification (section Resets):
+
+============  ===================  ===================  ==========================
+reset         domains              phases               length in clk_osc cycles
+============  ===================  ===================  ==========================
+``rst_n``     all                  RESET, CLEAR         16 + 1,536 = 1,552 after
+                                                        ``rst_n`` rises
+CORE_RESET    core                 HOLD, RESET, CLEAR   64 + 16 + 1,536 = 1,616
+TDC_RESET     tdc side of every    HOLD, RESET          64 + 16 = 80
+              quadrant
+============  ===================  ===================  ==========================
+
+A soft reset is counted from the last word of its command. The lengths are
+minimums, so a controller that sends packets after a reset waits for
+``pkt_in_ready`` to rise.
+
+Scan
+----
+
+The block has 21 scan chains, with ``scan_in[20:0]`` and ``scan_out[20:0]``
+on the north edge. Chains 0 to 15 are in the partitions, four each: chain
+4q + i is chain i of quadrant q, and chain 0 of each partition holds its
+tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
+flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
+with a lockup latch wherever a chain passes from one tree to the next. In
+scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
+A chain holds at most 800 flops. The lengths come from the final run's scan
+chain reports, and the partition's apply to all four copies.
+
+===========================  =======================  =================  ============  ============
+chains                       where                    tree               flops         lockups
+===========================  =======================  =================  ============  ============
+0, 4, 8, 12                  chain 0 of u_quad0 to 3  tdc_clk            (final run)   (final run)
+1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           (final run)   (final run)
+2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           (final run)   (final run)
+3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           (final run)   (final run)
+16                           top                      (final run)        (final run)   (final run)
+17                           top                      (final run)        (final run)   (final run)
+18                           top                      (final run)        (final run)   (final run)
+19                           top                      (final run)        (final run)   (final run)
+20                           top                      (final run)        (final run)   (final run)
+===========================  =======================  =================  ============  ============
+
+Only the shift is a timed mode. A capture cycle (``test_mode`` high,
+``scan_en`` low) is not among the block's three modes and is not timed.
+
+Fill and density
+----------------
+
+Every gap in the rows of both levels is filled with the kit's plain fill
+cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). The block has no decap
+cells, because the kit's decap cells break rule M1.b. Metal fill for the
+kit's density rules is drawn after routing, and the sign-off of each level
+runs the density rules on it. The top draws no fill over the partitions,
+which hold their own, and none in the keep-out. R16 was routed before
+metal fill was added to the flow, so the results come from the final run:
+
+=========  ==============================  ====================
+level      metal fill on                   density rules
+=========  ==============================  ====================
+partition  Metal1 to TopMetal1             (final run)
+top        Metal1 to TopMetal2             (final run)
+=========  ==============================  ====================
+
+Checks left to the chip
+-----------------------
+
+The block's sign-off covers its own layout. The chip top must run these
+checks, which the block did not:
+
+- DRC with the kit's extra rules over the top. The partition's runs pass
+  the main and the extra rules, but the top's run checks the main rules
+  only, as a release does over 10,000 cells.
+- The density rules over the whole chip, since their windows cross the
+  block's edges and the keep-out is left unfilled.
+- LVS of the chip with its own I/O cells and pads. The block's LVS compares
+  its layout with its own netlist, with a label on each of its pins, so the
+  connections from the pads to the block's pins and supply straps are not
+  checked.
+- Static IR drop from the pads through the chip's grid to the TopMetal2
+  straps.
+- Antenna on the chip's wires into the block's pins. The block's check
+  covers its own wires only.
+- Timing of the block's ports with the chip's clocks, from the timing views
+  below.
 
 Hand-off views
 --------------
@@ -14,51 +278,12 @@ Hand-off views
 view                            content
 ==============================  ==================================================
 ctr_top.gds                     the top merged with the four partitions and macros
-ctr_top.lef                     abstract, pins on Metal2 to Metal5, supply pins on
-                                TopMetal2
+ctr_top.lef                     abstract, signal pins on Metal2 and Metal3, supply
+                                pins on TopMetal2
 ctr_top_<corner>.lib            timing view for each corner, written one corner a
                                 session
-ctr_top.v                       final netlist, partitions as cells
-ctr_top_<corner>.spef           extracted parasitics
+ctr_top.v, ctr_quad.v           final netlists, partitions as cells in the top's
+ctr_top.spef, ctr_quad.spef     extracted parasitics
 func_osc.sdc, func_nav.sdc,     the three modes' constraints, the same files that
 scan_shift.sdc                  sign-off reads
 ==============================  ==================================================
-
-Clocks and modes
-----------------
-
-All three modes are timed on the one layout. The chip top must keep
-``test_mode`` and ``scan_en`` low in mission mode. clk_osc, clk_nav and
-tdc_clk are asynchronous to each other; every path between them inside the
-block is synchronized and bounded by a maximum delay, so the chip top needs
-no exception for them beyond declaring the clocks.
-
-The routes from the clk_osc and clk_nav pins to the core clock mux are
-matched inside the block. The chip top should deliver the two clocks to the
-block's pins with matched latency as well, since the core tree's insertion
-delay limit of 5.1 ns counts from those pins.
-
-TDC interface
--------------
-
-The block reads the TDC's tags as changing no earlier than 1.0 ns and
-settling no later than 4.5 ns after the rising edge of the forwarded
-tdc_clk at the block's pins, and captures them on the next rising edge.
-The owner of the TDC is asked to confirm this reading of "tags valid from
-1.0 ns to 4.5 ns after tdc_clk rises"; if the TDC instead means a window in
-which the tags are stable, the capture edge and the input delays change.
-The tags and tdc_clk must reach the block's west edge with matched routes.
-
-Resets
-------
-
-``rst_n`` may be asserted asynchronously and must stay low for 100 ns with
-all functional clocks running. The block is ready for packets when
-``pkt_in_ready`` rises, 1,552 clk_osc cycles after ``rst_n`` rises.
-
-Power
------
-
-The block's supply pins are the TopMetal2 straps. The static IR drop budget
-inside the block is 2.5% of the supply, shared as 1.0% in each partition and
-1.5% at the top; the chip's grid down to those straps is not included.

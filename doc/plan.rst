@@ -113,12 +113,15 @@ the flops that capture its DOUT.
 Floorplan
 ---------
 
-The die is a rectangle about 3,060 x 2,030 um. The four partitions stand in
-one row along the north edge, R0, with 25 um channels between them. A band
-about 400 um tall along the south edge holds all top logic, the two top
-macros (R0 or MX, pins facing the search logic) and a 250 um square
-keep-out at the south-east corner, with no cells and no signal routes, for
-the chip's process monitor.
+The die is 2,879.04 x 1,935.36 um. The four partitions stand in one row
+along the north edge, R0, with channels of 24.96 um (52 sites) between
+them. A band of 112 rows (423.36 um) along the south edge holds all top
+logic, the two top macros and a 250 um square keep-out at the south-east
+corner, with no cells and no signal routes, for the chip's process monitor.
+The two macros (MX, pins facing north) stand at the west end of the band,
+under the search and command logic. Placed east of the centre, as up to
+R17, they left only the upper half of the band for the partitions' traffic
+east of them, and global routing ended 4 to 6 tracks short there (R17).
 
 =====================  ============  ============================================
 ports                  edge          route
@@ -130,42 +133,103 @@ clocks, reset, test    north         down the channel between u_quad1 and
 packet ports           east          to the packet logic above the keep-out
 =====================  ============  ============================================
 
-Inside a partition all pins are on the south edge, facing the band. The FIFO
-and the mapper sit at the pins. The two histogram macros stand in a column
-along the west side and the two code macros along the east side, rotated so
-that their pin edges face the logic column between them, with the lag
-counters beside the code macros. A macro across the full width would cut
-the logic in two, since signals cross a macro only on Metal5.
+The west pins lie above the macros. Pins on the west and east edges are on
+Metal3, those on the north edge on Metal2.
+
+Inside a partition all pins are on the south edge, facing the band, with the
+tdc_clk side in the western third. The two histogram macros stand in a
+column along the west side and the two code macros along the east side,
+rotated so that their pin edges face the logic column between them, with
+the lag counters beside the code macros. A macro across the full width
+would cut the logic in two, since signals cross a macro only on Metal5.
 
 Utilization is standard-cell area (taps, buffers and clock cells included,
 fill and decap excluded) over the core area outside macro footprints. The
-partition target is 52%. The outline is derived from the routed cell area
-of the first full pass and frozen at RTL freeze.
+partition target is 52%.
 
 Derived sizes
 ~~~~~~~~~~~~~
 
-The partition's core height is fixed by the two histogram macros stacked
-along the west side (2 x 685.49 um plus channel and margins, 1,587.6 um), and
-its width follows from the 52% target:
+The partition outline is fixed in the partition's settings at 390 rows of
+1,428 sites and no longer follows the synthesized netlist. The row count
+sets the height of the top, and so its aspect ratio. The width then follows
+from the routed cell area of run R16 at the 52% target. The floorplan works
+in sites of 0.48 um and rows of 3.78 um, with core margins of 5.28 um (x)
+and 7.56 um (y) at the partition.
 
-===========================================  ===============
-item                                         value
-===========================================  ===============
-synthesized standard-cell area               223,500 um2
-scan flops (3,000) and their growth          59,857 um2
-allowance for tree, repair and buffers, 15%  42,504 um2
-expected placed cell area                    325,860 um2
-free core area at 52%                        626,654 um2
-macro footprints                             400,277 um2
-core, width x height                         647.04 x 1,587.60 um
-partition outline                            657.60 x 1,602.72 um
-===========================================  ===============
+=============================  ================================  =======================
+item                           derivation                        value
+=============================  ================================  =======================
+routed standard-cell area      R16, ``make check-utilization``   317,190 um2
+free core area                 317,190 / 0.52                    609,981 um2
+macro footprints               two 2P 512x32, two 1P 256x32      400,277 um2
+core area                      609,981 + 400,277                 1,010,258 um2
+core height                    390 rows x 3.78                   1,474.20 um
+core width needed              1,010,258 / 1,474.20              685.29 um
+core width                     1,428 sites x 0.48                685.44 um
+expected routed utilization    317,190 / (core - macros)         51.98%
+die                            core + 10.56, core + 15.12        696.00 x 1,489.32 um
+die area                       696.00 x 1,489.32                 1,036,567 um2
+=============================  ================================  =======================
 
-The routed partition reaches 50.5% (run R16 in runs/). The top's die,
-2,727 x 2,026 um in run R16, is four partition widths, three channels of 24.96 um (the
-track pitch's multiple nearest 25 um) and margins across, and the partition
-height plus a band of 106 rows (400.7 um) high.
+The die is within the partition's area goal of at most 1,060,000 um2.
+
+The two histogram macros (RM_IHPSG13_2P_512x32, 685.49 x 219.77 um, turned
+R90) are stacked on the west side from the top of the core with a gap of
+10.08 um. Placed on rows, they leave a strip of about 87 um south of them.
+The two code macros (RM_IHPSG13_1P_256x32, 416.64 x 118.78 um, R270) are
+stacked on the east side from the top. The logic column between the two
+columns of macros is 685.44 - 219.77 - 118.78 = 346.89 um wide, against
+308.97 um in R16. The strip south of the histogram macros is too small for
+the tag FIFO's tdc_clk side (the whole FIFO took 64,217 um2 in R16, the
+strip is about 19,000 um2), so the tag FIFO and the mapper sit in the
+widened logic column. The flops that capture the macros' DOUT stay at the
+macro pins (see Partition pipeline and margins).
+
+The top's outline follows from the partition's. The top has core margins of
+10.08 um (x) and 11.34 um (y).
+
+=============================  ================================  =======================
+item                           derivation                        value
+=============================  ================================  =======================
+core width                     4 x 696.00 + 3 x 24.96            2,858.88 um
+core height                    112 x 3.78 + 1,489.32             1,912.68 um (506 rows)
+die                            core + 20.16, core + 22.68        2,879.04 x 1,935.36 um
+die area                       2,879.04 x 1,935.36               5,571,979 um2
+aspect                         2,879.04 / 1,935.36               1.488
+=============================  ================================  =======================
+
+The die area goal of the top is at most 5,600,000 um2, so the margin is
+about 28,000 um2, two band rows across the die. The band had 106 rows in
+R17 (die 2,879.04 x 1,912.68 um, aspect 1.505). Six more rows give the
+band's east-west wires about 6% more tracks, which global routing needed
+(R18). The specification asks for an aspect of about 1.5, and the
+floorplan check holds it between 1.45 and 1.55. The reshaped partition is
+first built in run R17.
+
+Until R16 the partition's width followed from its synthesized area: the
+synthesized cells, the growth of the flops swapped to scan flops, and 15%
+for the clock tree, repair and port buffers, at 52%. R16's partition of 420
+rows (658.08 x 1,602.72 um) made a top of 2,727.36 x 2,026.08 um, aspect
+1.346. At 390 rows the same estimate, from the netlist of R13, gives the
+following:
+
+=============================  ================================  =======================
+item                           derivation                        value
+=============================  ================================  =======================
+synthesized cell area          R13                               223,500 um2
+scan growth                    3,000 flops                       59,857 um2
+allowance                      15%                               42,504 um2
+expected placed cell area      sum of the three                  325,860 um2
+core width                     390 rows, 52%, in sites           696.96 um
+partition die                  core and margins                  707.52 x 1,489.32 um
+top die                        as above                          2,925.12 x 1,912.68 um
+=============================  ================================  =======================
+
+That estimate is 2.7% over the routed area of R16, and the top it gives is
+only 0.1% under its area goal. The outline is therefore fixed from the
+routed area. The floorplan still reports the estimate beside the fixed
+width (with R16's netlist it is one site wider).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +243,86 @@ pin, since the clock travels beside them, with the chip pin's 1.0 ns and
 (earliest change 0.5 ns, latest arrival 5.0 ns). In scan_shift the
 partition is closed against 0.35 ns of skew either way between its core_clk
 and tdc_clk pins, which both carry scan_clk.
+
+Sizes
+-----
+
+The specification estimates 16,000 cells for each partition and 13,000 for
+the top, about 77,000 as placed. Cells are counted as placed, without fill
+and with antenna diodes.
+
+=====================================  ==============  ===========
+level                                  specification   R16, routed
+=====================================  ==============  ===========
+partition, each                        16,000          14,515
+top                                    13,000          22,505
+block, four partitions and the top     about 77,000    80,565
+=====================================  ==============  ===========
+
+LAG_COUNT is built at the planned 24. At 24 the block as placed is 80,565
+cells, 4.6% over the specification's about 77,000, and any higher count
+moves it further away, because the top is about 22,500 cells against a
+planned 13,000. Each lag adds a 20-bit counter and a 20-bit snapshot
+register to every partition, and going from 24 to 32 lags added 981
+synthesized cells a partition (R03). A higher count would bring the partition nearer its own
+estimate but the block further from its total. No logic is added or
+removed for size.
+
+The tables below are printed by ``scripts/cell_breakdown.py`` from the
+routed DEF of R16. Registers are counted by their names. The rest of the
+synthesized logic has no hierarchy in its names and is counted with the
+unit whose registers its outputs reach in the fewest cells, so a FIFO's
+read multiplexer counts with the unit that reads it (the ingress FIFO's
+with ctr_cmd). Cells that the layout adds are counted by the step that added
+them.
+
+=====================================================  =====  ======  ==========
+top (R16)                                              flops  cells   area (um2)
+=====================================================  =====  ======  ==========
+search, dump sums and correlation (ctr_search)           946   6,194     112,961
+packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   2,998     103,003
+command decode, registers, partition bus (ctr_cmd)       527   2,659      57,262
+delay-lock loop (ctr_dll)                                354   2,493      44,451
+NCO and epoch broadcast (ctr_nco)                        400   1,997      43,027
+clock mux, test clock muxes, resets (ctr_clkrst)          86     229       7,305
+logic at the partition pins                                0       9          53
+scan lockup latches, their ties, scan buffers              0     647       4,679
+clock tree                                                 0     800      16,233
+repair buffers                                             0   3,207      27,991
+hold buffers                                               0     224       2,952
+port buffers                                               0     220       2,478
+antenna diodes (768 beside the partition pins)             0     828       4,507
+total                                                  3,571  22,505     426,903
+=====================================================  =====  ======  ==========
+
+=====================================================  =====  ======  ==========
+partition (R16)                                        flops  cells   area (um2)
+=====================================================  =====  ======  ==========
+tag capture and FIFO (quad_tag_fifo)                     801   1,661      64,217
+mapper and its 24 x 24 multiply (quad_mapper)            567   3,814      70,201
+code fetch (quad_code_fetch)                             106     674      12,069
+lag counters and snapshots (quad_lags)                   960   2,441      79,039
+histogram (quad_hist)                                    189     935      19,066
+registers and counters (quad_regs)                       377   1,785      40,653
+logic at the output ports                                  0     113       1,049
+scan buffers                                               0     588       4,683
+clock tree                                                 0     502       8,655
+repair buffers                                             0   1,500      11,926
+hold buffers                                               0     213       2,660
+port buffers                                               0     289       2,972
+total                                                  3,000  14,515     317,190
+=====================================================  =====  ======  ==========
+
+The top is larger than its estimate for two reasons that its table shows.
+Its own units come to 16,570 cells, over the whole estimate before the
+layout adds a cell, as synthesis showed from the first run (16,101 cells in
+R01). The search alone takes 6,194 with its four 16 x 8 products a cycle,
+and the two packet FIFOs are built of flops (16 entries of 33 bits each
+way, 1,056 flops and 32 clock gates), 2,998 cells with their framing. The
+layout then adds 5,926 cells, a quarter of the top against a fifth of the
+partition. Most are repair buffers (3,207, twice the partition's), since
+the band's wires run to four partitions and to pins at both of its ends,
+and the 828 antenna diodes, 768 of them beside the partitions' input pins.
 
 Power grid
 ----------
@@ -194,8 +338,10 @@ drops add.
 Scan
 ----
 
-Each partition has four chains (one on tdc_clk, three on core_clk), the top
-four more, at most 800 flops a chain. No chain crosses clock trees without a
+Each partition has four chains (one on tdc_clk, three on core_clk) and the
+top five more, chains 16 to 20, so the block has 21 scan inputs and
+outputs. A chain holds at most 800 flops, and the top's 3,571 flops (R16)
+make five chains of about 715. No chain crosses clock trees without a
 lockup latch, and none ends on a synchronizer's first stage. In scan_shift
 the test clock muxes put scan_clk on every tree, reset synchronizer outputs
 are forced inactive and the clock gates are forced open by scan_en.
