@@ -18,8 +18,11 @@ close $source
 close $filtered
 set ::clock_tree_built 1
 read_sdc $build/views_func_osc_$corner.sdc
-# the view keeps the arcs of the scan ports for the top's shift mode
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The partition's view keeps the arcs of its scan ports for the top's shift
+# mode. A level that holds partitions keeps the functional case analysis,
+# since a free test_mode would put scan_clk, a port timed against core_clk,
+# on its own clock roots.
+if {![llength $blocks]} { unset_case_analysis [get_ports {scan_en test_mode}] }
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
