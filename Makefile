@@ -191,4 +191,5 @@ FORCE:
 include ci.mk
 include checks.mk
 include release.mk
+include handoff.mk
 include tools/sim.mk
