@@ -1,8 +1,12 @@
 include = "signoff/ctr_quad.limits.toml"
 design = "designs/ctr_quad.json"
 
+# The density rules are global chip rules, run at the top over the merged
+# partitions. Here TopMetal2, which the requirements give to the top alone,
+# reads 0% and fails TM2.c; an open partition run would leave the top's
+# levels and lvs checks without a signed-off partition.
 [decks]
-density = true
+density = false
 
 [files]
 synth = "build/ctr_quad/synth.v"
