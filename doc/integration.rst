@@ -272,18 +272,38 @@ checks, which the block did not:
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/``:
+``make handoff`` builds the views into ``build/handoff/`` from the routed
+top, and reads each one back (``build/handoff/readback.txt``):
 
 ==============================  ==================================================
 view                            content
 ==============================  ==================================================
-ctr_top.gds                     the top merged with the four partitions and macros
+ctr_top.gds                     the top merged with the four partitions and the
+                                18 macros
 ctr_top.lef                     abstract, signal pins on Metal2 and Metal3, supply
-                                pins on TopMetal2
-ctr_top_<corner>.lib            timing view for each corner, written one corner a
-                                session
-ctr_top.v, ctr_quad.v           final netlists, partitions as cells in the top's
-ctr_top.spef, ctr_quad.spef     extracted parasitics
-func_osc.sdc, func_nav.sdc,     the three modes' constraints, the same files that
-scan_shift.sdc                  sign-off reads
+                                pins on TopMetal2, obstructions on Metal1 to
+                                TopMetal2 with the keep-out left open
+ctr_top_<corner>.lib            timing view at slow, typ and fast, one corner a
+                                session, from an SDC without driving cells
+ctr_top.v, ctr_quad.v           routed netlists without fill; ``*_fill.v`` with
+                                fill cells and supply pins (the kit has no tap
+                                cells)
+ctr_top.spef, ctr_quad.spef     extracted parasitics; the platform's extraction
+                                rules hold one process corner, so one file serves
+                                every corner
+ctr_top_<corner>.sdf            delays of both levels for the chip's netlist
+                                simulation
+func_osc.sdc, func_nav.sdc,     the three modes' constraints for the chip top,
+scan_shift.sdc                  standalone: every value that the block's own
+                                constraints compute on the layout (the mean clock
+                                arrival behind the port budgets) is written out
+                                as a number or a reference pin
+ctr_top_clocks.csv,             clock arrivals at the registers and macros by
+ctr_top_ports.csv               mode and corner, and the tag and packet ports'
+                                budgets and slacks
 ==============================  ==================================================
+
+The read-back opens the LEF and GDS in KLayout against the routed DEF,
+times the netlists with the SPEF and the standalone SDCs at the slow and
+fast corners against the sign-off's figures (within 10 ps), times the
+Liberty views in a wrapper, and reads the SDF and tables.
