@@ -79,12 +79,40 @@ Metal fill
 The kit's density deck read Metal1 to Metal5 at 30.4%, 20.5%, 21.7%,
 27.3% and 6.5% on R17's partition, against a minimum of 35% each. The final
 stage now draws metal fill after the filler cells, with fill rules of the
-project's own (2 x 5 um shapes and smaller, 0.5 to 1.2 um from other metal
-against the kit's 0.42 um). The top fills neither the partitions nor the
-keep-out. On the partition of R18 the deck then reads 42.2%, 38.5%, 39.4%,
-43.2% and 40.3%, TopMetal1 33.1%, and Activ 35.4% against 35%. TopMetal2
-reads 0%, because that layer belongs to the top, so rule TM2.c fails on
-the partition alone.
+project's own (shapes of 2 x 5 um down to 1 x 1 um, 0.5 to 1.2 um from
+other metal against the kit's 0.42 um). The first R18 partition sign-off
+failed the extra rules MxFil.a1 (fill under 1 um wide) on 0.5 um shapes,
+which were then dropped. The top fills neither the partitions nor the
+keep-out.
+
+==========  ==================  ==================  ============
+layer       partition, R17      partition, R18      top, R18
+==========  ==================  ==================  ============
+Activ       35.38%              35.02%              33.01%
+Metal1      30.35%              41.23%              40.53%
+Metal2      20.47%              37.25%              36.16%
+Metal3      21.73%              37.90%              35.96%
+Metal4      27.30%              42.62%              42.22%
+Metal5      6.46%               40.89%              38.85%
+TopMetal1   33.05%              33.05%              32.38%
+TopMetal2   0.00%               0.00%               36.05%
+==========  ==================  ==================  ============
+
+The partition's TopMetal2 reads 0%, because the requirements give that
+layer to the top, so rule TM2.c fails on the partition alone. The partition
+is therefore signed off without the density rules, which run at the top
+over the merged partitions. An open partition run would also leave the
+top's levels and lvs checks without a signed-off partition: R18's top run,
+which found only a failed partition run, checked the partitions' SRAMs
+inside and failed metal1_pin_Offgrid on 4,096 zero-area pin shapes of the
+kit's code macros, and could not take the partition in LVS. The top's
+global Activ density stays at 33.01% against 35% (rule AFil.g). The
+partitions read 35.0%, and the shortfall is the area without rows, the
+keep-out, the core margins and the halos. That rule is pending.
+
+R18's top sign-off also found an unlisted crossing: top scan chain 16 now
+ends on a clk_osc register (u_clkrst.packet_clear) whose scan output is
+timed against core_clk. It is listed as a static crossing.
 
 Not run here
 ------------
