@@ -39,3 +39,37 @@ ci-eqcheck: $(QUAD_DIR)/4_place.odb
 	cd $$(realpath $(EQUIVALENCE_DIR)); status=0; \
 	  $(PIN_CPUS) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	  grep -F 'Verdict:' eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+# The top against its RTL, the partitions compared at their pins as boxes,
+# on the routed netlist. Top chains 16 to 20 are tied low in the RTL and
+# stitched in layout, so scan_out leaves both sides.
+TOP_EQUIVALENCE_DIR ?= $(CHECK_DIR)/equivalence_top
+TOP_MACROS = $(filter-out ctr_quad,$(call design_field,design.json,item,macros))
+TOP_CLOCKS = $(call design_field,design.json,item["port"],clocks)
+TOP_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: eqcheck-top
+eqcheck-top: $(TOP_DIR)/final.v
+	rm -rf $(TOP_EQUIVALENCE_DIR)
+	mkdir -p $(TOP_EQUIVALENCE_DIR)/in
+
+	$(PIN_CPUS) $(GATESYN) ref --top ctr_top $(addprefix --lib ,$(TOP_LIBERTY)) --blackbox ctr_quad --remove-port scan_out \
+	  --threads $(THREADS) --findings $(TOP_EQUIVALENCE_DIR)/in/ref.findings -o $(TOP_EQUIVALENCE_DIR)/in/ref.v \
+	  $$(cat $(TOP_DIR)/files.txt) > $(TOP_EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(TOP_EQUIVALENCE_DIR)/ref.log; exit 1; }
+	@echo "reference findings by kind:"; awk '{ print $$1 }' $(TOP_EQUIVALENCE_DIR)/in/ref.findings | sort | uniq -c
+
+	sed -e '/^module ctr_top /,/);/{/^ *scan_out,$$/d}' \
+	  -e 's/^\( *\)output\( *\[[0-9]*:[0-9]*\]\)\{0,1\} *scan_out;/\1wire\2 scan_out;/' \
+	  $(TOP_DIR)/final.v > $(TOP_EQUIVALENCE_DIR)/in/net.v
+	@if sed -n '/^module ctr_top /,/);/p' $(TOP_EQUIVALENCE_DIR)/in/net.v | grep -w scan_out > /dev/null \
+	    || grep -q '^ *output.* scan_out;' $(TOP_EQUIVALENCE_DIR)/in/net.v; then \
+	  echo "scan_out is still a port of the netlist copy $(TOP_EQUIVALENCE_DIR)/in/net.v"; exit 1; fi
+
+	sed -e 's/@TOP@/ctr_top/' -e "s|@LIBERTY@|$(call quoted_list,$(TOP_LIBERTY))|" \
+	  -e "s/@CLOCKS@/$(call quoted_list,$(TOP_CLOCKS))/" -e 's/@THREADS@/$(THREADS)/' \
+	  tools/eqcheck_job.yaml > $(TOP_EQUIVALENCE_DIR)/job.yaml
+
+	cd $$(realpath $(TOP_EQUIVALENCE_DIR)); status=0; \
+	  $(PIN_CPUS) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	  grep -F 'Verdict:' eqcheck.out || tail -20 eqcheck.out; exit $$status
