@@ -4,8 +4,8 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. Where a figure has to come from the final layout
-run it is marked (final run) and is filled in from that run's reports.
+implementation plan. The figures below come from run R19, the block of
+release 1.0.
 
 Outline
 -------
@@ -65,8 +65,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    (final run)
-top                        1.5%    (final run)
+partition                  1.0%    0.087% (R19)
+top                        1.5%    0.069% (R19)
 =========================  ======  ===========================
 
 Clocks
@@ -102,19 +102,20 @@ are:
 =====================  ========================================  ==============  ===========
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
-core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    (final run)
-                                                                 0.7 ns
-core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    (final run)
-                                                                 0.7 ns
-clk_osc                its registers (mean), the packet side     none            (final run)
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.10 ns
+                                                                 0.7 ns          skew 0.30
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.21 ns
+                                                                 0.7 ns          skew 0.30
+clk_osc                its registers (mean), the packet side     none            2.92 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     (final run)
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.04 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            (final run)
+scan_clk, scan_shift   every register (mean)                     none            3.58 ns
 =====================  ========================================  ==============  ===========
 
-The clock table of the final run and its insertion report of the routed top
-give these figures.
+The insertions and skews are those of the clock table of R19 (the clock
+table document); the mean arrivals of clk_osc and scan_clk come from the
+hand-off's clock table of the same build.
 
 Port timing
 -----------
@@ -209,21 +210,22 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths come from the final run's scan
-chain reports, and the partition's apply to all four copies.
+A chain holds at most 800 flops. The lengths are those of R19's scan chain
+reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
 chains                       where                    tree               flops         lockups
 ===========================  =======================  =================  ============  ============
-0, 4, 8, 12                  chain 0 of u_quad0 to 3  tdc_clk            (final run)   (final run)
-1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           (final run)   (final run)
-2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           (final run)   (final run)
-3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           (final run)   (final run)
-16                           top                      (final run)        (final run)   (final run)
-17                           top                      (final run)        (final run)   (final run)
-18                           top                      (final run)        (final run)   (final run)
-19                           top                      (final run)        (final run)   (final run)
-20                           top                      (final run)        (final run)   (final run)
+0, 4, 8, 12                  chain 0 of u_quad0 to 3  tdc_clk            683           0
+1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           773           0
+2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           773           0
+3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           771           0
+16                           top                      clk_nav, clk_osc   715           1
+17                           top                      clk_osc, tdc_clk,  715           2
+                                                      core_clk
+18                           top                      core_clk           715           0
+19                           top                      core_clk           715           0
+20                           top                      core_clk           711           0
 ===========================  =======================  =================  ============  ============
 
 Only the shift is a timed mode. A capture cycle (``test_mode`` high,
@@ -235,17 +237,21 @@ Fill and density
 Every gap in the rows of both levels is filled with the kit's plain fill
 cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). The block has no decap
 cells, because the kit's decap cells break rule M1.b. Metal fill for the
-kit's density rules is drawn after routing, and the sign-off of each level
-runs the density rules on it. The top draws no fill over the partitions,
-which hold their own, and none in the keep-out. R16 was routed before
-metal fill was added to the flow, so the results come from the final run:
+kit's density rules is drawn after routing. The top draws no fill over the
+partitions, which hold their own, and none in the keep-out. The density
+rules run in the top's sign-off over the merged partitions. The partition
+is signed off without them, because its TopMetal2, which belongs to the
+top, reads 0%.
 
-=========  ==============================  ====================
-level      metal fill on                   density rules
-=========  ==============================  ====================
-partition  Metal1 to TopMetal1             (final run)
-top        Metal1 to TopMetal2             (final run)
-=========  ==============================  ====================
+=========  ===================  ==========================================
+level      metal fill on        density rules
+=========  ===================  ==========================================
+partition  Metal1 to TopMetal1  not in its sign-off; the kit's density deck
+                                read Metal1 to Metal5 at 37 to 43% and
+                                Activ at 35.0% (R18)
+top        Metal1 to TopMetal2  every rule met but AFil.g: Activ 33.01%
+                                against at least 35% (R19, pending)
+=========  ===================  ==========================================
 
 Checks left to the chip
 -----------------------

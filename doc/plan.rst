@@ -252,24 +252,24 @@ the top, about 77,000 as placed. Cells are counted as placed, without fill
 and with antenna diodes.
 
 =====================================  ==============  ===========
-level                                  specification   R16, routed
+level                                  specification   R19, routed
 =====================================  ==============  ===========
-partition, each                        16,000          14,515
-top                                    13,000          22,505
-block, four partitions and the top     about 77,000    80,565
+partition, each                        16,000          14,343
+top                                    13,000          22,443
+block, four partitions and the top     about 77,000    79,815
 =====================================  ==============  ===========
 
-LAG_COUNT is built at the planned 24. At 24 the block as placed is 80,565
-cells, 4.6% over the specification's about 77,000, and any higher count
-moves it further away, because the top is about 22,500 cells against a
-planned 13,000. Each lag adds a 20-bit counter and a 20-bit snapshot
-register to every partition, and going from 24 to 32 lags added 981
-synthesized cells a partition (R03). A higher count would bring the partition nearer its own
-estimate but the block further from its total. No logic is added or
-removed for size.
+LAG_COUNT is built at the planned 24. At 24 the block as placed is 79,815
+cells (R19; 80,565 in R16), 3.7% over the specification's about 77,000,
+and any higher count moves it further away, because the top is about
+22,400 cells against a planned 13,000. Each lag adds a 20-bit counter and a
+20-bit snapshot register to every partition, and going from 24 to 32 lags
+added 981 synthesized cells a partition (R03). A higher count would bring
+the partition nearer its own estimate but the block further from its total.
+No logic is added or removed for size.
 
 The tables below are printed by ``scripts/cell_breakdown.py`` from the
-routed DEF of R16. Registers are counted by their names. The rest of the
+routed DEFs of R19. Registers are counted by their names. The rest of the
 synthesized logic has no hierarchy in its names and is counted with the
 unit whose registers its outputs reach in the fewest cells, so a FIFO's
 read multiplexer counts with the unit that reads it (the ingress FIFO's
@@ -277,52 +277,53 @@ with ctr_cmd). Cells that the layout adds are counted by the step that added
 them.
 
 =====================================================  =====  ======  ==========
-top (R16)                                              flops  cells   area (um2)
+top (R19)                                              flops  cells   area (um2)
 =====================================================  =====  ======  ==========
-search, dump sums and correlation (ctr_search)           946   6,194     112,961
-packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   2,998     103,003
-command decode, registers, partition bus (ctr_cmd)       527   2,659      57,262
-delay-lock loop (ctr_dll)                                354   2,493      44,451
-NCO and epoch broadcast (ctr_nco)                        400   1,997      43,027
-clock mux, test clock muxes, resets (ctr_clkrst)          86     229       7,305
-logic at the partition pins                                0       9          53
-scan lockup latches, their ties, scan buffers              0     647       4,679
-clock tree                                                 0     800      16,233
-repair buffers                                             0   3,207      27,991
-hold buffers                                               0     224       2,952
-port buffers                                               0     220       2,478
-antenna diodes (768 beside the partition pins)             0     828       4,507
-total                                                  3,571  22,505     426,903
+search, dump sums and correlation (ctr_search)           946   6,130     112,558
+packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   2,961     102,570
+command decode, registers, partition bus (ctr_cmd)       527   2,680      57,340
+delay-lock loop (ctr_dll)                                354   2,427      44,141
+NCO and epoch broadcast (ctr_nco)                        400   1,936      42,560
+clock mux, test clock muxes, resets (ctr_clkrst)          86     231       7,288
+logic at the partition pins                                0       6          40
+scan lockup latches, their ties, scan buffers              0     830       6,207
+clock tree                                                 0     796      13,902
+repair buffers                                             0   2,979      24,404
+hold buffers                                               0     447       5,610
+port buffers                                               0     220       2,195
+antenna diodes, most beside the partition pins           0     800       4,355
+total                                                  3,571  22,443     423,171
 =====================================================  =====  ======  ==========
 
 =====================================================  =====  ======  ==========
-partition (R16)                                        flops  cells   area (um2)
+partition (R19)                                        flops  cells   area (um2)
 =====================================================  =====  ======  ==========
-tag capture and FIFO (quad_tag_fifo)                     801   1,661      64,217
-mapper and its 24 x 24 multiply (quad_mapper)            567   3,814      70,201
-code fetch (quad_code_fetch)                             106     674      12,069
-lag counters and snapshots (quad_lags)                   960   2,441      79,039
-histogram (quad_hist)                                    189     935      19,066
-registers and counters (quad_regs)                       377   1,785      40,653
-logic at the output ports                                  0     113       1,049
-scan buffers                                               0     588       4,683
-clock tree                                                 0     502       8,655
-repair buffers                                             0   1,500      11,926
-hold buffers                                               0     213       2,660
-port buffers                                               0     289       2,972
-total                                                  3,000  14,515     317,190
+tag capture and FIFO (quad_tag_fifo)                     801   1,681      64,355
+mapper and its 24 x 24 multiply (quad_mapper)            567   3,811      70,170
+code fetch (quad_code_fetch)                             106     674      12,078
+lag counters and snapshots (quad_lags)                   960   2,445      79,070
+histogram (quad_hist)                                    189     941      19,115
+registers and counters (quad_regs)                       377   1,783      40,637
+logic at the output ports                                  0     104         980
+scan buffers                                               0     612       4,812
+clock tree                                                 0     509       8,695
+repair buffers                                             0   1,333      10,600
+hold buffers                                               0     161       2,286
+port buffers                                               0     289       2,987
+total                                                  3,000  14,343     315,784
 =====================================================  =====  ======  ==========
 
 The top is larger than its estimate for two reasons that its table shows.
-Its own units come to 16,570 cells, over the whole estimate before the
+Its own units come to 16,365 cells, over the whole estimate before the
 layout adds a cell, as synthesis showed from the first run (16,101 cells in
-R01). The search alone takes 6,194 with its four 16 x 8 products a cycle,
+R01). The search alone takes 6,130 with its four 16 x 8 products a cycle,
 and the two packet FIFOs are built of flops (16 entries of 33 bits each
-way, 1,056 flops and 32 clock gates), 2,998 cells with their framing. The
-layout then adds 5,926 cells, a quarter of the top against a fifth of the
-partition. Most are repair buffers (3,207, twice the partition's), since
-the band's wires run to four partitions and to pins at both of its ends,
-and the 828 antenna diodes, 768 of them beside the partitions' input pins.
+way, 1,056 flops and 32 clock gates), 2,961 cells with their framing. The
+layout then adds 6,078 cells, over a quarter of the top against a fifth of
+the partition. Most are repair buffers (2,979, more than twice the
+partition's), since the band's wires run to four partitions and to pins at
+both of its ends, and the 800 antenna diodes, most of them beside the
+partitions' input pins.
 
 Power grid
 ----------
@@ -340,8 +341,8 @@ Scan
 
 Each partition has four chains (one on tdc_clk, three on core_clk) and the
 top five more, chains 16 to 20, so the block has 21 scan inputs and
-outputs. A chain holds at most 800 flops, and the top's 3,571 flops (R16)
-make five chains of about 715. No chain crosses clock trees without a
+outputs. A chain holds at most 800 flops, and the top's 3,571 flops
+make five chains of 711 to 715 (R19). No chain crosses clock trees without a
 lockup latch, and none ends on a synchronizer's first stage. In scan_shift
 the test clock muxes put scan_clk on every tree, reset synchronizer outputs
 are forced inactive and the clock gates are forced open by scan_en.

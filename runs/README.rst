@@ -208,3 +208,38 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 22,505
      - `R16 <r15_signoff.rst>`_
+   * - R17
+     - uncommitted on 18f00f1
+     - both
+     - routed, reshaped partition, five top chains
+     - +0.271
+     - 0
+     - +0.099
+     - 1 / 6 tracks
+     - 0
+     - --
+     - `R17 <r17_outline_congestion.rst>`_
+   * - R18
+     - 81b0159
+     - both
+     - routed, sign-off FAIL (partition fill width, record; top crossing,
+       drc, lvs, levels)
+     - +0.178 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 0
+     - 0
+     - 14,343 / 22,443
+     - `R18 <r17_outline_congestion.rst>`_
+   * - R19
+     - 56b7a2d
+     - both
+     - one clean ``make signoff``: SIGNOFF PASS (partition), SIGNOFF OPEN
+       (top)
+     - +0.178 (sign-off), +0.131 (flat)
+     - 0
+     - +0.094 (sign-off), +0.042 (flat)
+     - 0
+     - 0
+     - 14,343 / 22,443
+     - `R19 <r19_signoff.rst>`_
