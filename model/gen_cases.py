@@ -474,6 +474,10 @@ def hits_case(code_words, pattern):
     case.write(quad(1, Q_QCTRL), 0)
     case.read(quad(1, Q_CODE + case.code_probe))
     case.read(quad(1, Q_QCTRL))
+    # a write to another top register must leave CONTROL as it was
+    case.write(R_DLL_GAIN, 0x22)
+    case.read(R_CTRL)
+    case.read(R_DLL_GAIN)
     case.hit_words = words
     return case
 
