@@ -11,9 +11,6 @@ SDC_DIR := $(CURDIR)/constraints
 MODES := func_osc func_nav scan_shift
 CORNERS := slow typ fast
 PYTHON ?= python3
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# side of the top's south-east keep-out (flow/ctr_top.cfg.tcl, keepout_size)
-TOP_KEEPOUT_UM := $(shell sed -n 's/^set keepout_size *\([0-9.]*\).*/\1/p' flow/ctr_top.cfg.tcl)
 export PDK_ROOT FLOW_HOME
 
 # RTL from the design description, else the file list, else every source
@@ -137,21 +134,8 @@ $(2)/final.png: $(2)/final.def flow/image.tcl
 $(2)/klayout.lyt: $$(PLATFORM_DIR)/sg13g2.lyt $(3)
 	$$(call layer_tech,$$<,$$@,$$(TECH_LEFS) $(3))
 
-ifeq ($(5),)
 $(2)/final.gds: $(2)/final.def $(2)/klayout.lyt $(4)
 	$$(call timed,$$(call run_gds,$(1),$(2),final.def,final.gds,$$(CELL_GDS) $(4),$$(EMPTY_CELLS)),gds)
-else
-# merged GDS, then Activ fill of the area outside every instance and the keep-out
-$(2)/merged.gds: $(2)/final.def $(2)/klayout.lyt $(4)
-	$$(call timed,$$(call run_gds,$(1),$(2),final.def,merged.gds,$$(CELL_GDS) $(4),$$(EMPTY_CELLS)),gds)
-
-$(2)/activ_fill.stamp: $(2)/merged.gds FORCE
-	$$(call stamp,$$< flow/activ_fill.py,$(5))
-
-$(2)/final.gds: $(2)/activ_fill.stamp
-	$$(call timed,$$(KLAYOUT_PYTHON) flow/activ_fill.py $(2)/merged.gds $$@ --keepout $(5) --report $(2)/activ_fill.txt > $(2)/activ_fill.log 2>&1 \
-	  || { tail $(2)/activ_fill.log; exit 1; },activ_fill)
-endif
 endef
 
 $(eval $(call level,ctr_quad,$(QUAD_DIR),))
@@ -159,7 +143,7 @@ $(eval $(call level,ctr_top,$(TOP_DIR),ctr_quad,$(QUAD_DIR)/ctr_quad.lef $(forea
 $(call LAYOUT_STAGES,ctr_quad,$(QUAD_DIR))
 $(call LAYOUT_STAGES,ctr_top,$(TOP_DIR))
 $(eval $(call finish,ctr_quad,$(QUAD_DIR),,))
-$(eval $(call finish,ctr_top,$(TOP_DIR),$(QUAD_DIR)/ctr_quad.lef,$(QUAD_DIR)/final.gds,$(TOP_KEEPOUT_UM)))
+$(eval $(call finish,ctr_top,$(TOP_DIR),$(QUAD_DIR)/ctr_quad.lef,$(QUAD_DIR)/final.gds))
 
 # partition views from the routed partition, one session for each corner
 $(QUAD_DIR)/abstract.stamp: $(QUAD_DIR)/6_final.odb FORCE
