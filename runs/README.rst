@@ -243,3 +243,28 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,343 / 22,443
      - `R19 <r19_signoff.rst>`_
+   * - R20
+     - f63c82b
+     - both
+     - one clean ``make signoff`` on a new machine: SIGNOFF PASS
+       (partition), SIGNOFF OPEN (top); the R19 figures again
+     - +0.178 (sign-off), +0.131 (flat)
+     - 0
+     - +0.094 (sign-off), +0.042 (flat)
+     - 0
+     - 0
+     - 14,343 / 22,443
+     - `R20 <r21_signoff.rst>`_
+   * - R21
+     - e12f0a5
+     - both
+     - decap filler and Activ fill: AFil.g met (36.93%); top SIGNOFF FAIL
+       (Activ fill off the 5 nm grid, stale pending row), flat timing and
+       clock table failed on the rebuilt top; reverted
+     - +0.461 (sign-off), -0.002 (flat)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 14,343 / --
+     - `R21 <r21_signoff.rst>`_
