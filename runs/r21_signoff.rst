@@ -93,6 +93,8 @@ R21: one clean make signoff with both
 
 R21 is one ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 THREADS=8
 CPUS=0-7`` in a fresh clone of commit e12f0a5, with an empty build folder.
+It ended after 104 min 10 s (exit 1). Excerpts: r21_signoff_ctr_top.txt
+(the top's items and the own checks) and, for R20, r20_signoff_excerpt.txt.
 
 =========  ==================================================================
 level      verdict
@@ -125,7 +127,8 @@ What it showed:
     partition's tdc_clk pin 0.466 to 0.497 ns after its core_clk pin,
     over the limit of 0.35 ns (0.340 ns in R19 and R20).
 
-  check-utilization, check-floorplan, scan-sim, xprop-sim passed.
+  check-utilization, check-floorplan, scan-sim, xprop-sim and switch-sim
+  passed.
 
 The flow change was reverted (commit 232cf0e), since a new top closure and
 a further clean run did not fit the time left before the release. The

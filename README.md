@@ -23,7 +23,9 @@ R19, one `make signoff` from a clean checkout of commit 56b7a2d. Run R20
 rebuilt the same layout inputs on a new machine, one `make signoff` from a
 clean checkout of commit f63c82b, and gave the same verdicts and the same
 sign-off figures; the later commits up to the tag change documents, records
-and checks only (a layout change tried in R21 was reverted, see below). The partition is **signed off** (SIGNOFF PASS).
+and checks only (a layout change tried in R21 was reverted, see below).
+
+The partition is **signed off** (SIGNOFF PASS).
 The top is **not signed off**: it gives SIGNOFF OPEN, with 28 checks passed
 and two items open, both on `signoff/pending` with their reasons:
 
@@ -32,9 +34,10 @@ and two items open, both on `signoff/pending` with their reasons:
   +8.17 ns fast in func_nav) but the check counts no bound there. The row's
   reason starts with `tool:`, and the project's flat timing check stands in.
 - `drc`, rule AFil.g: the top's global Activ density is 33.01% against at
-  least 35%. The partitions read 35.0%; the shortfall is the area without
-  rows (the keep-out left empty for the chip's process monitor, the core
-  margins and the halos). No Activ fill is drawn outside the rows.
+  least 35% (R19, R20). The plain fill cells in the rows carry less Activ
+  than the kit's decap cells, and the area outside the rows (the keep-out
+  left empty for the chip's process monitor, the channels, the core margins
+  and the halos) holds none; run R21 below shows the fix.
 
 Both levels are routed to GDS from the committed files, with no global-route
 overflow, and meet timing in every mode at the slow and fast corners, also
