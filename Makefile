@@ -11,6 +11,9 @@ SDC_DIR := $(CURDIR)/constraints
 MODES := func_osc func_nav scan_shift
 CORNERS := slow typ fast
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# side of the top's south-east keep-out (flow/ctr_top.cfg.tcl, keepout_size)
+TOP_KEEPOUT_UM := $(shell sed -n 's/^set keepout_size *\([0-9.]*\).*/\1/p' flow/ctr_top.cfg.tcl)
 export PDK_ROOT FLOW_HOME
 
 # RTL from the design description, else the file list, else every source
@@ -134,8 +137,21 @@ $(2)/final.png: $(2)/final.def flow/image.tcl
 $(2)/klayout.lyt: $$(PLATFORM_DIR)/sg13g2.lyt $(3)
 	$$(call layer_tech,$$<,$$@,$$(TECH_LEFS) $(3))
 
+ifeq ($(5),)
 $(2)/final.gds: $(2)/final.def $(2)/klayout.lyt $(4)
 	$$(call timed,$$(call run_gds,$(1),$(2),final.def,final.gds,$$(CELL_GDS) $(4),$$(EMPTY_CELLS)),gds)
+else
+# merged GDS, then Activ fill of the area outside every instance and the keep-out
+$(2)/merged.gds: $(2)/final.def $(2)/klayout.lyt $(4)
+	$$(call timed,$$(call run_gds,$(1),$(2),final.def,merged.gds,$$(CELL_GDS) $(4),$$(EMPTY_CELLS)),gds)
+
+$(2)/activ_fill.stamp: $(2)/merged.gds FORCE
+	$$(call stamp,$$< flow/activ_fill.py,$(5))
+
+$(2)/final.gds: $(2)/activ_fill.stamp
+	$$(call timed,$$(KLAYOUT_PYTHON) flow/activ_fill.py $(2)/merged.gds $$@ --keepout $(5) --report $(2)/activ_fill.txt > $(2)/activ_fill.log 2>&1 \
+	  || { tail $(2)/activ_fill.log; exit 1; },activ_fill)
+endif
 endef
 
 $(eval $(call level,ctr_quad,$(QUAD_DIR),))
@@ -143,7 +159,7 @@ $(eval $(call level,ctr_top,$(TOP_DIR),ctr_quad,$(QUAD_DIR)/ctr_quad.lef $(forea
 $(call LAYOUT_STAGES,ctr_quad,$(QUAD_DIR))
 $(call LAYOUT_STAGES,ctr_top,$(TOP_DIR))
 $(eval $(call finish,ctr_quad,$(QUAD_DIR),,))
-$(eval $(call finish,ctr_top,$(TOP_DIR),$(QUAD_DIR)/ctr_quad.lef,$(QUAD_DIR)/final.gds))
+$(eval $(call finish,ctr_top,$(TOP_DIR),$(QUAD_DIR)/ctr_quad.lef,$(QUAD_DIR)/final.gds,$(TOP_KEEPOUT_UM)))
 
 # partition views from the routed partition, one session for each corner
 $(QUAD_DIR)/abstract.stamp: $(QUAD_DIR)/6_final.odb FORCE
@@ -158,7 +174,19 @@ $(QUAD_DIR)/ctr_quad.lef: $(QUAD_DIR)/ctr_quad_slow.lib
 $(QUAD_DIR)/insertion.txt: $(foreach c,$(CORNERS),$(QUAD_DIR)/ctr_quad_$(c).lib)
 	@{ head -1 $(QUAD_DIR)/insertion_slow.txt; for c in $(CORNERS); do tail -n +2 $(QUAD_DIR)/insertion_$$c.txt; done; } > $@
 
+# the top's clock tree stages read the partition's insertion table
+$(TOP_DIR)/5_cts.odb $(TOP_DIR)/6_final.odb: $(QUAD_DIR)/insertion.txt
+
 .PHONY: synth-quad place-quad route-quad gds-quad abstract-quad synth-top place-top route-top gds-top images
+# The Activ fill's grid guard must pass a snapped fill and stop an
+# off-grid one, on a small layout that the case draws itself.
+.PHONY: activ-fill-selftest
+activ-fill-selftest:
+	@mkdir -p build
+	@$(KLAYOUT_PYTHON) tests/cases/activ_fill_offgrid/selftest.py build/activ_fill_selftest > build/activ_fill_selftest.txt 2>&1 \
+	  || { cat build/activ_fill_selftest.txt; echo "activ fill self-test failed"; exit 1; }
+	@tail -n 3 build/activ_fill_selftest.txt
+
 .PHONY: check-floorplan check-floorplan-selftest FORCE
 synth-quad: $(QUAD_DIR)/synth.v
 place-quad: $(QUAD_DIR)/4_place.odb $(call reports,$(QUAD_DIR),4_place) $(QUAD_DIR)/placed.png

@@ -75,7 +75,7 @@ exit $$status
 endef
 
 # placed partition
-ci-flow: check-placed-quad check-placed-selftest
+ci-flow: check-placed-quad check-placed-selftest activ-fill-selftest
 
 check-placed-quad: place-quad
 	@$(call check_placed,ctr_quad,$(QUAD_DIR))

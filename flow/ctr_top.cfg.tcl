@@ -57,5 +57,5 @@ set macro_hold_uncertainty 0.1
 set layer_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set partition_pin_diodes 1
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}

@@ -4,7 +4,10 @@ source $flow_dir/clocks.tcl
 load_stage 5_route $repair_corners $repair_modes 1
 set_routing_layers -signal $routing_layers
 
-# plain fill only: the kit's decap cells break rule M1.b
+# Filler: decap cells wherever four sites or more are free, plain fill cells
+# in the gaps of one to three sites (the order of fill_cells). The decap
+# cells carry more Activ than the plain ones (1.89 against 1.39 um2 per um
+# of row for the widest), which the kit's global Activ density rule needs.
 filler_placement $fill_cells
 global_connect
 check_placement
