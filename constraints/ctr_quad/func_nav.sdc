@@ -36,7 +36,8 @@ set tdc_outside [at_mean_arrival tdc_clk]
 set tag_inputs [get_ports {tag_valid tag_time[*]}]
 set_input_delay {*}$tdc_outside -max 5.0 $tag_inputs
 set_input_delay {*}$tdc_outside -min 0.5 $tag_inputs
-set tdc_inputs [get_ports {tdc_rst_n tdc_por_n tag_hold fifo_clear_tdc}]
+# scan_in[0] and scan_out[0] are the ends of the tdc_clk chain
+set tdc_inputs [get_ports {tdc_rst_n tdc_por_n tag_hold fifo_clear_tdc scan_in[0]}]
 set_input_delay {*}$tdc_outside -max [expr {0.4 * $tdc_period}] $tdc_inputs
 set_input_delay {*}$tdc_outside -min 0.0 $tdc_inputs
 set_output_delay {*}$tdc_outside -max [expr {0.4 * $tdc_period}] [get_ports {scan_out[0]}]
@@ -45,7 +46,7 @@ set_output_delay {*}$tdc_outside -min 0.0 [get_ports {scan_out[0]}]
 # core_clk interface, against the mean clock arrival at the port registers
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n core_por_n fifo_clear_core epoch_* cfg_* dump_read dump_addr[*]
-  test_mode scan_en scan_in[*]}]
+  test_mode scan_en scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set core_outputs [get_ports {rd_valid rd_data[*] dump_data[*] stat_* scan_out[1] scan_out[2] scan_out[3]}]

@@ -49,13 +49,29 @@ set tag_inputs [get_ports {tag_valid[*] tag_time*}]
 set_input_delay -clock tdc_clk -max 4.5 $tag_inputs
 set_input_delay -clock tdc_clk -min 1.0 $tag_inputs
 
-# test ports, static here
-set test_inputs [get_ports {scan_clk test_mode scan_en scan_in[*]}]
+# test ports, static here, each against the mean clock arrival of the
+# registers it meets. A partition's first chain (its scan_in[0] and
+# scan_out[0]: chip bits 0, 4, 8 and 12) holds that partition's tdc_clk
+# registers; every other chain starts and ends on core_clk or on a clock
+# that crosses from it.
+set tdc_scan_bits {0 4 8 12}
+foreach list {core_scan_in core_scan_out tdc_scan_in tdc_scan_out} { set $list {} }
+for {set bit 0} {$bit <= 20} {incr bit} {
+  set side [expr {$bit in $tdc_scan_bits ? "tdc" : "core"}]
+  lappend ${side}_scan_in "scan_in\[$bit\]"
+  lappend ${side}_scan_out "scan_out\[$bit\]"
+}
 set core_outside [at_mean_arrival core_clk]
+set test_inputs [get_ports [list scan_clk test_mode scan_en {*}$core_scan_in]]
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
+set tdc_outside [at_mean_arrival tdc_clk]
+set_input_delay {*}$tdc_outside -max [expr {0.4 * $tdc_period}] [get_ports $tdc_scan_in]
+set_input_delay {*}$tdc_outside -min 0.0 [get_ports $tdc_scan_in]
+set_output_delay {*}$tdc_outside -max [expr {0.4 * $tdc_period}] [get_ports $tdc_scan_out]
+set_output_delay {*}$tdc_outside -min 0.0 [get_ports $tdc_scan_out]
 
 # reset
 set_input_delay -clock clk_osc 0.0 [get_ports rst_n]
