@@ -240,9 +240,22 @@ partition's registers, which leaves 60% for the route through the band.
 The tags are the exception: they are timed against tdc_clk at the partition's
 pin, since the clock travels beside them, with the chip pin's 1.0 ns and
 4.5 ns widened by 0.5 ns for the skew between the tag and clock routes
-(earliest change 0.5 ns, latest arrival 5.0 ns). In scan_shift the
-partition is closed against 0.35 ns of skew either way between its core_clk
-and tdc_clk pins, which both carry scan_clk.
+(earliest change 0.5 ns, latest arrival 5.0 ns). A partition's first scan
+chain holds its tdc_clk registers, so in the functional modes its scan_in[0]
+and scan_out[0] are budgeted against tdc_clk and the other test ports
+against core_clk; the top does the same for chip bits 0, 4, 8 and 12. (Up to
+R21 all test ports were budgeted against core_clk, so the path from
+scan_in[0] into the tdc_clk chain was a crossing whose bound took the
+core_clk arrival as part of the input delay; it failed flat timing by
+0.002 ns in R21.) In scan_shift the partition is closed against 0.35 ns of
+skew either way between its core_clk and tdc_clk pins, which both carry
+scan_clk: its constraints give the tdc_clk pin a source latency from -0.35
+to +0.35 ns against the core_clk pin, which the timer takes back as
+reconvergence pessimism on paths behind one pin, so that the hold repair
+covers the paths between the two trees. (Up to R21 the constraints held the
+two pins together, and the FIFO read paths from the tdc_clk rows to the
+core_clk registers failed hold by 0.06 ns in flat timing once the top
+brought the pins within 0.02 ns.)
 
 Sizes
 -----
@@ -346,3 +359,13 @@ make five chains of 711 to 715 (R19). No chain crosses clock trees without a
 lockup latch, and none ends on a synchronizer's first stage. In scan_shift
 the test clock muxes put scan_clk on every tree, reset synchronizer outputs
 are forced inactive and the clock gates are forced open by scan_en.
+
+The tree builder balances the core_clk and tdc_clk trees each on its own,
+so in scan_shift the partitions' two clock pins stand apart by whatever
+the two roots' places give: 0.31 to 0.34 ns in R20 and 0.47 to 0.50 ns in
+R21, at the slow corner. The top's clock tree stage therefore brings them
+together: timed in scan_shift at the slow corner after the trees are
+built, the scan input of the earlier tree's test clock mux takes one delay
+cell (sg13g2_dlygate4sd1_1, about 0.2 ns) at a time, each kept only while
+it narrows the gap between the mean arrivals at the two pins, and none once
+they are within 50 ps.

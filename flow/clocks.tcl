@@ -159,3 +159,77 @@ proc hang_macro_clocks {max_fanout} {
     }
   }
 }
+
+# In scan shift the test clock muxes put scan_clk on the core and the tdc
+# tree, which the tree builder balances each on its own, so a partition's two
+# clock pins drift apart with the placement of the two roots (the plan closes
+# each partition against 0.35 ns either way). legs holds pairs of a partition
+# clock pin and the scan input of the mux that feeds its tree, a pin that
+# only scan_clk drives. The earlier leg takes one delay cell at a time, kept
+# while it brings the mean arrivals at the two pins closer, at the scene
+# given (scan shift at the slow corner).
+proc balance_scan_legs {legs cell scene max_cells} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL" || $master eq ""} { error "clocks: no cell $cell" }
+  set copies [lmap each [get_cells -filter "ref_name == [lindex $::blocks 0]"] { get_full_name $each }]
+  if {![llength $copies]} { error "clocks: no partition copy to balance" }
+  set added 0
+  set gap ""
+  while {1} {
+    estimate_parasitics -placement
+    set means {}
+    foreach {pin mux_input} $legs {
+      set times {}
+      foreach copy $copies {
+        set time [clock_arrival scan_clk [get_pins $copy/$pin] $scene]
+        if {$time eq ""} { error "clocks: no scan_clk arrival at $copy/$pin in $scene" }
+        lappend times $time
+      }
+      dict set means $pin [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set order [lsort -real -stride 2 -index 1 $means]
+    lassign $order early_pin early_time
+    lassign [lrange $order end-1 end] late_pin late_time
+    set now [expr {$late_time - $early_time}]
+    puts [format "clocks: scan shift, %s pins %.3f ns after %s pins, %d delay cells" $late_pin $now $early_pin $added]
+    if {$gap ne "" && $now >= $gap} {
+      # the last cell overshot: take it out and stop
+      set last [$block findInst $last_name]
+      set out_net [[$last findITerm X] getNet]
+      set in_net [[$last findITerm A] getNet]
+      foreach term [net_loads $out_net] { $term disconnect; $term connect $in_net }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $out_net
+      incr added -1
+      estimate_parasitics -placement
+      puts [format "clocks: the last delay cell widened the gap; %d delay cells, gap %.3f ns" $added $gap]
+      break
+    }
+    # within 50 ps a further cell, some 200 ps, can only widen the gap
+    if {$now <= 0.05} break
+    if {$added >= $max_cells} {
+      puts [format "clocks: WARNING %d delay cells leave %.3f ns between the partition clock pins" $added $now]
+      break
+    }
+    set gap $now
+    # the scan input of the earlier tree's mux
+    set mux_input [dict get [dict create {*}$legs] $early_pin]
+    set split [string last / $mux_input]
+    set inst [$block findInst [string range $mux_input 0 $split-1]]
+    if {$inst eq "NULL" || $inst eq ""} { error "clocks: no instance for $mux_input" }
+    set term [$inst findITerm [string range $mux_input $split+1 end]]
+    set net [$term getNet]
+    set last_name "scan_leg_${early_pin}_$added"
+    set new_net [odb::dbNet_create $block "${last_name}_net"]
+    set delay [odb::dbInst_create $block $master $last_name]
+    $term disconnect
+    $term connect $new_net
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $new_net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}

@@ -50,6 +50,11 @@ set repair_modes {func_osc func_nav scan_shift}
 set hold_margin 0.1
 set routed_hold_margin 0.05
 set macro_hold_uncertainty 0.1
+# scan shift: the partitions' core_clk and tdc_clk pins together, by delay
+# cells on the scan input of the earlier tree's test clock mux
+set scan_legs {core_clk u_clkrst.u_core_test_mux.u_cell/A1 tdc_clk u_clkrst.u_tdc_test_mux.u_cell/A1}
+set scan_leg_cell sg13g2_dlygate4sd1_1
+set scan_leg_max_cells 6
 
 # routing
 # The band carries the partitions' traffic east and west: the partition's

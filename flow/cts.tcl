@@ -11,6 +11,9 @@ hang_macro_clocks $cts_cluster_size
 
 read_flow_sdc 1
 estimate_parasitics -placement
+if {[info exists scan_legs]} {
+  balance_scan_legs $scan_legs $scan_leg_cell [lindex [mode_scenes scan_shift slow] 1] $scan_leg_max_cells
+}
 
 repair_design
 repair_timing -setup
