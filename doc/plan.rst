@@ -249,13 +249,17 @@ scan_in[0] into the tdc_clk chain was a crossing whose bound took the
 core_clk arrival as part of the input delay; it failed flat timing by
 0.002 ns in R21.) In scan_shift the partition is closed against 0.35 ns of
 skew either way between its core_clk and tdc_clk pins, which both carry
-scan_clk: its constraints give the tdc_clk pin a source latency from -0.35
-to +0.35 ns against the core_clk pin, which the timer takes back as
+scan_clk. The constraints bring both pins in together; the partition's
+flow, in scan_shift, gives the tdc_clk pin a source latency from -0.35 to
++0.35 ns against the core_clk pin, which the timer takes back as
 reconvergence pessimism on paths behind one pin, so that the hold repair
-covers the paths between the two trees. (Up to R21 the constraints held the
-two pins together, and the FIFO read paths from the tdc_clk rows to the
-core_clk registers failed hold by 0.06 ns in flat timing once the top
-brought the pins within 0.02 ns.)
+covers the paths between the two trees. (Up to R21 only the synchronizers'
+first stages had such a margin, and on R21's partition the FIFO read paths
+from the tdc_clk rows to the core_clk registers failed hold by 0.06 ns in
+flat timing once the top brought the pins within 0.02 ns. The sign-off
+takes a source latency on a clock only, not on a pin, and on the clock it
+would widen every input's hold budget as well, so the window stays in the
+flow.)
 
 Sizes
 -----

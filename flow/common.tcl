@@ -59,8 +59,25 @@ proc read_mode_sdc {mode tree_built} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
     set_macro_hold_uncertainty
-    if {$mode eq "scan_shift"} { set_shift_sync_hold_uncertainty }
+    if {$mode eq "scan_shift"} {
+      set_shift_sync_hold_uncertainty
+      set_shift_pin_window
+    }
   }
+}
+
+# The plan closes a partition against 0.35 ns of skew either way between its
+# core_clk and tdc_clk pins in shift, which both carry scan_clk, but its
+# constraints bring both pins in together. The flow puts the window on the
+# tdc_clk pin as a source latency from -w to +w, which the timer takes back
+# on paths that stay behind that pin, so that hold repair covers the paths
+# between the two trees.
+proc set_shift_pin_window {} {
+  if {![info exists ::shift_pin_window]} return
+  set pin [get_ports -quiet tdc_clk]
+  if {![llength $pin]} { error "set_shift_pin_window: no tdc_clk pin" }
+  set_clock_latency -source -early -clock scan_clk [expr {-$::shift_pin_window}] $pin
+  set_clock_latency -source -late -clock scan_clk $::shift_pin_window $pin
 }
 
 # In shift the top brings scan_clk to the partition's core_clk and tdc_clk

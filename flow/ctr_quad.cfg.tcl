@@ -49,6 +49,8 @@ set hold_margin 0.1
 set routed_hold_margin 0.05
 set macro_hold_uncertainty 0.1
 set shift_sync_hold_uncertainty 0.4
+# the skew either way between the two clock pins in shift (plan, Partition port budgets)
+set shift_pin_window 0.35
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -8,12 +8,6 @@ set scan_period 40.0
 create_clock -name scan_clk -period $scan_period [get_ports {core_clk tdc_clk}]
 set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
-# The top brings scan_clk to the two pins within 0.35 ns of each other, either
-# way (implementation plan, Partition port budgets). The tdc_clk pin's source
-# latency spans that window against the core_clk pin; the timer takes it back
-# as reconvergence pessimism on paths that stay behind the one pin.
-set_clock_latency -source -early -clock scan_clk -0.35 [get_ports tdc_clk]
-set_clock_latency -source -late -clock scan_clk 0.35 [get_ports tdc_clk]
 
 # shift mode: test clocking on
 set_case_analysis 1 [get_ports test_mode]
