@@ -118,12 +118,25 @@ $(2)/$(3)_%.timing.txt: $(2)/$(3)_%.stamp
 	$$(call timed,$$(call run_layout,$(1),$(2),report.tcl,$(3)_$$*.report.log,STAGE=$(3) MODE=$$(call mode_of,$$*) CORNER=$$(call corner_of,$$*)),report_$(3)_$$*)
 endef
 
+# the open router's antenna check of the routed level, which the final
+# stage's antenna ECO reads
+# $(call antenna_open,DESIGN,DIR)
+define antenna_open
+$(2)/5_route.antenna_open.txt: $(2)/5_route.odb flow/antenna_open.tcl
+	cd $(2) && env DESIGN=$(1) BUILD_DIR=$(abspath $(2)) QUAD_DIR=$(abspath $(QUAD_DIR)) \
+	  $(PIN_CPUS) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(CURDIR)/flow/antenna_open.tcl \
+	  > 5_route.antenna_open.log 2>&1 || { tail 5_route.antenna_open.log; exit 1; }
+
+$(2)/6_final.stamp: $(2)/5_route.antenna_open.txt
+endef
+
 STAGES := 4_place 5_cts 5_grt 5_route 6_final
 LAYOUT_STAGES = \
   $(eval $(call stage,$(1),$(2),5_cts,cts.tcl,4_place,flow/clocks.tcl)) \
   $(eval $(call stage,$(1),$(2),5_grt,grt.tcl,5_cts,)) \
   $(eval $(call stage,$(1),$(2),5_route,route.tcl,5_grt,)) \
-  $(eval $(call stage,$(1),$(2),6_final,final.tcl,5_route,flow/clocks.tcl flow/fill.json)) \
+  $(eval $(call stage,$(1),$(2),6_final,final.tcl,5_route,flow/clocks.tcl flow/antenna.tcl flow/fill.json $(2)/5_route.antenna_open.txt)) \
+  $(eval $(call antenna_open,$(1),$(2))) \
   $(foreach s,$(STAGES),$(eval $(call stage_reports,$(1),$(2),$(s))))
 
 # final views of a routed level

@@ -1,8 +1,34 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clocks.tcl
+source $flow_dir/antenna.tcl
 
 load_stage 5_route $repair_corners $repair_modes 1
 set_routing_layers -signal $routing_layers
+
+# Antenna ECO: a diode beside every pin at which the open router's check of
+# the routed level (5_route.antenna_open.txt) found a ratio broken, then the
+# changed nets routed again. The flow's router counts a macro input's gate
+# area from Metal3 up and sees no fault there.
+# Each flagged net loses its wires and is routed anew, globally and in
+# detail, with the diode on it.
+set flagged [antenna_flagged_pins $build/5_route.antenna_open.txt]
+if {[llength $flagged]} {
+  read_guides $build/5_grt.guide
+  global_route -start_incremental
+  set diodes [add_pin_diodes $flagged $antenna_cell antenna_eco_diode]
+  puts "final: antenna ECO, $diodes diodes at [llength $flagged] flagged pins"
+  detailed_placement
+  check_placement
+  set block [ord::get_db_block]
+  foreach net_name [lsort -unique [lmap entry $flagged { lindex $entry 0 }]] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/6_final.eco_drc.rpt -verbose 1
+} else {
+  puts "final: antenna ECO, no pin flagged"
+}
 
 # Filler: decap cells wherever four sites or more are free, plain fill cells
 # in the gaps of one to three sites (the order of fill_cells). The decap
