@@ -101,18 +101,6 @@ from = ["scan_in"]
 to = ["u_quad*.scan_in"]
 reason = "scan inputs, held by the tester and read only in shift"
 
-[[crossing]]
-scheme = "static"
-from = ["u_quad*.scan_out"]
-to = ["scan_out"]
-reason = "scan outputs, read by the tester only in shift"
-
-[[crossing]]
-scheme = "static"
-from = ["u_clkrst.packet_clear"]
-to = ["scan_out"]
-reason = "the clk_osc register that ends top scan chain 16 (the stitching's scan_chains.txt), whose scan output the tester reads only in shift"
-
 [[allow]]
 what = "latch"
 names = ["*_lockup"]
