@@ -1,7 +1,14 @@
 `timescale 1ns/1ps
 
+// The shift of the packet inputs is the mean clk_osc arrival at the top's
+// clk_osc registers at the corner that the run's delays come from (the
+// final stage's insertion table); the timed runs name it.
+`ifndef PORT_SHIFT_NS
+  `define PORT_SHIFT_NS 2.5
+`endif
+
 module ctr_top #(
-  parameter real PORT_SHIFT_NS = 2.5
+  parameter real PORT_SHIFT_NS = `PORT_SHIFT_NS
 ) (
   input  logic        clk_osc,
   input  logic        clk_nav,
@@ -30,8 +37,13 @@ module ctr_top #(
 
   // The packet ports are timed against the mean clk_osc arrival at the port
   // registers, while the benches drive them just after the pin edge. With
-  // annotated delays the inputs are moved later by about that arrival, or
-  // they would change inside the registers' hold window.
+  // annotated delays the inputs are moved later by that arrival, or they
+  // would change inside the registers' hold window (a fixed 2.5 ns stood
+  // here up to R23, whose arrival was 3.06 ns at the slow corner). The
+  // outputs are not moved: the scenario bench samples pkt_in_ready at the
+  // falling pin edge, 4.17 ns after the rising one, so a ready that leaves
+  // its register later than that (the budget allows 4.2 ns after the mean
+  // arrival) is read a cycle late; see the README's open items.
 
   always @(pkt_in_valid) in_valid <= #(PORT_SHIFT_NS) pkt_in_valid;
   always @(pkt_in_data) in_data <= #(PORT_SHIFT_NS) pkt_in_data;
