@@ -112,11 +112,16 @@ define switch_sim
 @$(call netsim_files,$(SDF_DIR)/files.f,$(SDF_DIR)/ctr_quad.v $(SDF_DIR)/ctr_top_routed.v $(TIMED_TOP) \
   $(SCENARIO_TB) $(SWITCH_TB))
 @for corner in $(SDF_CORNERS); do mkdir -p $(SDF_DIR)/$$corner; \
+  shift=$$(awk -v c=$$corner '$$1 == "clk_osc" && $$2 == c && $$3 == "flops" { print $$7 }' \
+    $(TOP_DIR)/6_final.insertion_func_osc.txt 2>/dev/null); \
+  if [ -z "$$shift" ]; then echo "FAIL switch SDF: no mean clk_osc arrival at $$corner in $(TOP_DIR)/6_final.insertion_func_osc.txt" \
+    > $(SDF_DIR)/$$corner/scenario.log; continue; fi; \
+  echo "packet inputs shifted by $$shift ns, the mean clk_osc arrival at $$corner" > $(SDF_DIR)/$$corner/port_shift.txt; \
   $(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top ctr_top_tb --top switch_scenario_probe $(call sdf_of,ctr_top_tb,$$corner) \
-    -tchk_report $(SDF_DIR)/$$corner/checks_scenario.txt +test=switch +period_ns=8.333 \
+    +define+PORT_SHIFT_NS=$$shift -tchk_report $(SDF_DIR)/$$corner/checks_scenario.txt +test=switch +period_ns=8.333 \
     > $(SDF_DIR)/$$corner/scenario.log 2>&1 || true; \
   $(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top switch_tb $(call sdf_of,switch_tb,$$corner) \
-    -tchk_report $(SDF_DIR)/$$corner/checks_nav_stop.txt > $(SDF_DIR)/$$corner/nav_stop.log 2>&1 || true; \
+    +define+PORT_SHIFT_NS=$$shift -tchk_report $(SDF_DIR)/$$corner/checks_nav_stop.txt > $(SDF_DIR)/$$corner/nav_stop.log 2>&1 || true; \
 done
 @$(PYTHON) scripts/netsim_check.py switch --log $(NETSIM_DIR)/switch/scenario.log \
   --nav-log $(NETSIM_DIR)/switch/nav_stop.log --netlists $(QUAD_NETLIST) $(TOP_NETLIST) \
