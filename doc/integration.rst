@@ -144,6 +144,21 @@ with the layout.
      - func_osc, func_nav
      - input delay 1.0 to 4.5 ns
      - tdc_clk at its pin
+   * - ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in`` but bits 0,
+       4, 8 and 12, ``scan_out`` but bits 0, 4, 8, 12 and 16
+     - func_osc, func_nav
+     - input and output delay 0.0 ns to 40% of the core_clk period
+       (3.33 ns, 3.91 ns); static in these modes
+     - the mean core_clk arrival at the block's registers
+   * - ``scan_out[16]`` (top chain 16 ends on a clk_osc register)
+     - func_osc, func_nav
+     - output delay 0.0 to 3.33 ns; static in these modes
+     - the mean clk_osc arrival at the block's registers
+   * - ``scan_in`` and ``scan_out`` bits 0, 4, 8 and 12 (each partition's
+       tdc_clk chain)
+     - func_osc, func_nav
+     - input and output delay 0.0 to 4.0 ns; static in these modes
+     - the mean tdc_clk arrival at the block's registers
    * - every input but the clocks
      - scan_shift
      - input delay 0.0 to 16.0 ns
@@ -234,10 +249,14 @@ Only the shift is a timed mode. A capture cycle (``test_mode`` high,
 Fill and density
 ----------------
 
-Every gap in the rows of both levels is filled with the kit's plain fill
-cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). The block has no decap
-cells, because the kit's decap cells break rule M1.b. Metal fill for the
-kit's density rules is drawn after routing. The top draws no fill over the
+Every gap of four sites or more in the rows of both levels takes the kit's
+decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``), and the gaps of one
+to three sites its plain fill cells (``sg13g2_fill_2``, ``sg13g2_fill_1``);
+the decap cells carry more Activ per um of row, which the global Activ
+density rule AFil.g needs. Metal fill for the kit's density rules is drawn
+after routing. The top's GDS also holds Activ filler squares (4.0, 2.0 and
+1.2 um, on the 5 nm grid) outside every placed instance: in the channels,
+the gaps to the band and the core margins. The top draws no fill over the
 partitions, which hold their own, and none in the keep-out. The density
 rules run in the top's sign-off over the merged partitions. The partition
 is signed off without them, because its TopMetal2, which belongs to the
@@ -246,11 +265,10 @@ top, reads 0%.
 =========  ===================  ==========================================
 level      metal fill on        density rules
 =========  ===================  ==========================================
-partition  Metal1 to TopMetal1  not in its sign-off; the kit's density deck
-                                read Metal1 to Metal5 at 37 to 43% and
-                                Activ at 35.0% (R18)
-top        Metal1 to TopMetal2  every rule met but AFil.g: Activ 33.01%
-                                against at least 35% (R19, pending)
+partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
+                                the top)
+top        Metal1 to TopMetal2  every rule met, Activ 36.79% against at
+                                least 35% (R23)
 =========  ===================  ==========================================
 
 Checks left to the chip

@@ -243,7 +243,10 @@ pin, since the clock travels beside them, with the chip pin's 1.0 ns and
 (earliest change 0.5 ns, latest arrival 5.0 ns). A partition's first scan
 chain holds its tdc_clk registers, so in the functional modes its scan_in[0]
 and scan_out[0] are budgeted against tdc_clk and the other test ports
-against core_clk; the top does the same for chip bits 0, 4, 8 and 12. (Up to
+against core_clk; the top does the same for chip bits 0, 4, 8 and 12, and
+budgets scan_out[16] against clk_osc, since top chain 16 (the top's 10
+clk_nav registers, then its 746 clk_osc registers) always ends on clk_osc,
+on whichever register the stitching picks by place. (Up to
 R21 all test ports were budgeted against core_clk, so the path from
 scan_in[0] into the tdc_clk chain was a crossing whose bound took the
 core_clk arrival as part of the input delay; it failed flat timing by
@@ -256,7 +259,7 @@ reconvergence pessimism on paths behind one pin, so that the hold repair
 covers the paths between the two trees. (Up to R21 only the synchronizers'
 first stages had such a margin, and on R21's partition the FIFO read paths
 from the tdc_clk rows to the core_clk registers failed hold by 0.06 ns in
-flat timing once the top brought the pins within 0.02 ns. The sign-off
+flat timing once the top brought the pins within 0.02 ns, probe P2 of the R22 record. The sign-off
 takes a source latency on a clock only, not on a pin, and on the clock it
 would widen every input's hold budget as well, so the window stays in the
 flow.)

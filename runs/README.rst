@@ -268,3 +268,39 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,343 / --
      - `R21 <r21_signoff.rst>`_
+   * - R22
+     - c02e46d
+     - both
+     - clean ``make signoff``, stopped after the partition's antenna item
+       failed (one Metal2 run into an SRAM pin, ratio 218 against 200)
+     - +0.625 (partition sign-off)
+     - 0
+     - +0.102 (partition sign-off)
+     - 0
+     - --
+     - --
+     - `R22 <r22_signoff.rst>`_
+   * - R23
+     - e25bd91
+     - both
+     - clean ``make signoff``: SIGNOFF PASS (partition), SIGNOFF FAIL (top:
+       crossings on scan_out[16]); AFil.g met (Activ 36.79%); switch-sim
+       failed at the slow corner
+     - +0.235 (top sign-off)
+     - 0
+     - +0.097 (top sign-off)
+     - 0
+     - 0
+     - 14,576 / 25,213
+     - `R23 <r22_signoff.rst>`_
+   * - R24
+     - 30e4401
+     - both
+     - clean ``make signoff`` of the mended commit (see the record)
+     - --
+     - 0
+     - --
+     - 0
+     - --
+     - 14,576 / 25,211
+     - `R24 <r22_signoff.rst>`_

@@ -19,60 +19,81 @@ corner.
 ## Status
 
 Release 1.0 (tag `v1.0`, release note in doc/) is the routed block of run
-R19, one `make signoff` from a clean checkout of commit 56b7a2d. Run R20
-rebuilt the same layout inputs on a new machine, one `make signoff` from a
-clean checkout of commit f63c82b, and gave the same verdicts and the same
-sign-off figures; the later commits up to the tag change documents, records
-and checks only (a layout change tried in R21 was reverted, see below).
+R19, one `make signoff` from a clean checkout of commit 56b7a2d. Main has
+moved on since: decap filler and Activ fill for the global Activ density
+rule, test-port budgets against the clock of the registers they meet, the
+partitions' two clock pins brought together in scan shift, the partition's
+shift window kept by its flow, and an antenna ECO at macro pins (runs R22 to
+R24, record runs/r22_signoff.rst).
 
-The partition is **signed off** (SIGNOFF PASS).
-The top is **not signed off**: it gives SIGNOFF OPEN, with 28 checks passed
-and two items open, both on `signoff/pending` with their reasons:
+The partition is **signed off** (SIGNOFF PASS, R23 and R24).
+The top is **not signed off**. Its last whole sign-off, R23, gave SIGNOFF
+FAIL on the crossings check alone (scan_out[16], mended in commit 30e4401
+and passed by `signoff run --only crossings,timing`) besides one item open
+on `signoff/pending` with its reason; R24 repeats the run on the mended
+commit:
 
 - `constrained`: the bound on the clk_nav kill gate's input, a data pin
-  inside the clk_nav network, is set and met (flat timing: +7.92 ns slow,
-  +8.17 ns fast in func_nav) but the check counts no bound there. The row's
-  reason starts with `tool:`, and the project's flat timing check stands in.
-- `drc`, rule AFil.g: the top's global Activ density is 33.01% against at
-  least 35% (R19, R20). The plain fill cells in the rows carry less Activ
-  than the kit's decap cells, and the area outside the rows (the keep-out
-  left empty for the chip's process monitor, the channels, the core margins
-  and the halos) holds none; run R21 below shows the fix.
+  inside the clk_nav network, is set and met (flat timing: +7.90 ns slow in
+  func_nav) but the check counts no bound there. The row's reason starts
+  with `tool:`, and the project's flat timing check stands in.
+
+Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
+at 36.79% against at least 35% (R23), with no fill shape off the grid.
 
 Both levels are routed to GDS from the committed files, with no global-route
 overflow, and meet timing in every mode at the slow and fast corners, also
-in flat timing across the hierarchy. The project's seven own checks pass.
+in flat timing across the hierarchy. Six of the project's seven own checks
+pass; switch-sim fails its slow-corner timed run (open items).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.699 ns, hold +0.099 ns, 12.3 mW | R19 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item, AFil.g): setup +0.178 ns, hold +0.094 ns, 64.8 mW | R19 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.131 ns, +0.800 ns | R19 `make flat-timing` |
-| hold, every mode, flat, slow and fast corners | 0 | +0.042 ns (scan_shift fast), +0.078 ns functional | R19 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.10 ns (func_osc), 3.21 ns (func_nav) | R19 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.30 ns slow, 0.18 ns fast | R19 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.04 ns | R19 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R19 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R19 `make check-floorplan` |
-| partition utilization | 52% | 51.8% routed | R19 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R19 |
-| global-route overflow | none | none at both levels | R19 |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.087% / 0.069%, fed over the supply pins | R19 sign-off |
-| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R19 sign-off bench (workload run) |
-| cells as placed, fill excluded | about 77,000 | 79,815 (4 x 14,343 + 22,443) | R19 sign-off |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R19 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.268 / low 4.066 ns slow, 4.210 / 4.124 ns fast with routed delays | R19 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 1.0 ps | R19 `make handoff` |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R24 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings on scan_out[16], since mended; kill-gate tool item open): setup +0.235 ns, hold +0.097 ns, 65.2 mW | R23 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.407 ns, +0.958 ns | R24 layout, P6 `make flat-timing` |
+| hold, every mode, flat, slow and fast corners | 0 | +0.088 ns (fast, every mode) | R24 layout, P6 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.08 ns (func_osc), 3.38 ns (func_nav) | R24 layout, P6 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.24 ns slow, 0.18 ns fast | R24 layout, P6 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.05 ns slow, 0.07 ns fast | R24 layout, P6 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.06 to 0.12 ns slow, 0.08 to 0.15 ns fast | R24 layout, P6 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R24 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R24 layout, P6 `make check-floorplan` |
+| partition utilization | 52% | 52.3% routed | R24 layout, P6 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R24 layout, P6 |
+| global Activ density (AFil.g) | at least 35% | 36.79% | R23 sign-off drc |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.079% | R24 / R23 sign-off |
+| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R23 sign-off bench (workload run) |
+| cells as placed, fill and decap excluded | about 77,000 | 83,515 (4 x 14,576 + 25,211) | R24 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R24 layout, P6 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.267 / low 4.067 ns slow, 4.210 / 4.124 ns fast with routed delays; the slow timed scenario run fails (open items) | R24 layout, P6 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 1.0 ps | R19 `make handoff` (not rerun) |
 
-The slow-corner low pulse of 4.066 ns is the clk_osc path's own duty-cycle
-distortion at the mux output (its rise and fall delays differ by 0.101 ns
+P6 is a build of the inputs of R24 (commit 30e4401) in a working folder,
+whose final DEFs and netlists are byte for byte those of R24; its own
+checks read the project's own extraction (runs/r22_signoff.rst).
+
+The slow-corner low pulse of 4.067 ns is the clk_osc path's own duty-cycle
+distortion at the mux output (its rise and fall delays differ by 0.100 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
 lines, and `doc/` holds the clock table and the switch simulation of R19.
 
 ## Open items
 
-- The two open items of the top's sign-off above.
+- The top's open sign-off item above (the kill-gate bound, a 'tool:' row).
+- The own check `switch-sim` fails in its timed run at the slow corner
+  (R23; the same on R24's layout in P6): after reset the first register
+  commands are answered with ERROR 5 (unmapped address), since their words
+  arrive one off, and the five clock switches never run. The zero-delay and
+  fast-corner runs pass. The cause read from the bench: the scenario bench
+  samples `pkt_in_ready` at the falling pin edge of clk_osc, 4.17 ns after
+  the rising one, while the block's registered ready leaves its register
+  after the clk_osc arrival, which grew from 2.80 ns (R21) to 3.05 ns at the
+  slow corner; the interface budget lets it come up to 4.2 ns after the
+  mean arrival. The bench, not the layout, would have to change (sample the
+  handshake at the rising edge); that is not done, and the check stays a
+  listed miss. Its wrapper now shifts the packet inputs by the measured
+  arrival, which did not cure it.
 - The partition is signed off without the density rules: its TopMetal2,
   which the requirements give to the top, reads 0% and would fail rule
   TM2.c. The density rules run at the top over the merged partitions.
@@ -83,20 +104,19 @@ lines, and `doc/` holds the clock table and the switch simulation of R19.
   the sign-off with the flow platform's copy (revision 0.1.3). With the
   kit's, func_osc setup at the slow corner read 112 ps less on R16; the
   hand-off read-back compares with the platform's, as the sign-off does.
-- The block is 79,815 cells as placed against about 77,000, because the top
-  is 22,443 against a planned 13,000 (implementation plan, section Sizes).
+- The block is 83,515 cells as placed (fill and decap excluded, antenna
+  diodes included) against about 77,000: the top is 25,211 against a
+  planned 13,000. Against R20 (14,347 and 22,449 counted the same way) the
+  partition gained 229 cells, most of them the hold buffers of its shift
+  window, and the top 2,762, most of them sg13g2_buf_1; the top's growth
+  was not traced to its cause in this session.
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
   modes.
-- `signoff run --release` gives SIGNOFF FAIL at the top while items are
+- `signoff run --release` gives SIGNOFF FAIL at the top while an item is
   pending (see the release note).
-- Run R21 met AFil.g (Activ 36.93%) with decap cells in place of the wider
-  fill cells at both levels and Activ fill outside every instance in the
-  top's GDS, but its fill lay off the 5 nm grid (rule
-  activ_filler_Offgrid), and the top, rebuilt because the partition's
-  views changed, failed two own checks: flat timing by 0.002 ns on a static
-  scan input in func_osc, and the scan_clk spread at the partition pins
-  (0.49 ns over 0.35 ns). The change was reverted for this release
-  (runs/r21_signoff.rst).
+- The hand-off views (`make handoff`) were last built and read back on
+  R19's layout, and the release note and doc/'s clock table and switch
+  simulation describe R19; they were not rebuilt for R24.
 - The sign-off's rtl check proves 11,945 of 11,965 compare points; 20
   (`u_search.row_sum` bits) rest on 20,000 random cycles (R20).
 
@@ -115,9 +135,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's unit tests, the sign-off command's lock, design, bench
 and mutants checks at both levels, the partition's flow through global
 placement with its checks (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies), the equivalence proof of
-that placed netlist against the RTL, the early sign-off run at both levels
-and the floorplan check, and closes with a count of passed and failed steps.
+nothing, illegal macros, unconnected supplies) and the Activ fill's grid
+guard, the equivalence proof of that placed netlist against the RTL, the
+early sign-off run at both levels and the floorplan check, and closes with
+a count of passed and failed steps.
 
 Other targets:
 
@@ -125,7 +146,8 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19, R20; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R24; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
 | `make handoff` | the hand-off views for the chip top and their read-back (integration notes, section Hand-off views) |
