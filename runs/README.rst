@@ -296,11 +296,12 @@ without fill. The records below the table give the cause and the fix.
    * - R24
      - 30e4401
      - both
-     - clean ``make signoff`` of the mended commit (see the record)
-     - --
+     - clean ``make signoff``: SIGNOFF PASS (partition), SIGNOFF OPEN (top,
+       kill-gate 'tool:' row alone); Activ 36.86%; switch-sim failed at slow
+     - +0.229 (sign-off), +0.206 (flat)
      - 0
-     - --
+     - +0.098 (sign-off), +0.083 (flat)
      - 0
-     - --
+     - 0
      - 14,576 / 25,211
      - `R24 <r22_signoff.rst>`_

@@ -206,3 +206,14 @@ build folder, started 18:24 UTC. The partition gave ``SIGNOFF PASS
 ctr_quad: 29 passed`` (setup +0.625 ns, hold +0.102 ns, 12.36 mW), the
 figures of R23, and both levels' final DEFs and netlists are byte for byte
 those of P6.
+
+The top gave ``SIGNOFF OPEN ctr_top (not signed off): 29 passed; open:
+constrained``: setup +0.229 ns, hold +0.098 ns, 65.24 mW, IR drop 0.074%;
+crossings 10 of 10; drc with the density rules passed (Activ 36.86%);
+constrained open on the kill-gate row alone. Own checks: flat-timing
+(+0.206 ns func_osc slow, +0.775 ns func_nav slow, hold +0.083 ns, on the
+sign-off parasitics), clock-table (pins 0.089 to 0.143 ns apart slow, 0.060
+to 0.129 ns fast), check-utilization, check-floorplan, scan-sim and
+xprop-sim passed; switch-sim failed its slow timed run as in R23. make
+ended at 20:26 (exit 2, 122 min). Excerpt: r24_signoff_ctr_top.txt.
+

@@ -11,7 +11,7 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of release 1.0 (run R19), 2,879.04 x 1,935.36 um: the four
+The routed top of run R24, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
@@ -27,11 +27,9 @@ shift window kept by its flow, and an antenna ECO at macro pins (runs R22 to
 R24, record runs/r22_signoff.rst).
 
 The partition is **signed off** (SIGNOFF PASS, R23 and R24).
-The top is **not signed off**. Its last whole sign-off, R23, gave SIGNOFF
-FAIL on the crossings check alone (scan_out[16], mended in commit 30e4401
-and passed by `signoff run --only crossings,timing`) besides one item open
-on `signoff/pending` with its reason; R24 repeats the run on the mended
-commit:
+The top is **not signed off**: R24, one `make signoff` from a clean
+checkout of commit 30e4401, gave SIGNOFF OPEN, with 29 checks passed and
+one item open, on `signoff/pending` with its reason:
 
 - `constrained`: the bound on the clk_nav kill gate's input, a data pin
   inside the clk_nav network, is set and met (flat timing: +7.90 ns slow in
@@ -39,29 +37,29 @@ commit:
   with `tool:`, and the project's flat timing check stands in.
 
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
-at 36.79% against at least 35% (R23), with no fill shape off the grid.
+at 36.86% against at least 35% (R24), with no fill shape off the grid.
 
 Both levels are routed to GDS from the committed files, with no global-route
 overflow, and meet timing in every mode at the slow and fast corners, also
 in flat timing across the hierarchy. Six of the project's seven own checks
-pass; switch-sim fails its slow-corner timed run (open items).
+pass in R24; switch-sim fails its slow-corner timed run (open items).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R24 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings on scan_out[16], since mended; kill-gate tool item open): setup +0.235 ns, hold +0.097 ns, 65.2 mW | R23 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.407 ns, +0.958 ns | R24 layout, P6 `make flat-timing` |
-| hold, every mode, flat, slow and fast corners | 0 | +0.088 ns (fast, every mode) | R24 layout, P6 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.08 ns (func_osc), 3.38 ns (func_nav) | R24 layout, P6 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.24 ns slow, 0.18 ns fast | R24 layout, P6 clock table |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.229 ns, hold +0.098 ns, 65.2 mW | R24 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.206 ns, +0.775 ns | R24 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.083 ns (fast, every mode) | R24 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.16 ns (func_osc), 3.44 ns (func_nav) | R24 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.26 ns slow | R24 clock table |
 | tdc_clk skew at the FIFOs | 0.5 ns | 0.05 ns slow, 0.07 ns fast | R24 layout, P6 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.06 to 0.12 ns slow, 0.08 to 0.15 ns fast | R24 layout, P6 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.09 to 0.14 ns slow, 0.06 to 0.13 ns fast | R24 clock table |
 | die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R24 |
 | top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R24 layout, P6 `make check-floorplan` |
 | partition utilization | 52% | 52.3% routed | R24 layout, P6 `make check-utilization` |
 | top channels | 25 um | 24.96 um | R24 layout, P6 |
-| global Activ density (AFil.g) | at least 35% | 36.79% | R23 sign-off drc |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.079% | R24 / R23 sign-off |
+| global Activ density (AFil.g) | at least 35% | 36.86% | R24 sign-off drc |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.074% | R24 sign-off |
 | throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R23 sign-off bench (workload run) |
 | cells as placed, fill and decap excluded | about 77,000 | 83,515 (4 x 14,576 + 25,211) | R24 |
 | scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R24 layout, P6 `make scan-sim` |
