@@ -267,8 +267,8 @@ level      metal fill on        density rules
 =========  ===================  ==========================================
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
-top        Metal1 to TopMetal2  every rule met, Activ 36.79% against at
-                                least 35% (R23)
+top        Metal1 to TopMetal2  every rule met, Activ 36.86% against at
+                                least 35% (R24, commit 30e4401)
 =========  ===================  ==========================================
 
 Checks left to the chip

@@ -259,10 +259,10 @@ reconvergence pessimism on paths behind one pin, so that the hold repair
 covers the paths between the two trees. (Up to R21 only the synchronizers'
 first stages had such a margin, and on R21's partition the FIFO read paths
 from the tdc_clk rows to the core_clk registers failed hold by 0.06 ns in
-flat timing once the top brought the pins within 0.02 ns, probe P2 of the R22 record. The sign-off
-takes a source latency on a clock only, not on a pin, and on the clock it
-would widen every input's hold budget as well, so the window stays in the
-flow.)
+flat timing once the top brought the pins within 0.02 ns, probe P2 of the
+R22 record. The sign-off takes a source latency on a clock only, not on a
+pin, and on the clock it would widen every input's hold budget as well, so
+the window stays in the flow.)
 
 Sizes
 -----

@@ -215,5 +215,6 @@ constrained open on the kill-gate row alone. Own checks: flat-timing
 sign-off parasitics), clock-table (pins 0.089 to 0.143 ns apart slow, 0.060
 to 0.129 ns fast), check-utilization, check-floorplan, scan-sim and
 xprop-sim passed; switch-sim failed its slow timed run as in R23. make
-ended at 20:26 (exit 2, 122 min). Excerpt: r24_signoff_ctr_top.txt.
+ended at 20:26 (exit 2, 122 min). Excerpts: r24_signoff_ctr_quad.txt,
+r24_signoff_ctr_top.txt; pictures: img/ctr_quad_routed.png, img/ctr_top_routed.png.
 

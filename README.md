@@ -32,8 +32,8 @@ checkout of commit 30e4401, gave SIGNOFF OPEN, with 29 checks passed and
 one item open, on `signoff/pending` with its reason:
 
 - `constrained`: the bound on the clk_nav kill gate's input, a data pin
-  inside the clk_nav network, is set and met (flat timing: +7.90 ns slow in
-  func_nav) but the check counts no bound there. The row's reason starts
+  inside the clk_nav network, is set and met (flat timing in func_nav: +7.94 ns
+  slow, +8.17 ns fast, R24) but the check counts no bound there. The row's reason starts
   with `tool:`, and the project's flat timing check stands in.
 
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
@@ -90,8 +90,10 @@ lines, and `doc/` holds the clock table and the switch simulation of R19.
   slow corner; the interface budget lets it come up to 4.2 ns after the
   mean arrival. The bench, not the layout, would have to change (sample the
   handshake at the rising edge); that is not done, and the check stays a
-  listed miss. Its wrapper now shifts the packet inputs by the measured
-  arrival, which did not cure it.
+  listed miss (row `netsim:switch-sim:slow` in `signoff/pending`, a key of the
+  project's own that the sign-off does not read). Its
+  wrapper now shifts the packet inputs by the measured arrival, which did
+  not cure it.
 - The partition is signed off without the density rules: its TopMetal2,
   which the requirements give to the top, reads 0% and would fail rule
   TM2.c. The density rules run at the top over the merged partitions.
@@ -113,8 +115,9 @@ lines, and `doc/` holds the clock table and the switch simulation of R19.
 - `signoff run --release` gives SIGNOFF FAIL at the top while an item is
   pending (see the release note).
 - The hand-off views (`make handoff`) were last built and read back on
-  R19's layout, and the release note and doc/'s clock table and switch
-  simulation describe R19; they were not rebuilt for R24.
+  R19's layout, and the release note, doc/'s clock table and switch
+  simulation and the integration notes' clock insertion table describe
+  R19; they were not rebuilt for R24.
 - The sign-off's rtl check proves 11,945 of 11,965 compare points; 20
   (`u_search.row_sum` bits) rest on 20,000 random cycles (R20).
 
