@@ -383,8 +383,21 @@ module ctr_top_tb;
     endcase
   endtask
 
-  // valid and data are stable at the falling edge before the accepting rising edge
+  // The bench reads the block's outputs SAMPLE_LEAD_NS before the rising
+  // clk_osc pin edge that acts on them, as a receiver clocked at that edge
+  // would, and not at the falling edge: an output may leave its register as
+  // late as the interface budget allows after the internal clk_osc arrival,
+  // which with routed delays can be later than half a period after the pin
+  // edge. Without delays both points read the same values.
+  localparam real SAMPLE_LEAD_NS = 0.1;
+
+  task automatic wait_sample();
+    @(negedge clk_osc);
+    #(osc_half_ns - SAMPLE_LEAD_NS);
+  endtask
+
   always @(negedge clk_osc) begin
+    #(osc_half_ns - SAMPLE_LEAD_NS);
     if (monitor_on) begin
       if ($isunknown(pkt_out_valid) || $isunknown(pkt_in_ready)) begin
         fail("pkt_out_valid or pkt_in_ready unknown");
@@ -431,7 +444,7 @@ module ctr_top_tb;
       pkt_in_valid = 1'b1;
       accepted = 1'b0;
       while (!accepted) begin
-        @(negedge clk_osc);
+        wait_sample();
         accepted = pkt_in_ready === 1'b1;
         @(posedge clk_osc);
         if (accepted && w == 0) last_header_cycle = osc_cycles;
@@ -474,7 +487,7 @@ module ctr_top_tb;
     monitor_on = 1'b1;
     ready = 1'b0;
     while (!ready) begin
-      @(negedge clk_osc);
+      wait_sample();
       ready = pkt_in_ready === 1'b1;
       if (osc_cycles - rise > RESET_MIN_CYCLES + 2000) begin
         fail("pkt_in_ready did not rise after rst_n");

@@ -204,7 +204,9 @@ module clock_monitor #(
     end
   endtask
 
+  // read 0.1 ns before the rising clk_osc pin edge, as the scenario bench does
   always @(negedge clk_osc) begin
+    #(OSC_NS / 2.0 - 0.1);
     if (pkt_out_valid === 1'b1 && pkt_out_ready === 1'b1) begin
       if (!in_packet) begin
         header = pkt_out_data;
@@ -373,7 +375,8 @@ module switch_tb;
     #0.2;
     pkt_in_data = word;
     pkt_in_valid = 1'b1;
-    do @(negedge clk_osc); while (pkt_in_ready !== 1'b1);
+    // ready is read 0.1 ns before the rising pin edge, as the monitor reads
+    do begin @(negedge clk_osc); #(OSC_NS / 2.0 - 0.1); end while (pkt_in_ready !== 1'b1);
     @(posedge clk_osc);
     #0.2;
     pkt_in_valid = 1'b0;

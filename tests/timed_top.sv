@@ -40,10 +40,10 @@ module ctr_top #(
   // annotated delays the inputs are moved later by that arrival, or they
   // would change inside the registers' hold window (a fixed 2.5 ns stood
   // here up to R23, whose arrival was 3.06 ns at the slow corner). The
-  // outputs are not moved: the scenario bench samples pkt_in_ready at the
-  // falling pin edge, 4.17 ns after the rising one, so a ready that leaves
-  // its register later than that (the budget allows 4.2 ns after the mean
-  // arrival) is read a cycle late; see the README's open items.
+  // outputs are not moved: the benches read them 0.1 ns before the rising
+  // pin edge that acts on them, which is later than the interface budget
+  // lets them leave (4.2 ns after the mean arrival) and earlier than the
+  // next change (the arrival plus the clock-to-output).
 
   always @(pkt_in_valid) in_valid <= #(PORT_SHIFT_NS) pkt_in_valid;
   always @(pkt_in_data) in_data <= #(PORT_SHIFT_NS) pkt_in_data;
