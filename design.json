@@ -75,6 +75,7 @@
       "+test=silent",
       "+test=switch",
       "+test=saturate",
+      "+test=dump_chain",
       "+test=hits +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"

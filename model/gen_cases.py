@@ -39,6 +39,7 @@ OP_CHECK_GAP = 0x0E
 OP_FIGURE = 0x0F
 OP_END = 0x10
 OP_BACKPRESSURE = 0x11
+OP_DUMP_STORM = 0x12
 
 # read checks
 READ_EXACT = 0
@@ -146,6 +147,28 @@ class Case:
         packets = self.model.request_dump(e1, e2)
         self.raw([header(DUMP, 2), e1, e2], [p[1] for p in packets])
         return not packets
+
+    def dump_storm(self, count, lead=600):
+        """DUMPs sent back to back from late in search `count` to just past its end.
+
+        Only the first DUMP decoded after the search has ended may be accepted,
+        so the bench expects ERROR 3 for every other one. The accepted dump
+        freezes two epochs after the last that the model has broadcast by the
+        latest possible end of the search.
+        """
+        self.timeline.advance_until(lambda: len(self.model.search_results) >= count,
+                                    self.limit)
+        stream = self.timeline.cycle
+        self.wait_cycle(stream + lead)
+        span = self.model.search_span or 2048
+        self.timeline.advance_to(stream + 2 * 1024 + 513 * span + 256)
+        self.model.finish_search()
+        e1 = self.model.last.number + 2
+        if self.model.request_dump(e1, e1 + 2):
+            raise ModelError(f"{self.name}: the dump after search {count} is refused")
+        self.op(OP_DUMP_STORM, e1, e1 + 2, count)
+        self.debt = LATENCY_CYCLES
+        return e1
 
     def start_tags(self):
         self.op(OP_START_TAGS)
@@ -397,6 +420,45 @@ def dump_nav(code_words):
                      code_words)
 
 
+def dump_chain(code_words, searches=4):
+    """Each dump is requested by a stream of DUMPs across the end of the previous search."""
+    origin = 0x2C000000
+    true_phase = 0x1D4C0000
+    true_rate = 0x640000
+    stim = Stimulus(origin, true_phase, true_rate, [0x3141, 0x5926, 0x5358, 0x9793], CODE)
+    length = 8000 + 6400 * searches
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, length, 96, BIASED))
+    case = Case("dump_chain", stim, 2000, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 5,
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16}
+    setup(case, cfg)
+    case.load_fold(FOLD, 1000, 2)
+    case.ctrl(True, True, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+    assert case.dump(4, 6)
+    for count in range(1, searches):
+        case.dump_storm(count)
+        case.read(R_STATUS)
+    case.wait_search(searches)
+    case.read(R_STATUS)
+    summed = case.model.dump["summed"]
+    busiest = max(range(BINS // 4), key=lambda r: sum(summed[4 * r:4 * r + 4]))
+    case.read_sum_rows([0, busiest])
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(2,))
+
+    # a window of 2^29 epochs is long, not negative
+    last = case.model.last.number
+    assert case.dump(last + 1, last + 1 + (1 << 29))
+    case.read(R_STATUS)
+    case.write(R_FOLD + 7, 0x0A0B0C0D)
+    case.read(R_STATUS)
+    return case
+
+
 def hits_epoch_map(time0, phase0, rate, period):
     """Half-chip of a tag while the loop is open and every epoch follows the last."""
     advance = rate_advance(rate, period)
@@ -603,7 +665,7 @@ def saturate(code_words, crossing=66050, tail=300, shared=16400):
     return case
 
 
-BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate]
+BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_chain]
 
 
 def main():

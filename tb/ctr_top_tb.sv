@@ -26,6 +26,7 @@ module ctr_top_tb;
   localparam int OP_FIGURE       = 'h0F;
   localparam int OP_END          = 'h10;
   localparam int OP_BACKPRESSURE = 'h11;
+  localparam int OP_DUMP_STORM   = 'h12;
 
   localparam int READ_EXACT     = 0;
   localparam int READ_LAST_TIME = 1;
@@ -33,6 +34,7 @@ module ctr_top_tb;
 
   localparam logic [7:0] TYPE_REG_WRITE     = 8'h01;
   localparam logic [7:0] TYPE_REG_READ      = 8'h02;
+  localparam logic [7:0] TYPE_DUMP          = 8'h20;
   localparam logic [7:0] TYPE_READ_DATA     = 8'h82;
   localparam logic [7:0] TYPE_TELEMETRY     = 8'h90;
   localparam logic [7:0] TYPE_SEARCH_RESULT = 8'hA0;
@@ -470,6 +472,36 @@ module ctr_top_tb;
     while (queue_tail - queue_head > 1) @(posedge clk_osc);
   endtask
 
+  // DUMPs back to back until a few after the given search result has arrived.
+  // Every DUMP but the first that the block decodes after the search has
+  // ended must be refused, so exactly one of the pushed ERROR 3 responses
+  // never comes and is taken off the queue once the last response is in.
+  task automatic dump_storm(input logic [31:0] first, input logic [31:0] last, input int count);
+    logic [31:0] words [];
+    int sent, after, waiting;
+    words = new[3];
+    words[0] = {TYPE_DUMP, 8'd2, 16'd0};
+    words[1] = first;
+    words[2] = last;
+    sent = 0;
+    after = 0;
+    while (after < 4) begin
+      if (search_received >= count) after++;
+      push_expect({TYPE_ERROR, 8'd1, 16'd0}, 32'd0, 32'd3, READ_EXACT, 0);
+      send_packet(words, 3);
+      sent++;
+    end
+
+    repeat (400) @(posedge clk_osc);
+    waiting = queue_tail - queue_head;
+    $display("%0.3f us: %0d DUMPs across the end of search %0d, %0d not refused", now_us(),
+             sent, count, waiting);
+    if (waiting != 1)
+      fail($sformatf("%0d of %0d DUMPs across the end of search %0d not refused, expected 1",
+                     waiting, sent, count));
+    queue_tail = queue_head;
+  endtask
+
   task automatic power_on_reset();
     longint rise;
     bit ready;
@@ -638,6 +670,10 @@ module ctr_top_tb;
         OP_BACKPRESSURE: begin
           backpressure = script_mem[pc + 1][0];
           pc += 2;
+        end
+        OP_DUMP_STORM: begin
+          dump_storm(script_mem[pc + 1], script_mem[pc + 2], int'(script_mem[pc + 3]));
+          pc += 4;
         end
         OP_END: begin
           done = 1'b1;
