@@ -1,7 +1,7 @@
 # top-level scenario testbench: cases, model tests, Verilator runs
 
 BENCH_TOP_DIR   ?= build/bench_top
-BENCH_TOP_RUNS  ?= workload dump_osc dump_nav hits silent switch saturate
+BENCH_TOP_RUNS  ?= workload dump_osc dump_nav hits silent switch saturate dump_chain
 BENCH_THREADS   ?= 4
 PYTHON          ?= python3
 
