@@ -32,7 +32,7 @@ SCAN_PINS = {"SCD", "SCE"}
 
 # cells added by the layout, by the names it gives them
 LAYOUT_GROUPS = [
-    ("clock tree", r"clkbuf_.*|clkload\d+.*|cts\w*"),
+    ("clock tree", r"clkbuf_.*|clkload\d+.*|cts\w*|scan_leg_\w+"),
     ("repair buffers", r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire)\d+|clone_\w+"),
     ("hold buffers", r"hold\d+"),
     ("port buffers", r"(input|output)\d+"),
