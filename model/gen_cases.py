@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ctr_model import (  # noqa: E402
-    MASK32, LAG_COUNT, BINS, BIN_MAX, CODE_WORDS, CLOCK_SELECT, DUMP, REG_READ, ERROR,
+    MASK32, LAG_COUNT, BINS, BIN_MAX, CODE_WORDS, CLOCK_SELECT, DUMP, REG_READ, ERROR, TDC_RESET,
     CtrModel, Timeline, ModelError, header, map_phase, Epoch, rate_advance,
     R_ID, R_CTRL, R_EPOCH_PERIOD, R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN,
     R_DLL_SPACING, R_POISSON_W, R_STATUS, R_EPOCH_NUM, R_RATE, R_PHASE,
@@ -665,11 +665,55 @@ def saturate(code_words, crossing=66050, tail=300, shared=16400):
     return case
 
 
+def silent_masked(code_words):
+    """Quadrant 1 is masked and silent after a TDC reset while two dumps run.
+
+    A masked quadrant's words must be streamed and cleared by every dump, so
+    its counts from before the TDC reset are gone when it is unmasked. The
+    block clears only a frozen quadrant, and a quadrant with no tag since
+    its TDC reset never freezes: this run fails on the design.
+    """
+    origin = 0x7FFC0000
+    stim = Stimulus(origin, 0x51EC0000, 0x3C0000, [0x11, 0x22, 0x33, 0x44], CODE)
+    for q in (0, 2, 3):
+        stim.segments.append(Segment(q, 0, 2600, 256, BIASED))
+        stim.segments.append(Segment(q, 3200, 12800, 256, BIASED))
+    stim.segments.append(Segment(1, 0, 2000, 256, UNIFORM))
+    stim.segments.append(Segment(1, 10000, 6000, 256, UNIFORM))
+    case = Case("silent_masked", stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256),
+           "rate0": 0x3C0000, "gain": 0x52, "spacing": 1, "poisson_w": 16}
+    setup(case, cfg)
+    case.load_fold(FOLD, 0, 2)
+    case.ctrl(True, False, 0xD)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_cycle(2800)
+    case.raw([header(TDC_RESET, 0)])
+    case.wait_cycle(3100)
+    first = case.model.last.number + 2
+    assert case.dump(first, first + 2)
+    case.wait_search(1)
+    case.read_sum_rows(range(0, 4))
+
+    # unmasked once its tags are back
+    case.ctrl(True, False, 0xF)
+    case.wait_cycle(10500)
+    second = case.model.last.number + 2
+    assert case.dump(second, second + 2)
+    case.wait_search(2)
+    case.read_sum_rows(range(0, 64))
+    case.stop_after(False, 0xF)
+    return case
+
+
 BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_chain]
+# a listed miss, left out of the bench's runs
+MISSES = [silent_masked]
 
 
 def main():
-    for build in BUILDERS:
+    for build in BUILDERS + MISSES:
         case = generate(build)
         print(f"{case.name}: {len(case.script)} script words, "
               f"{len(case.model.telemetry)} telemetry, "
