@@ -10,12 +10,6 @@ build_clock_trees $cts_cluster_size $cts_max_skew
 hang_macro_clocks $cts_cluster_size
 
 read_flow_sdc 1
-# Placement's setup buffers were chosen against ideal clocks. The repair
-# below puts back those that the built trees still need.
-if {[info exists remove_placement_buffers] && $remove_placement_buffers} {
-  set placement_buffers [get_cells -quiet rebuffer*]
-  if {[llength $placement_buffers]} { remove_buffers {*}$placement_buffers }
-}
 estimate_parasitics -placement
 if {[info exists scan_legs]} {
   balance_scan_legs $scan_legs $scan_leg_cell [lindex [mode_scenes scan_shift slow] 1] $scan_leg_max_cells
