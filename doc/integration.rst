@@ -323,8 +323,8 @@ scan_shift.sdc                  standalone: every value that the block's own
                                 arrival behind the port budgets) is written out
                                 as a number or a reference pin
 ctr_top_clocks.csv,             clock arrivals at the registers and macros by
-ctr_top_ports.csv               mode and corner, and the tag and packet ports'
-                                budgets and slacks
+ctr_top_ports.csv               mode and corner, and every port's budget,
+                                reference pin and slacks
 ==============================  ==================================================
 
 The read-back opens the LEF and GDS in KLayout against the routed DEF,

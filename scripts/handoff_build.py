@@ -117,7 +117,7 @@ def readme(args):
                  "from func_osc without the input driving cells") for corner in corners]
     listing += [
         ("ctr_top_clocks.csv", "clock arrival at every register and memory of both levels, by mode and corner"),
-        ("ctr_top_ports.csv", "budgets, reference pins and slack of the tag and packet ports, by mode and corner"),
+        ("ctr_top_ports.csv", "budgets, reference pins and slack of the ports, by mode and corner"),
         ("ctr_top.v, ctr_quad.v", "routed netlists without fill cells, for timing and simulation"),
         ("ctr_top_fill.v, ctr_quad_fill.v", "routed netlists with fill cells and supply pins, for LVS"),
         ("ctr_top.spef, ctr_quad.spef", "parasitics of each level, one extraction for every corner"),

@@ -133,8 +133,8 @@ foreach clock [lsort [lmap each [all_clocks] { get_name $each }]] {
 }
 
 set delays {}
-# each tag and packet port: its budget, the clock's arrival at the
-# reference register, and its worst slacks
+# each budgeted port: its budget, the clock's arrival at the reference
+# register, and its worst slacks
 foreach budget $budgets {
   lassign $budget command words
   if {$command ni {set_input_delay set_output_delay}} continue
@@ -159,7 +159,6 @@ foreach budget $budgets {
   set reference_name [expr {$reference eq "" ? "-" : [get_full_name $reference]}]
   foreach port $ports {
     set name [get_full_name $port]
-    if {![regexp {^(tag_|pkt_)} $name]} continue
     foreach side $sides { dict set delays $name $side $value }
     dict set delays $name info [list [expr {$command eq "set_input_delay" ? "input" : "output"}] $clock $reference_name $at_reference]
   }

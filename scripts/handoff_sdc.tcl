@@ -147,6 +147,8 @@ foreach text $lines {
     continue
   }
   if {$verb eq "set"} continue
+  # a loop or branch that holds no constraint command only builds lists
+  if {$verb in {foreach for if while} && ![regexp {\m(set|create|group|remove|unset)_[a-z_]+} $trimmed]} continue
   if {$verb eq "source"} {
     set helper [lindex [regexp -inline {\S+$} $trimmed] 0]
     if {[file normalize $helper] ne [file normalize $::env(HELPER)]} { error "line $first of $source_sdc sources $helper" }
