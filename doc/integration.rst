@@ -4,8 +4,9 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R19, the block of
-release 1.0.
+implementation plan. The figures below come from run R27 (commit 4b96ad2).
+Release 1.0 is the block of run R19, whose figures are in its release
+note.
 
 Outline
 -------
@@ -65,8 +66,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.087% (R19)
-top                        1.5%    0.069% (R19)
+partition                  1.0%    0.090% (R27)
+top                        1.5%    0.074% (R27)
 =========================  ======  ===========================
 
 Clocks
@@ -102,18 +103,18 @@ are:
 =====================  ========================================  ==============  ===========
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
-core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.10 ns
-                                                                 0.7 ns          skew 0.30
-core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.21 ns
-                                                                 0.7 ns          skew 0.30
-clk_osc                its registers (mean), the packet side     none            2.92 ns
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.16 ns
+                                                                 0.7 ns          skew 0.26
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.44 ns
+                                                                 0.7 ns          skew 0.26
+clk_osc                its registers (mean), the packet side     none            3.03 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.04 ns
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.05 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            3.58 ns
+scan_clk, scan_shift   every register (mean)                     none            3.94 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R19 (the clock
+The insertions and skews are those of the clock table of R27 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -225,7 +226,7 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R19's scan chain
+A chain holds at most 800 flops. The lengths are those of R27's scan chain
 reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
@@ -268,7 +269,7 @@ level      metal fill on        density rules
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
 top        Metal1 to TopMetal2  every rule met, Activ 36.86% against at
-                                least 35% (R24, commit 30e4401)
+                                least 35% (R27, commit 4b96ad2)
 =========  ===================  ==========================================
 
 Checks left to the chip

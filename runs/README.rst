@@ -305,3 +305,42 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,576 / 25,211
      - `R24 <r22_signoff.rst>`_
+   * - R25
+     - 7b72585
+     - both
+     - clean ``make signoff`` with the benches' new sampling: SIGNOFF PASS
+       (partition); top items passed but the kill-gate row; stopped during
+       the top's drc after the bench changed
+     - +0.625 (partition sign-off)
+     - 0
+     - +0.102 (partition sign-off)
+     - 0
+     - --
+     - 14,576 / 25,211
+     - `R25 <r25_signoff.rst>`_
+   * - R26
+     - 73028dd
+     - both
+     - clean ``make signoff`` with placement's setup buffers taken out at the
+       top's clock tree stage: SIGNOFF PASS (partition); top antenna item
+       failed (u_quad0/cfg_wdata[20], 502.51 against 200); stopped, change
+       reverted
+     - +0.625 (partition sign-off)
+     - 0
+     - +0.102 (partition sign-off)
+     - 0
+     - --
+     - 14,576 / 22,328
+     - `R26 <r25_signoff.rst>`_
+   * - R27
+     - 4b96ad2
+     - both
+     - clean ``make signoff``: SIGNOFF PASS (partition), SIGNOFF OPEN (top,
+       kill-gate 'tool:' row alone); all seven own checks pass
+     - +0.229 (sign-off), +0.206 (flat)
+     - 0
+     - +0.098 (sign-off), +0.083 (flat)
+     - 0
+     - 0
+     - 14,576 / 25,211
+     - `R27 <r25_signoff.rst>`_

@@ -11,7 +11,7 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of run R24, 2,879.04 x 1,935.36 um: the four
+The routed top of run R27, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
@@ -23,77 +23,68 @@ R19, one `make signoff` from a clean checkout of commit 56b7a2d. Main has
 moved on since: decap filler and Activ fill for the global Activ density
 rule, test-port budgets against the clock of the registers they meet, the
 partitions' two clock pins brought together in scan shift, the partition's
-shift window kept by its flow, and an antenna ECO at macro pins (runs R22 to
-R24, record runs/r22_signoff.rst).
+shift window kept by its flow, an antenna ECO at macro pins, benches that
+read the packet outputs just before the clock edge that acts on them, and a
+scenario run for surviving mutants (runs R22 to R27, records
+runs/r22_signoff.rst and runs/r25_signoff.rst).
 
-The partition is **signed off** (SIGNOFF PASS, R23 and R24).
-The top is **not signed off**: R24, one `make signoff` from a clean
-checkout of commit 30e4401, gave SIGNOFF OPEN, with 29 checks passed and
-one item open, on `signoff/pending` with its reason:
+The partition is **signed off** (SIGNOFF PASS, R23 to R27).
+The top is **not signed off**: R27, one `make signoff` from a clean
+checkout of commit 4b96ad2 (49 min), gave SIGNOFF OPEN, with 29 checks
+passed and one item open, on `signoff/pending` with its reason:
 
 - `constrained`: the bound on the clk_nav kill gate's input, a data pin
   inside the clk_nav network, is set and met (flat timing in func_nav: +7.94 ns
-  slow, +8.17 ns fast, R24) but the check counts no bound there. The row's reason starts
-  with `tool:`, and the project's flat timing check stands in.
+  slow, +8.17 ns fast, R27) but the check counts no bound there; the
+  sign-off's timer warns that the pin is not a valid endpoint when it reads
+  the bound. The row's reason starts with `tool:`, and the project's flat
+  timing check stands in. Tried again on sign-off 1.6d in this round, with
+  the same result.
 
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
-at 36.86% against at least 35% (R24), with no fill shape off the grid.
+at 36.86% against at least 35% (R27), with no fill shape off the grid.
 
 Both levels are routed to GDS from the committed files, with no global-route
 overflow, and meet timing in every mode at the slow and fast corners, also
-in flat timing across the hierarchy. Six of the project's seven own checks
-pass in R24; switch-sim fails its slow-corner timed run (open items).
+in flat timing across the hierarchy. All seven of the project's own checks
+pass in R27, the switch simulation with the slow and fast corners' routed
+delays among them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R24 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.229 ns, hold +0.098 ns, 65.2 mW | R24 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.206 ns, +0.775 ns | R24 `make flat-timing` (sign-off parasitics) |
-| hold, every mode, flat, slow and fast corners | 0 | +0.083 ns (fast, every mode) | R24 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.16 ns (func_osc), 3.44 ns (func_nav) | R24 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.26 ns slow | R24 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.05 ns slow, 0.07 ns fast | R24 layout, P6 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.09 to 0.14 ns slow, 0.06 to 0.13 ns fast | R24 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R24 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R24 layout, P6 `make check-floorplan` |
-| partition utilization | 52% | 52.3% routed | R24 layout, P6 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R24 layout, P6 |
-| global Activ density (AFil.g) | at least 35% | 36.86% | R24 sign-off drc |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.074% | R24 sign-off |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R27 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.229 ns, hold +0.098 ns, 65.2 mW | R27 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.206 ns, +0.775 ns | R27 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.083 ns (fast, every mode) | R27 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.16 ns (func_osc), 3.44 ns (func_nav) | R27 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.26 ns slow | R27 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.05 ns slow, 0.06 ns fast | R27 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.09 to 0.14 ns slow, 0.06 to 0.13 ns fast | R27 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R27 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R27 `make check-floorplan` |
+| partition utilization | 52% | 52.3% routed | R27 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R27 layout |
+| global Activ density (AFil.g) | at least 35% | 36.86% | R27 sign-off drc |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.074% | R27 sign-off |
 | throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R23 sign-off bench (workload run) |
-| cells as placed, fill and decap excluded | about 77,000 | 83,515 (4 x 14,576 + 25,211) | R24 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R24 layout, P6 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.267 / low 4.067 ns slow, 4.210 / 4.124 ns fast with routed delays; the slow timed scenario run fails (open items) | R24 layout, P6 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 1.0 ps | R19 `make handoff` (not rerun) |
+| cells as placed, fill and decap excluded | about 77,000 | 83,515 (4 x 14,576 + 25,211) | R27 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R27 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.267 / low 4.067 ns slow, 4.211 / 4.123 ns fast with routed delays, five switches in every run | R27 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.7 ps | R27 `make handoff` (scripts of commit 91d7eb7) |
 
-P6 is a build of the inputs of R24 (commit 30e4401) in a working folder,
-whose final DEFs and netlists are byte for byte those of R24; its own
-checks read the project's own extraction (runs/r22_signoff.rst).
+R27's final DEFs and netlists are byte for byte those of a working build of
+commit 7b72585 (runs/r25_signoff.rst), whose flow and constraints are those
+of R24.
 
 The slow-corner low pulse of 4.067 ns is the clk_osc path's own duty-cycle
 distortion at the mux output (its rise and fall delays differ by 0.100 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
-lines, and `doc/` holds the clock table and the switch simulation of R19.
+lines, and `doc/` holds the clock table and the switch simulation of R27.
 
 ## Open items
 
 - The top's open sign-off item above (the kill-gate bound, a 'tool:' row).
-- The own check `switch-sim` fails in its timed run at the slow corner
-  (R23; the same on R24's layout in P6): after reset the first register
-  commands are answered with ERROR 5 (unmapped address), since their words
-  arrive one off, and the five clock switches never run. The zero-delay and
-  fast-corner runs pass. The cause read from the bench: the scenario bench
-  samples `pkt_in_ready` at the falling pin edge of clk_osc, 4.17 ns after
-  the rising one, while the block's registered ready leaves its register
-  after the clk_osc arrival, which grew from 2.80 ns (R21) to 3.05 ns at the
-  slow corner; the interface budget lets it come up to 4.2 ns after the
-  mean arrival. The bench, not the layout, would have to change (sample the
-  handshake at the rising edge); that is not done, and the check stays a
-  listed miss (row `netsim:switch-sim:slow` in `signoff/pending`, a key of the
-  project's own that the sign-off does not read). Its
-  wrapper now shifts the packet inputs by the measured arrival, which did
-  not cure it.
 - The partition is signed off without the density rules: its TopMetal2,
   which the requirements give to the top, reads 0% and would fail rule
   TM2.c. The density rules run at the top over the merged partitions.
@@ -106,18 +97,35 @@ lines, and `doc/` holds the clock table and the switch simulation of R19.
   hand-off read-back compares with the platform's, as the sign-off does.
 - The block is 83,515 cells as placed (fill and decap excluded, antenna
   diodes included) against about 77,000: the top is 25,211 against a
-  planned 13,000. Against R20 (14,347 and 22,449 counted the same way) the
-  partition gained 229 cells, most of them the hold buffers of its shift
-  window, and the top 2,762, most of them sg13g2_buf_1; the top's growth
-  was not traced to its cause in this session.
+  planned 13,000. Against R20 the top's own units are unchanged and its
+  repair buffers grew from 2,979 to 5,722: since R21 the repair behind the
+  clock tree no longer takes out placement's setup buffers (3,475 stay).
+  Taking them out in the flow brought the top to 22,328 cells (R26,
+  counted the same way) with better slack, but broke the antenna rule at a
+  partition pin and was reverted (runs/r25_signoff.rst). It needs an antenna repair that reaches
+  a partition pin on a long net first.
+- Mutants that survive the sign-off's default draw and that no short test
+  at the ports reaches: five at the top (4, 8, 94, 102, 104 by number, with
+  the reason of each in runs/r25_signoff.rst) and five in the partition.
+  Survivors 9 and 90 are caught by the scenario run `dump_chain`.
+- Survivor 108 shows a difference between the interface specification and
+  the block: a masked quadrant's words are to be streamed and cleared by a
+  dump, but the block clears a quadrant's words only once it has frozen, and
+  a quadrant with no tag since a TDC reset never freezes. The scenario case
+  `silent_masked` (tests/cases) fails on the design with 13 mismatches, the
+  search result from this difference and the DLL sums of three telemetry
+  packets just after the quadrant is unmasked, whose cause is not traced.
+  It is a listed miss, outside the bench's runs; neither the design nor
+  the specification has been changed. A core reset, which clears every
+  histogram word, before such a quadrant is unmasked should avoid it; this
+  is read from the specification and was not simulated.
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
   modes.
 - `signoff run --release` gives SIGNOFF FAIL at the top while an item is
   pending (see the release note).
-- The hand-off views (`make handoff`) were last built and read back on
-  R19's layout, and the release note, doc/'s clock table and switch
-  simulation and the integration notes' clock insertion table describe
-  R19; they were not rebuilt for R24.
+- The release note and the integration notes describe release 1.0 (R19);
+  the clock table and the switch simulation in doc/ and the hand-off views'
+  read-back (runs/r27_handoff_readback.txt) are those of R27.
 - The sign-off's rtl check proves 11,945 of 11,965 compare points; 20
   (`u_search.row_sum` bits) rest on 20,000 random cycles (R20).
 
@@ -147,7 +155,7 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R24; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R27; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
