@@ -48,6 +48,7 @@ set cts_max_skew 0.15
 set repair_corners {slow fast}
 set repair_modes {func_osc func_nav scan_shift}
 set hold_margin 0.1
+set remove_placement_buffers 1
 set routed_hold_margin 0.05
 set macro_hold_uncertainty 0.1
 # scan shift: the partitions' core_clk and tdc_clk pins together, by delay
