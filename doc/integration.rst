@@ -4,7 +4,7 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R27 (commit 4b96ad2).
+implementation plan. The figures below come from run R28 (commit 1f8d2cd).
 Release 1.0 is the block of run R19, whose figures are in its release
 note.
 
@@ -66,8 +66,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.090% (R27)
-top                        1.5%    0.074% (R27)
+partition                  1.0%    0.090% (R28)
+top                        1.5%    0.120% (R28)
 =========================  ======  ===========================
 
 Clocks
@@ -104,17 +104,17 @@ are:
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
 core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.16 ns
-                                                                 0.7 ns          skew 0.26
-core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.44 ns
-                                                                 0.7 ns          skew 0.26
-clk_osc                its registers (mean), the packet side     none            3.03 ns
+                                                                 0.7 ns          skew 0.27
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.42 ns
+                                                                 0.7 ns          skew 0.27
+clk_osc                its registers (mean), the packet side     none            3.04 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.05 ns
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.06 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            3.94 ns
+scan_clk, scan_shift   every register (mean)                     none            3.92 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R27 (the clock
+The insertions and skews are those of the clock table of R28 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -226,7 +226,7 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R27's scan chain
+A chain holds at most 800 flops. The lengths are those of R28's scan chain
 reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
@@ -268,8 +268,8 @@ level      metal fill on        density rules
 =========  ===================  ==========================================
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
-top        Metal1 to TopMetal2  every rule met, Activ 36.86% against at
-                                least 35% (R27, commit 4b96ad2)
+top        Metal1 to TopMetal2  every rule met, Activ 36.91% against at
+                                least 35% (R28, commit 1f8d2cd)
 =========  ===================  ==========================================
 
 Checks left to the chip

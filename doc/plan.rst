@@ -272,24 +272,24 @@ the top, about 77,000 as placed. Cells are counted as placed, without fill
 and macros and with antenna diodes.
 
 =====================================  ==============  ===========  ===========
-level                                  specification   R19, routed  R27, routed
+level                                  specification   R19, routed  R28, routed
 =====================================  ==============  ===========  ===========
 partition, each                        16,000          14,343       14,572
-top                                    13,000          22,443       25,205
-block, four partitions and the top     about 77,000    79,815       83,493
+top                                    13,000          22,443       22,118
+block, four partitions and the top     about 77,000    79,815       80,406
 =====================================  ==============  ===========  ===========
 
-LAG_COUNT is built at the planned 24. At 24 the block as placed is 83,493
-cells (R27; 79,815 in R19), 8.4% over the specification's about 77,000,
+LAG_COUNT is built at the planned 24. At 24 the block as placed is 80,406
+cells (R28; 79,815 in R19), 4.4% over the specification's about 77,000,
 and any higher count moves it further away, because the top is about
-25,200 cells against a planned 13,000. Each lag adds a 20-bit counter and a
+22,100 cells against a planned 13,000. Each lag adds a 20-bit counter and a
 20-bit snapshot register to every partition, and going from 24 to 32 lags
 added 981 synthesized cells a partition (R03). A higher count would bring
 the partition nearer its own estimate but the block further from its total.
 No logic is added or removed for size.
 
 The tables below are printed by ``scripts/cell_breakdown.py`` from the
-routed DEFs of R27. Registers are counted by their names. The rest of the
+routed DEFs of R28. Registers are counted by their names. The rest of the
 synthesized logic has no hierarchy in its names and is counted with the
 unit whose registers its outputs reach in the fewest cells, so a FIFO's
 read multiplexer counts with the unit that reads it (the ingress FIFO's
@@ -297,26 +297,26 @@ with ctr_cmd). Cells that the layout adds are counted by the step that added
 them.
 
 =====================================================  =====  ======  ==========
-top (R27)                                              flops  cells   area (um2)
+top (R28)                                              flops  cells   area (um2)
 =====================================================  =====  ======  ==========
-search, dump sums and correlation (ctr_search)           946   6,133     112,409
-packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   3,009     102,932
-command decode, registers, partition bus (ctr_cmd)       527   2,695      57,411
-delay-lock loop (ctr_dll)                                354   2,432      44,115
-NCO and epoch broadcast (ctr_nco)                        400   1,955      42,885
-clock mux, test clock muxes, resets (ctr_clkrst)          86     231       7,292
-logic at the partition pins                                0       8          67
-scan lockup latches, their ties, scan buffers              0     894       6,987
+search, dump sums and correlation (ctr_search)           946   6,118     112,848
+packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   2,958     102,592
+command decode, registers, partition bus (ctr_cmd)       527   2,625      57,025
+delay-lock loop (ctr_dll)                                354   2,422      44,328
+NCO and epoch broadcast (ctr_nco)                        400   1,933      42,517
+clock mux, test clock muxes, resets (ctr_clkrst)          86     231       7,296
+logic at the partition pins                                0      10          82
+scan lockup latches, their ties, scan buffers              0     667       4,761
 clock tree, scan-leg delay cells among them                0     790      17,509
-repair buffers                                             0   5,722      44,850
-hold buffers                                               0     347       4,732
-port buffers                                               0     220       1,822
-antenna diodes, most beside the partition pins             0     769       4,186
-total                                                  3,571  25,205     447,197
+repair buffers                                             0   2,945      23,587
+hold buffers                                               0     361       4,937
+port buffers                                               0     220       1,838
+antenna diodes, most beside the partition pins             0     838       4,561
+total                                                  3,571  22,118     423,881
 =====================================================  =====  ======  ==========
 
 =====================================================  =====  ======  ==========
-partition (R27)                                        flops  cells   area (um2)
+partition (R28)                                        flops  cells   area (um2)
 =====================================================  =====  ======  ==========
 tag capture and FIFO (quad_tag_fifo)                     801   1,675      64,380
 mapper and its 24 x 24 multiply (quad_mapper)            567   3,812      70,039
@@ -335,24 +335,24 @@ total                                                  3,000  14,572     319,225
 =====================================================  =====  ======  ==========
 
 The top is larger than its estimate for two reasons that its table shows.
-Its own units come to 16,455 cells, over the whole estimate before the
+Its own units come to 16,287 cells, over the whole estimate before the
 layout adds a cell, as synthesis showed from the first run (16,101 cells in
-R01). The search alone takes 6,133 with its four 16 x 8 products a cycle,
+R01). The search alone takes 6,118 with its four 16 x 8 products a cycle,
 and the two packet FIFOs are built of flops (16 entries of 33 bits each
-way, 1,056 flops and 32 clock gates), 3,009 cells with their framing. The
-layout then adds 8,750 cells, over a third of the top against a fifth of
-the partition. Most are repair buffers (5,722, more than four times the
+way, 1,056 flops and 32 clock gates), 2,958 cells with their framing. The
+layout then adds 5,831 cells, over a quarter of the top against a fifth of
+the partition. Most are repair buffers (2,945, more than twice the
 partition's), since the band's wires run to four partitions and to pins at
-both of its ends, and the 769 antenna diodes, most of them beside the
+both of its ends, and the 838 antenna diodes, most of them beside the
 partitions' input pins.
 
-The top's repair buffers were 2,979 in R19 and R20. Placement leaves about
-3,500 setup buffers, chosen against ideal clocks. Up to R20 the repair
-behind the clock tree took about half of them out again; since R21 it ends
-without that step and keeps all of them (run record of R25 to R27). Taking
-them out in the clock tree stage brought the top to 21,494 cells with
-better slack on a working build, but the rerouted top broke the antenna
-rule at a partition pin, and the change was not kept.
+Placement leaves about 3,500 setup buffers, chosen against ideal clocks.
+The top's clock tree stage takes them out, but for those that drive a
+partition pin, and the repair behind the tree puts back what the built
+trees need. From R21 to R27 the repair kept all of them, and the top's
+repair buffers stood at 5,722 (R27). Taking out the buffers into the
+partitions too broke the antenna rule on a long net into two partitions
+(R26), so those stay.
 
 Power grid
 ----------

@@ -344,3 +344,17 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,576 / 25,211
      - `R27 <r25_signoff.rst>`_
+   * - R28
+     - 1f8d2cd
+     - both
+     - clean ``make signoff`` with placement's setup buffers taken out at the
+       top's clock tree stage but for those into a partition: SIGNOFF PASS
+       (partition), SIGNOFF OPEN (top, kill-gate 'tool:' row alone); all
+       seven own checks pass
+     - +0.532 (sign-off), +0.512 (flat)
+     - 0
+     - +0.097 (sign-off), +0.081 (flat)
+     - 0
+     - 0
+     - 14,576 / 22,124
+     - `R28 <r25_signoff.rst>`_

@@ -1,10 +1,10 @@
-R25 to R27: switch simulation sampling, tests for surviving mutants, the top's repair buffers
+R25 to R28: switch simulation sampling, tests for surviving mutants, the top's repair buffers
 =============================================================================================
 
 R24 (commit 30e4401) left the top at SIGNOFF OPEN with the kill-gate
 'tool:' row alone, and one own check failing: switch-sim's timed run with
 the slow corner's delays. This record gives the cause and fix of that miss,
-the probes run on working builds (P7 to P11), and the clean runs R25 to R27.
+the probes run on working builds (P7 to P12), and the clean runs R25 to R28.
 All runs here are on a new machine with an empty /var/cache, so every stage
 was rebuilt from the committed files.
 
@@ -153,8 +153,13 @@ equal or better slack in every mode and corner of the flow's final reports
 (func_osc slow: clk_osc +0.550 against +0.498 ns, core_clk +0.572 ns), and
 the partition's layout byte for byte unchanged. R26 ran it whole and the
 top's antenna item failed (below), so the change was reverted (commit
-4b96ad2). Reaching the smaller top needs an antenna repair that reaches a
-partition pin on a long net first; it is listed as open.
+4b96ad2). P12 then kept every placement buffer that drives a partition pin
+(111 of them) and took out the rest (3,364), and the repair behind the
+tree removed 895 more. On a working build the top came to 21,280 standard
+cells (repair buffers 2,945), the sign-off's antenna item passed, and
+``--only slack,electrical,clocks,crossings,placement,structure`` passed
+with setup +0.532 ns and hold +0.097 ns. That is commit 1f8d2cd, run whole
+as R28.
 
 R25 and R26
 -----------
@@ -235,7 +240,66 @@ which the ports table did not list. With both scripts mended (commit
 91d7eb7) every view read back in 69 s, the netlist, SPEF and SDC within
 3.7 ps of the sign-off's worst slacks (runs/r27_handoff_readback.txt).
 
-Excerpts: r27_signoff_ctr_quad.txt, r27_signoff_ctr_top.txt; pictures:
-img/ctr_quad_routed.png, img/ctr_top_routed.png (the same files as R24's).
+Excerpts: r27_signoff_ctr_quad.txt, r27_signoff_ctr_top.txt. R27's
+pictures were byte for byte R24's; the top's has since been replaced by
+R28's.
 CI (``bash .ci/run`` in a fresh clone with an empty HOME) passed on commit
 4b96ad2: 6 passed, 0 failed, 437 s.
+
+R28: one clean make signoff with the smaller top
+------------------------------------------------
+
+R28 is the same command as R27 in a fresh clone of commit 1f8d2cd, started
+00:05 UTC, ended 00:52 (exit 0, 47 min). The partition's final DEF and
+netlist are byte for byte those of R27, and the top's those of P12's
+working build.
+
+=========  ==================================================================
+level      verdict
+=========  ==================================================================
+ctr_quad   ``SIGNOFF PASS ctr_quad: 29 passed``: setup +0.625 ns, hold
+           +0.102 ns, 12.36 mW, IR drop 0.090%
+ctr_top    ``SIGNOFF OPEN ctr_top (not signed off): 29 passed; open:
+           constrained``: setup +0.532 ns, hold +0.097 ns, 65.17 mW, IR drop
+           0.120%, crossings 10 of 10, antenna passed, drc with the density
+           rules passed (Activ 36.91%), mutants 28 of 30 and 16 of 20
+=========  ==================================================================
+
+All seven own checks passed. Against R27:
+
+======================================  ===========  ===========
+figure                                  R27          R28
+======================================  ===========  ===========
+top standard cells, diodes aside        24,436       21,280
+top repair buffers                      5,722        2,945
+top cell area                           447,200 um2  423,880 um2
+sign-off setup slack, top               +0.229 ns    +0.532 ns
+sign-off hold slack, top                +0.098 ns    +0.097 ns
+flat setup, func_osc / func_nav slow    +0.206 ns    +0.512 ns
+                                        +0.775 ns    +1.097 ns
+flat hold, fast                         +0.083 ns    +0.081 ns
+top power (workload, typical)           65.24 mW     65.17 mW
+top static IR drop                      0.074%       0.120%
+======================================  ===========  ===========
+
+The top's IR drop rose with the new placement (worst VDD point at the
+west port buffer input180, 1.44 mV), still under a tenth of its 1.5%
+share. Flat timing's worst paths in R28:
+
+==========  ======  =======  ======  ==================================================================
+mode        corner  setup    hold    worst path
+==========  ======  =======  ======  ==================================================================
+func_osc    slow    +0.512   +0.319  setup: scan_in[17] to u_clkrst.phase[1] (SCD)
+func_osc    fast    +2.740   +0.081  hold: pkt_in_data[21] to u_pkt_rx.remaining[5]
+func_nav    slow    +1.097   +0.319  setup: scan_in[17], as in func_osc
+func_nav    fast    +3.037   +0.081  setup: pkt_in_valid to u_pkt_rx.pkt_in_ready
+scan_shift  slow    +17.332  +0.319  setup: a lockup latch to u_search.offsets_left[4] (SCD)
+scan_shift  fast    +18.873  +0.083  hold: between two u_cmd.u_cfg_bus response registers (SCD)
+==========  ======  =======  ======  ==================================================================
+
+The kill-gate bound reads +7.939 ns (func_nav, slow) and +8.172 ns (fast).
+``make clock-table-doc switch-sim-doc RUN=R28`` and ``make handoff`` ran on
+R28's build: every hand-off view read back in 64 s, within 3.0 ps of the
+sign-off's worst slacks (runs/r28_handoff_readback.txt). Excerpts:
+r28_signoff_ctr_quad.txt, r28_signoff_ctr_top.txt; the top's picture is
+R28's, the partition's the same file as before.

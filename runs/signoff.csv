@@ -14,16 +14,16 @@ ctr_quad,synth_cells,11013
 ctr_quad,timed_endpoints,27966
 ctr_quad,wire_length_um,816307
 ctr_top,bench_detections_per_kcycle,1000
-ctr_top,cell_area_um2,447199
+ctr_top,cell_area_um2,423880
 ctr_top,core_area_um2,5.46812e+06
 ctr_top,die_area_um2,5.57198e+06
 ctr_top,excepted_endpoints,964
 ctr_top,exceptions,19
-ctr_top,hold_slack_ns,0.097996
+ctr_top,hold_slack_ns,0.096692
 ctr_top,max_delays_ns,18.108
 ctr_top,period_ns,8.333
-ctr_top,power_mw,65.235
-ctr_top,setup_slack_ns,0.228876
+ctr_top,power_mw,65.1712
+ctr_top,setup_slack_ns,0.532215
 ctr_top,synth_cells,16066
 ctr_top,timed_endpoints,29061
-ctr_top,wire_length_um,2.16758e+06
+ctr_top,wire_length_um,2.13867e+06

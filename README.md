@@ -11,7 +11,7 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of run R27, 2,879.04 x 1,935.36 um: the four
+The routed top of run R28, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
@@ -24,63 +24,63 @@ moved on since: decap filler and Activ fill for the global Activ density
 rule, test-port budgets against the clock of the registers they meet, the
 partitions' two clock pins brought together in scan shift, the partition's
 shift window kept by its flow, an antenna ECO at macro pins, benches that
-read the packet outputs just before the clock edge that acts on them, and a
-scenario run for surviving mutants (runs R22 to R27, records
+read the packet outputs just before the clock edge that acts on them, a
+scenario run for surviving mutants, and placement's setup buffers taken out
+at the top's clock tree stage (runs R22 to R28, records
 runs/r22_signoff.rst and runs/r25_signoff.rst).
 
-The partition is **signed off** (SIGNOFF PASS, R23 to R27).
-The top is **not signed off**: R27, one `make signoff` from a clean
-checkout of commit 4b96ad2 (49 min), gave SIGNOFF OPEN, with 29 checks
+The partition is **signed off** (SIGNOFF PASS, R23 to R28).
+The top is **not signed off**: R28, one `make signoff` from a clean
+checkout of commit 1f8d2cd (47 min), gave SIGNOFF OPEN, with 29 checks
 passed and one item open, on `signoff/pending` with its reason:
 
 - `constrained`: the bound on the clk_nav kill gate's input, a data pin
   inside the clk_nav network, is set and met (flat timing in func_nav: +7.94 ns
-  slow, +8.17 ns fast, R27) but the check counts no bound there; the
+  slow, +8.17 ns fast, R28) but the check counts no bound there; the
   sign-off's timer warns that the pin is not a valid endpoint when it reads
   the bound. The row's reason starts with `tool:`, and the project's flat
   timing check stands in. Tried again on sign-off 1.6d in this round, with
   the same result.
 
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
-at 36.86% against at least 35% (R27), with no fill shape off the grid.
+at 36.91% against at least 35% (R28), with no fill shape off the grid.
 
 Both levels are routed to GDS from the committed files, with no global-route
 overflow, and meet timing in every mode at the slow and fast corners, also
 in flat timing across the hierarchy. All seven of the project's own checks
-pass in R27, the switch simulation with the slow and fast corners' routed
+pass in R28, the switch simulation with the slow and fast corners' routed
 delays among them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R27 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.229 ns, hold +0.098 ns, 65.2 mW | R27 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.206 ns, +0.775 ns | R27 `make flat-timing` (sign-off parasitics) |
-| hold, every mode, flat, slow and fast corners | 0 | +0.083 ns (fast, every mode) | R27 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.16 ns (func_osc), 3.44 ns (func_nav) | R27 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.26 ns slow | R27 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.05 ns slow, 0.06 ns fast | R27 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.09 to 0.14 ns slow, 0.06 to 0.13 ns fast | R27 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R27 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R27 `make check-floorplan` |
-| partition utilization | 52% | 52.3% routed | R27 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R27 layout |
-| global Activ density (AFil.g) | at least 35% | 36.86% | R27 sign-off drc |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.074% | R27 sign-off |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R28 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.532 ns, hold +0.097 ns, 65.2 mW | R28 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.512 ns, +1.097 ns | R28 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.081 ns (fast, func_osc and func_nav) | R28 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.16 ns (func_osc), 3.42 ns (func_nav) | R28 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.27 ns slow | R28 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.06 ns slow, 0.07 ns fast | R28 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | at most 0.11 ns slow, 0.09 ns fast | R28 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R28 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R28 `make check-floorplan` |
+| partition utilization | 52% | 52.3% routed | R28 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R28 layout |
+| global Activ density (AFil.g) | at least 35% | 36.91% | R28 sign-off drc |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.120% | R28 sign-off |
 | throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R23 sign-off bench (workload run) |
-| cells as placed, fill and decap excluded | about 77,000 | 83,515 (4 x 14,576 + 25,211) | R27 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R27 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.267 / low 4.067 ns slow, 4.211 / 4.123 ns fast with routed delays, five switches in every run | R27 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.7 ps | R27 `make handoff` (scripts of commit 91d7eb7) |
+| cells as placed, fill and decap excluded | about 77,000 | 80,428 (4 x 14,576 + 22,124) | R28 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R28 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.265 / low 4.069 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R28 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.0 ps | R28 `make handoff` |
 
-R27's final DEFs and netlists are byte for byte those of a working build of
-commit 7b72585 (runs/r25_signoff.rst), whose flow and constraints are those
-of R24.
+R28's final DEFs and netlists are byte for byte those of the working build
+on which its flow change was judged (runs/r25_signoff.rst).
 
-The slow-corner low pulse of 4.067 ns is the clk_osc path's own duty-cycle
-distortion at the mux output (its rise and fall delays differ by 0.100 ns
+The slow-corner low pulse of 4.069 ns is the clk_osc path's own duty-cycle
+distortion at the mux output (its rise and fall delays differ by 0.098 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
-lines, and `doc/` holds the clock table and the switch simulation of R27.
+lines, and `doc/` holds the clock table and the switch simulation of R28.
 
 ## Open items
 
@@ -95,15 +95,13 @@ lines, and `doc/` holds the clock table and the switch simulation of R27.
   the sign-off with the flow platform's copy (revision 0.1.3). With the
   kit's, func_osc setup at the slow corner read 112 ps less on R16; the
   hand-off read-back compares with the platform's, as the sign-off does.
-- The block is 83,515 cells as placed (fill and decap excluded, antenna
-  diodes included) against about 77,000: the top is 25,211 against a
-  planned 13,000. Against R20 the top's own units are unchanged and its
-  repair buffers grew from 2,979 to 5,722: since R21 the repair behind the
-  clock tree no longer takes out placement's setup buffers (3,475 stay).
-  Taking them out in the flow brought the top to 22,328 cells (R26,
-  counted the same way) with better slack, but broke the antenna rule at a
-  partition pin and was reverted (runs/r25_signoff.rst). It needs an antenna repair that reaches
-  a partition pin on a long net first.
+- The block is 80,428 cells as placed (fill and decap excluded, antenna
+  diodes and macros included) against about 77,000: the top is 22,124
+  against a planned 13,000, its own units alone 16,287 (implementation
+  plan, section Sizes). From R21 to R27 the repair behind the clock tree
+  kept all of placement's setup buffers and the top stood at 25,211; since
+  R28 the top's clock tree stage takes them out but for those that drive a
+  partition pin, which R26 showed the antenna repair needs.
 - Mutants that survive the sign-off's default draw and that no short test
   at the ports reaches: five at the top (4, 8, 94, 102, 104 by number, with
   the reason of each in runs/r25_signoff.rst) and five in the partition.
@@ -123,9 +121,9 @@ lines, and `doc/` holds the clock table and the switch simulation of R27.
   modes.
 - `signoff run --release` gives SIGNOFF FAIL at the top while an item is
   pending (see the release note).
-- The release note and the integration notes describe release 1.0 (R19);
-  the clock table and the switch simulation in doc/ and the hand-off views'
-  read-back (runs/r27_handoff_readback.txt) are those of R27.
+- The release note describes release 1.0 (R19). The integration notes, the
+  clock table and the switch simulation in doc/ and the hand-off views'
+  read-back (runs/r28_handoff_readback.txt) are those of R28.
 - The sign-off's rtl check proves 11,945 of 11,965 compare points; 20
   (`u_search.row_sum` bits) rest on 20,000 random cycles (R20).
 
@@ -155,7 +153,7 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R27; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R28; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
