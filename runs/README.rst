@@ -314,7 +314,7 @@ without fill. The records below the table give the cause and the fix.
      - +0.625 (partition sign-off)
      - 0
      - +0.102 (partition sign-off)
-     - 0
+     - 3 tracks over the adjusted capacity, none short
      - --
      - 14,576 / 25,211
      - `R25 <r25_signoff.rst>`_
@@ -328,7 +328,7 @@ without fill. The records below the table give the cause and the fix.
      - +0.625 (partition sign-off)
      - 0
      - +0.102 (partition sign-off)
-     - 0
+     - 2 tracks over the adjusted capacity, none short
      - --
      - 14,576 / 22,328
      - `R26 <r25_signoff.rst>`_
@@ -340,7 +340,7 @@ without fill. The records below the table give the cause and the fix.
      - +0.229 (sign-off), +0.206 (flat)
      - 0
      - +0.098 (sign-off), +0.083 (flat)
-     - 0
+     - 3 tracks over the adjusted capacity, none short
      - 0
      - 14,576 / 25,211
      - `R27 <r25_signoff.rst>`_
@@ -354,7 +354,7 @@ without fill. The records below the table give the cause and the fix.
      - +0.532 (sign-off), +0.512 (flat)
      - 0
      - +0.097 (sign-off), +0.081 (flat)
-     - 0
+     - 1 track over the adjusted capacity, none short
      - 0
      - 14,576 / 22,124
      - `R28 <r25_signoff.rst>`_

@@ -297,6 +297,15 @@ scan_shift  slow    +17.332  +0.319  setup: a lockup latch to u_search.offsets_l
 scan_shift  fast    +18.873  +0.083  hold: between two u_cmd.u_cfg_bus response registers (SCD)
 ==========  ======  =======  ======  ==================================================================
 
+Global routing of the top ends with ``1 gcell edges exceed the adjusted
+capacity by 1 tracks; all have free tracks`` (R28; 3 on 3 edges in R25
+and R27, 2 in R26), in the band near (1,500, 340) um below the centre
+channel, where the router estimates 2.5% of the die above what detailed
+routing can fill. The adjusted capacity holds back 15% of Metal3; no edge
+is short of tracks, and detailed routing ends clean. The run table's
+earlier rows counted only edges short of tracks and gave 0. The
+partition's global route ends with no overflow.
+
 The kill-gate bound reads +7.939 ns (func_nav, slow) and +8.172 ns (fast).
 ``make clock-table-doc switch-sim-doc RUN=R28`` and ``make handoff`` ran on
 R28's build: every hand-off view read back in 64 s, within 3.0 ps of the

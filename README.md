@@ -45,9 +45,12 @@ passed and one item open, on `signoff/pending` with its reason:
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
 at 36.91% against at least 35% (R28), with no fill shape off the grid.
 
-Both levels are routed to GDS from the committed files, with no global-route
-overflow, and meet timing in every mode at the slow and fast corners, also
-in flat timing across the hierarchy. All seven of the project's own checks
+Both levels are routed to GDS from the committed files without
+`-allow_congestion`, and meet timing in every mode at the slow and fast
+corners, also in flat timing across the hierarchy. The partition's global
+route ends with no overflow; the top's ends 1 track over the adjusted
+capacity on one Metal3 gcell edge (R28; 3 on 3 edges in R27), with free
+tracks on that edge and no edge short of tracks (open items). All seven of the project's own checks
 pass in R28, the switch simulation with the slow and fast corners' routed
 delays among them.
 
@@ -117,6 +120,14 @@ lines, and `doc/` holds the clock table and the switch simulation of R28.
   the specification has been changed. A core reset, which clears every
   histogram word, before such a quadrant is unmasked should avoid it; this
   is read from the specification and was not simulated.
+- The top's global route is not free of overflow by the router's own
+  count: it ends 1 track over the adjusted capacity (Metal3 reserved at
+  15%) on one gcell edge in the band near (1,500, 340) um, below the centre
+  channel, where 2.5% of the die is estimated above what detailed routing
+  can fill (R28). The edge has free tracks, no edge is short of tracks,
+  and detailed routing ends clean. Earlier records (R19 to R24) gave 0 by
+  counting only edges short of tracks; R24's layout is R27's, which ends 3
+  tracks over on 3 edges.
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
   modes.
 - `signoff run --release` gives SIGNOFF FAIL at the top while an item is
