@@ -39,7 +39,7 @@ passed and one item open, on `signoff/pending` with its reason:
   slow, +8.17 ns fast, R28) but the check counts no bound there; the
   sign-off's timer warns that the pin is not a valid endpoint when it reads
   the bound. The row's reason starts with `tool:`, and the project's flat
-  timing check stands in. Tried again on sign-off 1.6d in this round, with
+  timing check stands in. Tried again on sign-off 1.6d (runs/r25_signoff.rst), with
   the same result.
 
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
