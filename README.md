@@ -116,8 +116,9 @@ lines, and `doc/` holds the clock table and the switch simulation of R28.
   `silent_masked` (tests/cases) fails on the design with 13 mismatches, the
   search result from this difference and the DLL sums of three telemetry
   packets just after the quadrant is unmasked, whose cause is not traced.
-  It is a listed miss, outside the bench's runs; neither the design nor
-  the specification has been changed. A core reset, which clears every
+  It is a listed miss, outside the bench's runs (row `bench:silent_masked`
+  in `signoff/pending`); neither the design nor the specification has been
+  changed. A core reset, which clears every
   histogram word, before such a quadrant is unmasked should avoid it; this
   is read from the specification and was not simulated.
 - The top's global route is not free of overflow by the router's own
@@ -125,9 +126,10 @@ lines, and `doc/` holds the clock table and the switch simulation of R28.
   15%) on one gcell edge in the band near (1,500, 340) um, below the centre
   channel, where 2.5% of the die is estimated above what detailed routing
   can fill (R28). The edge has free tracks, no edge is short of tracks,
-  and detailed routing ends clean. Earlier records (R19 to R24) gave 0 by
-  counting only edges short of tracks; R24's layout is R27's, which ends 3
-  tracks over on 3 edges.
+  and detailed routing ends clean (row `layout:ctr_top:global_route` in
+  `signoff/pending`). Earlier records (R19 to R24) gave 0 by counting only
+  edges short of tracks; R24's layout is R27's, which ends 3 tracks over on
+  3 edges.
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
   modes.
 - `signoff run --release` gives SIGNOFF FAIL at the top while an item is
