@@ -9,9 +9,15 @@ set partition_channel 25.0
 set partition_halo 5.0
 set partition_pin_clearance 2.0
 set keepout_size 250.0
+# the global router's bin (gcell) edge in um, from its grid origin at the
+# die's corner; the keep-out's blockages end on its lines
+set routing_bin 7.2
 set macro_orientation MX
 set macro_gap 24.96
 set macro_halo 10.0
+# height in um of the strip under the partitions' pin edge that global
+# placement leaves free (two 28.8 um bins of the router's congestion map)
+set pin_edge_strip 57.6
 
 # pins
 set pin_layer_vertical Metal2
@@ -20,6 +26,7 @@ set west_pins {tdc_clk tag_valid* tag_time*}
 set north_pins {clk_osc clk_nav scan_clk rst_n test_mode scan_en scan_in* scan_out*}
 set east_pins {pkt_*}
 set clock_channel {u_quad1 u_quad2}
+set channel_port_buffer sg13g2_buf_8
 
 # grid
 set rail_width 0.44
@@ -40,6 +47,7 @@ set sync_first_stage {*sync*.stage\[0\]*}
 
 # placement
 set place_density 0.45
+set place_routability 1
 set routing_layers Metal2-Metal5
 
 # clock tree and repair

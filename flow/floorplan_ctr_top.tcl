@@ -61,8 +61,11 @@ foreach inst $partitions {
   }
 }
 
-# keep-out at the south-east corner: no cells and no signal wires
-set keepout [list [expr {$die_width - $keepout_size}] 0 $die_width $keepout_size]
+# keep-out at the south-east corner: no cells and no signal wires. Its
+# blockages reach out to the global router's bin lines: a bin cut by the
+# keep-out's edge kept two tracks, which the nets along the edge overflowed.
+set keepout [list [expr {floor(($die_width - $keepout_size) / $routing_bin + 1e-9) * $routing_bin}] 0 \
+  $die_width [snap $keepout_size $routing_bin]]
 create_blockage -region $keepout
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
@@ -87,6 +90,20 @@ foreach inst [$block getInsts] {
 
 # no logic in the partition row, channels included
 create_blockage -region [list $core_lx [expr {$band_top + $row_height}] $core_ux $core_uy]
+
+# Soft blockage along the partitions' pin edge. The top's cells that drive
+# or take partition pins gathered under that edge, and the band's broadcast
+# and scan nets run east and west through the same strip, so the global
+# route's last overflowing gcell edges (Metal3, horizontal) lay there.
+# Global placement keeps its cells out of the strip; legalisation and the
+# repairs may still use it, so that the diodes beside the partition pins
+# and the pins' buffers stand close to them. (A partial blockage at 60%
+# served global routing too, but legalisation took it as a hard one and
+# pushed those diodes 70 um from their pins; the sign-off then read two
+# antenna breaks and four slew misses on nets into the partitions.)
+if {[info exists pin_edge_strip]} {
+  create_blockage -region [list $core_lx [expr {$band_top - $pin_edge_strip}] $core_ux [expr {$band_top + $row_height}]] -soft
+}
 
 # pins by edge
 proc ports_like {block patterns} {
