@@ -92,6 +92,8 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
   foreach inst $flops { dict lappend by_domain [flop_domain $inst] $inst }
   dict for {domain insts} $by_domain { puts "scan: domain $domain, [llength $insts] flops" }
 
+  set unknown [unknown_registers $block]
+  puts "scan: [dict size $unknown] registers and macros may hold unknown data after reset"
   set chain $first_chain
   set taken {}
   set report {}
@@ -115,11 +117,11 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
       set part [lrange $members [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
       if {![llength $part]} continue
       # no chain may end on a synchronizer's first stage, and each ends on a
-      # register that the reset clears and no macro loads, so that scan_out
-      # is known after reset
+      # register whose data are known after reset (unknown_registers), so
+      # that scan_out is known after reset
       set last [llength $part]
       while {$last > 0 && ([string match $first_stage_pattern [string map {\\ {}} [[lindex $part $last-1] getName]]]
-                           || ![has_reset [lindex $part $last-1]] || [macro_loaded [lindex $part $last-1]])} { incr last -1 }
+                           || [dict exists $unknown [[lindex $part $last-1] getName]])} { incr last -1 }
       if {$last == 0} { error "scan: chain $chain has no register that may end it" }
       set part [concat [lreplace $part $last-1 $last-1] [list [lindex $part $last-1]]]
       set lockups [connect_chain $db $block $chain $part]
@@ -143,13 +145,79 @@ proc has_reset {inst} {
   return 1
 }
 
-# a register that captures a macro's output every cycle holds the macro's
-# unknown contents after reset
-proc macro_loaded {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+# Registers that may hold unknown data after reset: those without a reset,
+# and every register that loads each cycle, through logic alone, from a
+# macro's output or from another such register. The search's partial sums
+# load each cycle from a register that loads the summed-histogram memory's
+# output, and a chain that ended on one (R29) left its scan_out
+# unknown in the four-state reset simulation. A register whose own output
+# reaches its data input (an enable, a counter) counts as holding its reset
+# value until logic changes it, and stops the walk: walked through, nearly
+# every register of the partition counted, one chain's all. The four-state
+# reset simulation of the routed netlists (make xprop-sim) checks the
+# chain ends that this leaves.
+proc unknown_registers {block} {
+  set sources {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([is_register $master] && ([$inst findITerm RESET_B] eq "NULL" || ![has_reset $inst]))} {
+      lappend sources $inst
+    }
+  }
+  set unknown {}
+  set seen {}
+  set todo {}
+  foreach inst $sources {
+    dict set unknown [$inst getName] 1
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { lappend todo [$iterm getNet] } }
+  }
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+      if {[is_register $master]} {
+        if {[[$iterm getMTerm] getName] ne "D" || [dict exists $unknown [$inst getName]] || [holds_value $inst]} continue
+        dict set unknown [$inst getName] 1
+      }
+      foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend todo [$output getNet] } }
+    }
+  }
+  return $unknown
+}
+
+# whether a register's own output reaches its data input through logic
+proc holds_value {inst} {
+  set own {}
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set own [$iterm getNet] 1 } }
+  set todo [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    if {[dict exists $own $net]} { return 1 }
+    dict set seen $net 1
+    if {[dict size $seen] > 2000} { return 0 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock] || [is_register $master]} continue
+      foreach input [$driver getITerms] { if {[$input isInputSignal]} { lappend todo [$input getNet] } }
+    }
+  }
+  return 0
+}
+
+proc is_register {master} {
+  foreach pattern {sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*} {
+    if {[string match $pattern [$master getName]]} { return 1 }
   }
   return 0
 }
