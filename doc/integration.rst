@@ -4,7 +4,7 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R28 (commit 1f8d2cd).
+implementation plan. The figures below come from run R30 (commit e19859b).
 Release 1.0 is the block of run R19, whose figures are in its release
 note.
 
@@ -22,7 +22,10 @@ Coordinates below are from the block's south-west corner.
 A square of 250 x 250 um at the south-east corner (x 2,629.04 to 2,879.04
 um, y 0 to 250 um) is kept free for the chip's process monitor. It holds no
 cells of the block, no fill and no shapes on Metal1 to Metal5. Only the
-supply straps on TopMetal1 and TopMetal2 cross it.
+supply straps on TopMetal1 and TopMetal2 cross it. The layout keeps its
+cells and signal wires out of a slightly larger area, x 2,628.00 to
+2,879.04 um and y 0 to 252.00 um, whose edges lie on the global router's
+bin lines (R29).
 
 Pins
 ----
@@ -66,8 +69,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.090% (R28)
-top                        1.5%    0.120% (R28)
+partition                  1.0%    0.077% (R30)
+top                        1.5%    0.073% (R30)
 =========================  ======  ===========================
 
 Clocks
@@ -103,18 +106,18 @@ are:
 =====================  ========================================  ==============  ===========
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
-core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.16 ns
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.06 ns
                                                                  0.7 ns          skew 0.27
-core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.42 ns
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.37 ns
                                                                  0.7 ns          skew 0.27
-clk_osc                its registers (mean), the packet side     none            3.04 ns
+clk_osc                its registers (mean), the packet side     none            2.86 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.06 ns
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.07 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            3.92 ns
+scan_clk, scan_shift   every register (mean)                     none            4.01 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R28 (the clock
+The insertions and skews are those of the clock table of R30 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -226,7 +229,7 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R28's scan chain
+A chain holds at most 800 flops. The lengths are those of R30's scan chain
 reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
@@ -269,7 +272,7 @@ level      metal fill on        density rules
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
 top        Metal1 to TopMetal2  every rule met, Activ 36.91% against at
-                                least 35% (R28, commit 1f8d2cd)
+                                least 35% (R30, commit e19859b)
 =========  ===================  ==========================================
 
 Checks left to the chip

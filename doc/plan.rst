@@ -118,6 +118,13 @@ along the north edge, R0, with channels of 24.96 um (52 sites) between
 them. A band of 112 rows (423.36 um) along the south edge holds all top
 logic, the two top macros and a 250 um square keep-out at the south-east
 corner, with no cells and no signal routes, for the chip's process monitor.
+The keep-out's placement and routing blockages reach out to the global
+router's 7.2 um bin lines (251.04 x 252.00 um), since the bin that its west
+edge cut kept two vertical tracks, which nets along the edge overflowed
+(R29). A soft placement blockage keeps global placement out of the 57.6 um
+strip under the partitions' pin edge, where the band's east-west traffic
+meets the nets of the partition pins; legalisation and the repairs may
+still use it, for the diodes beside the pins and the pins' buffers (R29).
 The two macros (MX, pins facing north) stand at the west end of the band,
 under the search and command logic. Placed east of the centre, as up to
 R17, they left only the upper half of the band for the partitions' traffic
@@ -272,66 +279,66 @@ the top, about 77,000 as placed. Cells are counted as placed, without fill
 and macros and with antenna diodes.
 
 =====================================  ==============  ===========  ===========
-level                                  specification   R19, routed  R28, routed
+level                                  specification   R19, routed  R30, routed
 =====================================  ==============  ===========  ===========
-partition, each                        16,000          14,343       14,572
-top                                    13,000          22,443       22,118
-block, four partitions and the top     about 77,000    79,815       80,406
+partition, each                        16,000          14,343       14,574
+top                                    13,000          22,443       22,144
+block, four partitions and the top     about 77,000    79,815       80,440
 =====================================  ==============  ===========  ===========
 
-LAG_COUNT is built at the planned 24. At 24 the block as placed is 80,406
-cells (R28; 79,815 in R19), 4.4% over the specification's about 77,000,
+LAG_COUNT is built at the planned 24. At 24 the block as placed is 80,440
+cells (R30; 79,815 in R19), 4.5% over the specification's about 77,000,
 and any higher count moves it further away, because the top is about
-22,100 cells against a planned 13,000. Each lag adds a 20-bit counter and a
+22,000 cells against a planned 13,000. Each lag adds a 20-bit counter and a
 20-bit snapshot register to every partition, and going from 24 to 32 lags
 added 981 synthesized cells a partition (R03). A higher count would bring
 the partition nearer its own estimate but the block further from its total.
 No logic is added or removed for size.
 
 The tables below are printed by ``scripts/cell_breakdown.py`` from the
-routed DEFs of R28. Registers are counted by their names. The rest of the
+routed DEFs of R30. Registers are counted by their names. The rest of the
 synthesized logic has no hierarchy in its names and is counted with the
 unit whose registers its outputs reach in the fewest cells, so a FIFO's
 read multiplexer counts with the unit that reads it (the ingress FIFO's
-with ctr_cmd). Cells that the layout adds are counted by the step that added
-them.
+with ctr_cmd). Cells that the layout adds are counted by the step that
+added them.
 
 =====================================================  =====  ======  ==========
-top (R28)                                              flops  cells   area (um2)
+top (R30)                                              flops  cells   area (um2)
 =====================================================  =====  ======  ==========
-search, dump sums and correlation (ctr_search)           946   6,118     112,848
-packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   2,958     102,592
-command decode, registers, partition bus (ctr_cmd)       527   2,625      57,025
-delay-lock loop (ctr_dll)                                354   2,422      44,328
-NCO and epoch broadcast (ctr_nco)                        400   1,933      42,517
-clock mux, test clock muxes, resets (ctr_clkrst)          86     231       7,296
-logic at the partition pins                                0      10          82
-scan lockup latches, their ties, scan buffers              0     667       4,761
-clock tree, scan-leg delay cells among them                0     790      17,509
-repair buffers                                             0   2,945      23,587
-hold buffers                                               0     361       4,937
-port buffers                                               0     220       1,838
-antenna diodes, most beside the partition pins             0     838       4,561
-total                                                  3,571  22,118     423,881
+search, dump sums and correlation (ctr_search)           946   6,132     112,429
+packet ports and their FIFOs (ctr_pkt_rx, ctr_pkt_tx)  1,258   3,001     102,929
+command decode, registers, partition bus (ctr_cmd)       527   2,697      57,689
+delay-lock loop (ctr_dll)                                354   2,430      43,910
+NCO and epoch broadcast (ctr_nco)                        400   1,946      42,586
+clock mux, test clock muxes, resets (ctr_clkrst)          86     228       7,285
+logic at the partition pins                                0      10          80
+scan lockup latches, their ties, scan buffers              0     750       5,743
+clock tree, scan-leg delay cells among them                0     845      12,449
+repair buffers                                             0   2,668      22,470
+hold buffers                                               0     400       5,075
+port buffers                                               0     219       1,771
+antenna diodes, most beside the partition pins             0     818       4,453
+total                                                  3,571  22,144     418,867
 =====================================================  =====  ======  ==========
 
 =====================================================  =====  ======  ==========
-partition (R28)                                        flops  cells   area (um2)
+partition (R30)                                        flops  cells   area (um2)
 =====================================================  =====  ======  ==========
-tag capture and FIFO (quad_tag_fifo)                     801   1,675      64,380
-mapper and its 24 x 24 multiply (quad_mapper)            567   3,812      70,039
-code fetch (quad_code_fetch)                             106     674      12,078
-lag counters and snapshots (quad_lags)                   960   2,445      79,070
-histogram (quad_hist)                                    189     941      19,120
-registers and counters (quad_regs)                       377   1,784      40,648
-logic at the output ports                                  0     104         980
-scan buffers                                               0     614       4,852
-clock tree                                                 0     509       8,695
-repair buffers                                             0   1,344      10,654
-hold buffers                                               0     380       5,728
-port buffers                                               0     289       2,976
-antenna diodes                                             0       1           5
-total                                                  3,000  14,572     319,225
+tag capture and FIFO (quad_tag_fifo)                     801   1,641      64,215
+mapper and its 24 x 24 multiply (quad_mapper)            567   3,789      70,205
+code fetch (quad_code_fetch)                             106     671      12,062
+lag counters and snapshots (quad_lags)                   960   2,442      79,059
+histogram (quad_hist)                                    189     938      19,087
+registers and counters (quad_regs)                       377   1,780      40,628
+logic at the output ports                                  0     107       1,011
+scan buffers                                               0     615       4,859
+clock tree                                                 0     498       8,655
+repair buffers                                             0   1,283      10,462
+hold buffers                                               0     521       6,855
+port buffers                                               0     289       2,985
+antenna diodes                                             0       0           0
+total                                                  3,000  14,574     320,082
 =====================================================  =====  ======  ==========
 
 The top is larger than its estimate for two reasons that its table shows.
@@ -372,7 +379,10 @@ Each partition has four chains (one on tdc_clk, three on core_clk) and the
 top five more, chains 16 to 20, so the block has 21 scan inputs and
 outputs. A chain holds at most 800 flops, and the top's 3,571 flops
 make five chains of 711 to 715 (R19). No chain crosses clock trees without a
-lockup latch, and none ends on a synchronizer's first stage. In scan_shift
+lockup latch, and none ends on a synchronizer's first stage or on a
+register that may hold unknown data after reset (one without a reset, or
+one that loads each cycle, through logic, from a macro or from such a
+register), so that every scan output is known after reset (R30). In scan_shift
 the test clock muxes put scan_clk on every tree, reset synchronizer outputs
 are forced inactive and the clock gates are forced open by scan_en.
 

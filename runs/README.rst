@@ -358,3 +358,32 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,576 / 22,124
      - `R28 <r25_signoff.rst>`_
+   * - R29
+     - 2dce319
+     - both
+     - clean ``make signoff`` with the top's keep-out blockages on the global
+       router's bin lines, a soft blockage under the partitions' pin edge,
+       placement routability with the layer adjustments and the north
+       inputs' buffers at the channel's mouth: SIGNOFF PASS (partition),
+       SIGNOFF OPEN (top, kill-gate 'tool:' row alone); xprop-sim fails
+       (scan_out[18] unknown), the other six own checks pass
+     - +0.166 (sign-off), +0.116 (flat)
+     - 0
+     - +0.111 (sign-off), +0.071 (flat)
+     - 0
+     - 0
+     - 14,576 / 21,974
+     - `R29 <r29_signoff.rst>`_
+   * - R30
+     - e19859b
+     - both
+     - clean ``make signoff`` with scan chains ending on registers known
+       after reset: SIGNOFF PASS (partition), SIGNOFF OPEN (top, kill-gate
+       'tool:' row alone); all seven own checks pass
+     - +0.260 (sign-off), +0.147 (flat)
+     - 0
+     - +0.079 (sign-off), +0.043 (flat)
+     - 0
+     - 0
+     - 14,574 / 22,144
+     - `R30 <r29_signoff.rst>`_

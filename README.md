@@ -11,7 +11,7 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of run R28, 2,879.04 x 1,935.36 um: the four
+The routed top of run R30, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
@@ -25,65 +25,71 @@ rule, test-port budgets against the clock of the registers they meet, the
 partitions' two clock pins brought together in scan shift, the partition's
 shift window kept by its flow, an antenna ECO at macro pins, benches that
 read the packet outputs just before the clock edge that acts on them, a
-scenario run for surviving mutants, and placement's setup buffers taken out
-at the top's clock tree stage (runs R22 to R28, records
-runs/r22_signoff.rst and runs/r25_signoff.rst).
+scenario run for surviving mutants, placement's setup buffers taken out
+at the top's clock tree stage, a top floorplan and placement whose global
+route ends with no overflow, and scan chains that end on registers known
+after reset (runs R22 to R30, records runs/r22_signoff.rst,
+runs/r25_signoff.rst and runs/r29_signoff.rst).
 
-The partition is **signed off** (SIGNOFF PASS, R23 to R28).
-The top is **not signed off**: R28, one `make signoff` from a clean
-checkout of commit 1f8d2cd (47 min), gave SIGNOFF OPEN, with 29 checks
+The partition is **signed off** (SIGNOFF PASS, R23 to R30).
+The top is **not signed off**: R30, one `make signoff` from a clean
+checkout of commit e19859b (55 min), gave SIGNOFF OPEN, with 29 checks
 passed and one item open, on `signoff/pending` with its reason:
 
 - `constrained`: the bound on the clk_nav kill gate's input, a data pin
-  inside the clk_nav network, is set and met (flat timing in func_nav: +7.94 ns
-  slow, +8.17 ns fast, R28) but the check counts no bound there; the
+  inside the clk_nav network, is set and met (flat timing in func_nav: +7.96 ns
+  slow, +8.18 ns fast, R30) but the check counts no bound there; the
   sign-off's timer warns that the pin is not a valid endpoint when it reads
   the bound. The row's reason starts with `tool:`, and the project's flat
-  timing check stands in. Tried again on sign-off 1.6d (runs/r25_signoff.rst), with
-  the same result.
+  timing check stands in. Tried again on sign-off 1.6d (runs/r25_signoff.rst,
+  runs/r29_signoff.rst), with the same result.
 
 Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
-at 36.91% against at least 35% (R28), with no fill shape off the grid.
+at 36.91% against at least 35% (R30), with no fill shape off the grid.
 
 Both levels are routed to GDS from the committed files without
 `-allow_congestion`, and meet timing in every mode at the slow and fast
-corners, also in flat timing across the hierarchy. The partition's global
-route ends with no overflow; the top's ends 1 track over the adjusted
-capacity on one Metal3 gcell edge (R28; 3 on 3 edges in R27), with free
-tracks on that edge and no edge short of tracks (open items). All seven of the project's own checks
-pass in R28, the switch simulation with the slow and fast corners' routed
-delays among them.
+corners, also in flat timing across the hierarchy. Global routing ends
+with no overflow at both levels, in both of the top's global routes (R30;
+the top's ended 1 track over the adjusted capacity in R28). All seven of
+the project's own checks pass in R30, the switch simulation with the slow
+and fast corners' routed delays among them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.625 ns, hold +0.102 ns, 12.4 mW | R28 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.532 ns, hold +0.097 ns, 65.2 mW | R28 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.512 ns, +1.097 ns | R28 `make flat-timing` (sign-off parasitics) |
-| hold, every mode, flat, slow and fast corners | 0 | +0.081 ns (fast, func_osc and func_nav) | R28 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.16 ns (func_osc), 3.42 ns (func_nav) | R28 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.27 ns slow | R28 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.06 ns slow, 0.07 ns fast | R28 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | at most 0.11 ns slow, 0.09 ns fast | R28 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R28 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R28 `make check-floorplan` |
-| partition utilization | 52% | 52.3% routed | R28 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R28 layout |
-| global Activ density (AFil.g) | at least 35% | 36.91% | R28 sign-off drc |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.090% / 0.120% | R28 sign-off |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.219 ns, hold +0.109 ns, 12.4 mW | R30 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.260 ns, hold +0.079 ns, 64.7 mW | R30 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.147 ns, +0.744 ns | R30 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.043 ns (fast, func_osc and func_nav) | R30 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.06 ns (func_osc), 3.37 ns (func_nav) | R30 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.27 ns slow | R30 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.065 ns slow and fast | R30 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | at most 0.13 ns slow, 0.05 ns fast | R30 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R30 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R30 `make check-floorplan` |
+| partition utilization | 52% | 52.5% routed | R30 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R30 layout |
+| global Activ density (AFil.g) | at least 35% | 36.91% | R30 sign-off drc |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.077% / 0.073% | R30 sign-off |
 | throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R23 sign-off bench (workload run) |
-| cells as placed, fill and decap excluded | about 77,000 | 80,428 (4 x 14,576 + 22,124) | R28 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R28 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.265 / low 4.069 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R28 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.0 ps | R28 `make handoff` |
+| cells as placed, fill and decap excluded | about 77,000 | 80,440 (4 x 14,574 + 22,144) | R30 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R30 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.265 / low 4.069 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R30 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 6.2 ps | R30 `make handoff` |
 
-R28's final DEFs and netlists are byte for byte those of the working build
-on which its flow change was judged (runs/r25_signoff.rst).
+R30's final DEFs and netlists are byte for byte those of the working build
+on which its flow change was judged (runs/r29_signoff.rst). Setup margins
+are thinner than in R28 (partition +0.625, top +0.532 ns, flat +0.512 ns,
+flat hold +0.081 ns): the worst paths are now port paths, `scan_in[16]`
+down the centre channel into the first top chain, the partition's
+`fifo_clear_core` input, and a partition chain's end to `scan_out[2]` in
+flat timing.
 
 The slow-corner low pulse of 4.069 ns is the clk_osc path's own duty-cycle
 distortion at the mux output (its rise and fall delays differ by 0.098 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
-lines, and `doc/` holds the clock table and the switch simulation of R28.
+lines, and `doc/` holds the clock table and the switch simulation of R30.
 
 ## Open items
 
@@ -98,9 +104,9 @@ lines, and `doc/` holds the clock table and the switch simulation of R28.
   the sign-off with the flow platform's copy (revision 0.1.3). With the
   kit's, func_osc setup at the slow corner read 112 ps less on R16; the
   hand-off read-back compares with the platform's, as the sign-off does.
-- The block is 80,428 cells as placed (fill and decap excluded, antenna
-  diodes and macros included) against about 77,000: the top is 22,124
-  against a planned 13,000, its own units alone 16,287 (implementation
+- The block is 80,440 cells as placed (fill and decap excluded, antenna
+  diodes and macros included) against about 77,000: the top is 22,144
+  against a planned 13,000, its own units alone 16,434 (implementation
   plan, section Sizes). From R21 to R27 the repair behind the clock tree
   kept all of placement's setup buffers and the top stood at 25,211; since
   R28 the top's clock tree stage takes them out but for those that drive a
@@ -121,22 +127,24 @@ lines, and `doc/` holds the clock table and the switch simulation of R28.
   changed. A core reset, which clears every
   histogram word, before such a quadrant is unmasked should avoid it; this
   is read from the specification and was not simulated.
-- The top's global route is not free of overflow by the router's own
-  count: it ends 1 track over the adjusted capacity (Metal3 reserved at
-  15%) on one gcell edge in the band near (1,500, 340) um, below the centre
-  channel, where 2.5% of the die is estimated above what detailed routing
-  can fill (R28). The edge has free tracks, no edge is short of tracks,
-  and detailed routing ends clean (row `layout:ctr_top:global_route` in
-  `signoff/pending`). Earlier records (R19 to R24) gave 0 by counting only
-  edges short of tracks; R24's layout is R27's, which ends 3 tracks over on
-  3 edges.
+- The router's timer reads no delay in an input port's own stage (the
+  constraints' driving cell into the port's wire), where the sign-off reads
+  up to 0.65 ns at the slow corner on the north ports' 1.5 mm channel
+  wires. The flow puts those ports' buffers at the channel's mouth, so that
+  the rest of the wire is a cell's load; the port stage itself stays unseen
+  by the flow's repairs (runs/r29_signoff.rst).
+- Setup and hold margins are thinner than in R28 (status above). The core
+  reset reaches the partitions through a chain of slew buffers across the
+  band that the repair builds, not through a balanced tree, and its slack
+  moves with placement (into `u_quad0`: +0.166 ns in R29, +1.512 ns in
+  R30).
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
   modes.
 - `signoff run --release` gives SIGNOFF FAIL at the top while an item is
   pending (see the release note).
 - The release note describes release 1.0 (R19). The integration notes, the
   clock table and the switch simulation in doc/ and the hand-off views'
-  read-back (runs/r28_handoff_readback.txt) are those of R28.
+  read-back (runs/r30_handoff_readback.txt) are those of R30.
 - The sign-off's rtl check proves 11,945 of 11,965 compare points; 20
   (`u_search.row_sum` bits) rest on 20,000 random cycles (R20).
 
@@ -166,7 +174,7 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R28; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R30; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
