@@ -274,8 +274,21 @@ r30_signoff_ctr_quad.txt, r30_signoff_ctr_top.txt (and R29's,
 r29_signoff_ctr_quad.txt, r29_signoff_ctr_top.txt); the top's picture is
 R30's.
 
+The partition's density rules
+-----------------------------
+
+The partition's sign-off configuration leaves the kit's density rules out
+(``[decks] density = false``), since TopMetal2 belongs to the top; they run
+in the top's sign-off over the merged partitions. P21 ran them on R30's
+partition alone: ``signoff run --only drc`` with a scratch copy of the
+partition's configuration that differs only in ``density = true`` (kept
+outside the project). The drc group failed on one rule, ``rule/TM2.c``
+(minimum global TopMetal2 density 25%), with TopMetal2 at 0.00%; every
+other density rule passed (Activ 38.08%, GatPoly 21.56%, Metal1 to Metal5
+37.32 to 42.71%, TopMetal1 33.05%, LBE 0.00% against at most 20%).
+
 ``make clock-table-doc switch-sim-doc RUN=R30`` and ``make handoff`` ran on
 R30's build: every hand-off view read back in 68 s, within 6.2 ps of the
 sign-off's worst slacks (runs/r30_handoff_readback.txt). CI (``bash
-.ci/run`` in a fresh clone with an empty HOME) is recorded in the commit
-that follows these records.
+.ci/run`` in a fresh clone with an empty HOME) passed on commit 99f5f21,
+which added this record: 6 passed, 0 failed, 425 s.

@@ -95,8 +95,10 @@ lines, and `doc/` holds the clock table and the switch simulation of R30.
 
 - The top's open sign-off item above (the kill-gate bound, a 'tool:' row).
 - The partition is signed off without the density rules: its TopMetal2,
-  which the requirements give to the top, reads 0% and would fail rule
-  TM2.c. The density rules run at the top over the merged partitions.
+  which the requirements give to the top, reads 0% and fails rule TM2.c,
+  the only density rule that the partition alone breaks (R30's layout,
+  runs/r29_signoff.rst). The density rules run at the top over the merged
+  partitions.
 - The top's DRC runs the kit's main rules only (`extra_rules = false`), as
   the sign-off command allows over 10,000 cells. The chip top must run the
   extra rules (integration notes, section Checks left to the chip).
