@@ -271,8 +271,8 @@ scan_shift  fast    +19.055  +0.087  hold: u_search.drain_count[0] to a u_cmd.u_
 The kill-gate bound reads +7.956 ns (func_nav, slow) and +8.178 ns (fast).
 The lock check ran and passed in both sign-off runs. Excerpts:
 r30_signoff_ctr_quad.txt, r30_signoff_ctr_top.txt (and R29's,
-r29_signoff_ctr_quad.txt, r29_signoff_ctr_top.txt); the top's picture is
-R30's.
+r29_signoff_ctr_quad.txt, r29_signoff_ctr_top.txt); both pictures in
+runs/img are R30's.
 
 The partition's density rules
 -----------------------------
