@@ -185,3 +185,20 @@ proc make_routing_tracks {} {
 
 proc um {value} { ord::microns_to_dbu $value }
 proc snap {value step} { expr {round(ceil($value / $step - 1e-9)) * $step} }
+
+# names of the ports that match any of the patterns
+proc ports_like {block patterns} {
+  set names {}
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    foreach pattern $patterns { if {[string match $pattern $name]} { lappend names $name; break } }
+  }
+  return $names
+}
+
+# the level's global-routing layer adjustments, which placement may read too
+proc adjust_routing_layers {} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

@@ -106,14 +106,6 @@ if {[info exists pin_edge_strip]} {
 }
 
 # pins by edge
-proc ports_like {block patterns} {
-  set names {}
-  foreach term [$block getBTerms] {
-    set name [$term getName]
-    foreach pattern $patterns { if {[string match $pattern $name]} { lappend names $name; break } }
-  }
-  return $names
-}
 set channel_left [expr {$left([$block findInst [lindex $clock_channel 0]]) + $partition_width}]
 set channel_right $left([$block findInst [lindex $clock_channel 1]])
 set_io_pin_constraint -pin_names [ports_like $block $west_pins] -region left:[expr {$macro_top + $macro_halo}]-$band_top

@@ -2,9 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_cts $repair_corners $repair_modes 1
 set_routing_layers -signal $routing_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+adjust_routing_layers
 
 # The partitions' abstract pins carry no gate area that the detailed
 # routes can be held to, and the sign-off read antenna ratios up to 770 on

@@ -10,9 +10,7 @@ set_routing_layers -signal $routing_layers
 # were.
 set routability {}
 if {[info exists place_routability] && $place_routability} {
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  adjust_routing_layers
   set routability -routability_driven
 }
 
@@ -34,10 +32,9 @@ buffer_ports
 # 0.33 ns on 230 fF for a buffer near the channel's mouth and 0.65 ns on
 # 464 fF for one that placement had put further into the band (scan_in[17]
 # and scan_in[16], slow corner); so placement left these buffers anywhere,
-# and the repairs at the smallest size. Each goes
-# to the channel's mouth, under its pin, sized up ahead of the repairs, which
-# may size it again; the wire beyond it is then the buffer's load, which the
-# timer reads.
+# and the repairs at the smallest size. Each goes to the channel's mouth,
+# under its pin, sized up ahead of the repairs, which may size it again; the
+# wire beyond it is then the buffer's load, which the timer reads.
 if {[info exists channel_port_buffer]} {
   set block [ord::get_db_block]
   set mouth_y {}
@@ -48,12 +45,10 @@ if {[info exists channel_port_buffer]} {
   }
   set mouth_y [expr {$mouth_y - [um 10]}]
   set sized 0
-  foreach term [$block getBTerms] {
+  foreach name [ports_like $block $north_pins] {
+    set term [$block findBTerm $name]
     if {[$term getIoType] ne "INPUT"} continue
-    set north 0
-    foreach pattern $north_pins { if {[string match $pattern [$term getName]]} { set north 1 } }
-    if {!$north} continue
-    set port [get_ports [$term getName]]
+    set port [get_ports $name]
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
     if {[llength $loads] != 1} continue
     set cell [get_cells -of_objects $loads]

@@ -161,8 +161,8 @@ ctr_top    ``SIGNOFF OPEN ctr_top (not signed off): 28 passed; open:
            mutants 28 of 30 and 16 of 20
 =========  ==================================================================
 
-The lock check was not applicable because that clone had no ../shared
-beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` (0 of 2
+The lock check was not applicable because that clone had no locked
+limits beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` (0 of 2
 locked files missing or changed). Six of the seven own checks passed
 (flat timing: +0.116 ns func_osc slow, the core reset into
 ``u_quad0/u_code_fetch``; hold +0.071 ns fast). **xprop-sim failed**:
