@@ -64,15 +64,13 @@ flat-timing-selftest: $(SPEFS)
 	@rm -rf $(FLAT_BAD_DIR); mkdir -p $(FLAT_BAD_DIR)/constraints/ctr_top $(FLAT_BAD_DIR)/parasitics
 	@cp $(SDC_DIR)/ctr_top/*.sdc $(FLAT_BAD_DIR)/constraints/ctr_top/
 	@cat $(FLAT_BAD)/extra.sdc >> $(FLAT_BAD_DIR)/constraints/ctr_top/func_osc.sdc
-	@echo 'set_false_path -to [get_pins u_clkrst.u_clock_mux.u_nav_kill/B]' >> $(FLAT_BAD_DIR)/constraints/ctr_top/func_nav.sdc
 	@ln -s $(abspath $(CHECK_DIR))/parasitics/ctr_top.spef $(FLAT_BAD_DIR)/parasitics/ctr_top.spef
 	@awk -f $(FLAT_BAD)/drop_nets.awk $(CHECK_DIR)/parasitics/ctr_quad.spef > $(FLAT_BAD_DIR)/parasitics/ctr_quad.spef
 	@status=0; ( $(call flat_timing,$(FLAT_BAD_DIR)/out,$(FLAT_BAD_DIR)/constraints,$(FLAT_BAD_DIR)/parasitics,$(FLAT_BAD_DIR)/signoff) ) \
 	  > $(FLAT_BAD_DIR)/check.txt 2>&1 || status=$$?; cat $(FLAT_BAD_DIR)/check.txt; missing=0; \
 	for reason in "^func_osc +slow +-[0-9.]+ " "^func_osc +fast +-[0-9.]+ " \
 	    "func_osc slow: worst setup across a partition boundary: -[0-9.]+ tag_time0\[[0-9]+\] -> u_quad0/" \
-	    "func_(osc|nav) slow: FAIL unannotated net u_quad[0-3]/" \
-	    "func_nav slow: FAIL no bounded path to the clk_nav kill gate"; do \
+	    "func_(osc|nav) slow: FAIL unannotated net u_quad[0-3]/"; do \
 	  grep -qE -- "$$reason" $(FLAT_BAD_DIR)/check.txt || { echo "not reported: $$reason"; missing=1; }; \
 	done; \
 	if grep -E '^(func_nav|scan_shift) +[a-z]+ +-' $(FLAT_BAD_DIR)/check.txt; then echo "a mode without late tags failed setup"; missing=1; fi; \

@@ -9,6 +9,7 @@
     "rtl/ctr_cmd.sv",
     "rtl/ctr_dll.sv",
     "rtl/ctr_gated_register.sv",
+    "rtl/ctr_nav_clock_leg.sv",
     "rtl/ctr_nco.sv",
     "rtl/ctr_pkt_rx.sv",
     "rtl/ctr_pkt_tx.sv",

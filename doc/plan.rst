@@ -94,12 +94,29 @@ scan_clk   north pin, scan shift only   40.0         0.25 / 0.05
 The core clock mux has one latch-based clock gate for each source. Each
 gate's enable comes from a flop of its own source, behind a two-stage
 synchronizer of the other side's enable, so a gate opens only after the
-other has closed. The enables are not held by case analysis: in func_osc
-the clk_nav gate's output is stopped in the constraints (and the reverse in
-func_nav), so both gates' enable checks are timed in both modes. After a
-clk_nav loss the clk_osc side resets the nav side and kills the nav gated
-clock with a gate after the clock gate, because clk_nav may have stopped
-with its gate latched open.
+other has closed. The clk_osc leg is an sg13g2_lgcp_1. The clk_nav leg is a
+wrapper of its own (``u_nav_leg``): an enable latch, transparent while
+clk_nav is low (sg13g2_dllrq_1), followed by an AND with clk_nav. The
+enables are not held by case analysis: in func_osc the clk_nav leg's output
+is stopped in the constraints (and the reverse in func_nav), so both legs'
+enable checks are timed in both modes.
+
+After a clk_nav loss the clk_osc side resets the nav side's handshake,
+which closes the latch at once if clk_nav is low, or at its next low phase
+if it runs. Two clk_osc cycles later the latch's asynchronous clear
+(RESET_B) forces low a gate that is still open, which can only be one
+whose clock stopped high. A latch is used rather than a falling-edge
+register, because a register keeps an open gate while clk_nav is stopped
+low, and a restart just before the clear would pass a short pulse. The
+clear comes from a reset synchronizer on clk_nav (``u_nav_clear_sync``)
+whose asynchronous input is the monitor's run flag delayed by two clk_osc
+cycles. The crossing from clk_osc therefore ends on the synchronizer's
+clear pins under the clock-to-clock bound, and the latch's clear is timed
+for recovery and removal within clk_nav. The synchronizer's test_mode
+bypass holds the clear inactive in scan_shift, where the delayed run flag
+carries chain data. A fallback stops core_clk for about 175 ns, longer than
+the 60 ns that a tag FIFO holds at full rate, so tags can be dropped; they
+are counted, and received tags equal processed plus dropped.
 
 core_clk has at most 5.1 ns of insertion delay from the clk_osc and clk_nav
 pins to every sink and at most 0.7 ns of skew across the top and all four

@@ -34,7 +34,7 @@ module ctr_clock_mux (
   logic                   select_seen;
   logic                   osc_gated;
   logic                   nav_gated;
-  logic                   nav_live;
+  logic                   nav_clear_n;
   logic [1:0]             pass_delay;
 
   // nav side resets
@@ -155,17 +155,10 @@ module ctr_clock_mux (
     .GCLK (osc_gated)
   );
 
-  sg13g2_lgcp_1 u_nav_gate (
-    .CLK  (nav_clk),
-    .GATE (nav_enable),
-    .GCLK (nav_gated)
-  );
-
-  // clk_nav may stop high with its gate latched open, so the monitor also
-  // forces the gated clock low behind the gate. The force comes two clk_osc
-  // cycles after the nav side is reset: from then on the gate can only fall,
-  // so a clk_nav that restarts at the moment of the fallback is never cut
-  // into a short pulse.
+  // clk_nav may stop high with its gate open, so the monitor also clears the
+  // nav gate's latch, two clk_osc cycles after the nav side is reset. By then
+  // the handshake has closed a gate whose clock runs or stopped low, and
+  // only one whose clock stopped high is still open.
   always_ff @(posedge osc_clk or negedge osc_rst_n) begin
     if (!osc_rst_n) begin
       pass_delay <= '0;
@@ -174,15 +167,23 @@ module ctr_clock_mux (
     end
   end
 
-  sg13g2_and2_1 u_nav_kill (
-    .A (nav_gated),
-    .B (pass_delay[1]),
-    .X (nav_live)
+  ctr_reset_sync u_nav_clear_sync (
+    .clk       (nav_clk),
+    .arst_n    (pass_delay[1]),
+    .test_mode (test_mode),
+    .rst_n     (nav_clear_n)
+  );
+
+  ctr_nav_clock_leg u_nav_leg (
+    .clk       (nav_clk),
+    .enable    (nav_enable),
+    .clear_n   (nav_clear_n),
+    .gated_clk (nav_gated)
   );
 
   sg13g2_or2_1 u_merge (
     .A (osc_gated),
-    .B (nav_live),
+    .B (nav_gated),
     .X (core_clk)
   );
 

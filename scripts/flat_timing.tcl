@@ -61,22 +61,6 @@ foreach line [split $annotation "\n"] {
 foreach net [lrange $unannotated 0 19] { lappend faults "unannotated net $net" }
 if {[llength $unannotated] > 20} { lappend faults "[expr {[llength $unannotated] - 20}] more unannotated nets" }
 
-# The clk_nav kill gate's input is a data pin inside the clock network, so
-# the timer keeps its bound as an internal path endpoint; the bound must be
-# there and met where clk_nav runs the core.
-if {$mode eq "func_nav"} {
-  set kill [get_pins -quiet u_clkrst.u_clock_mux.u_nav_kill/B]
-  set bound ""
-  if {$kill ne ""} { set bound [lindex [find_timing_paths -to $kill -path_delay max] 0] }
-  if {$bound eq ""} {
-    lappend faults "no bounded path to the clk_nav kill gate"
-  } else {
-    lappend details "clk_nav kill gate bound: [describe $bound]"
-    report_checks -to $kill -path_delay max -format full_clock_expanded >> $paths
-    if {[get_property $bound slack] < 0} { lappend faults "clk_nav kill gate bound missed: [describe $bound]" }
-  }
-}
-
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set out [open $::env(OUT) w]
 puts $out [format "%-10s %-6s %9s %9.3f %9s %9.3f %11d  %s" $mode $corner \

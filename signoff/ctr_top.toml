@@ -81,19 +81,13 @@ reason = "the power-on reset, synchronized once into each domain"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clkrst.core_reset_osc_n", "u_clkrst.tdc_reset_osc_n", "u_clkrst.u_clock_mux.nav_side_run"]
-reason = "soft resets from the clk_osc sequence, synchronized once into each domain"
+from = ["u_clkrst.core_reset_osc_n", "u_clkrst.tdc_reset_osc_n", "u_clkrst.u_clock_mux.nav_side_run", "u_clkrst.u_clock_mux.pass_delay[1]"]
+reason = "soft resets from the clk_osc sequence and the clk_nav monitor's delayed run flag, which clears the nav gate's latch, synchronized once into each domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_pkt_rx.u_fifo.g_entry[*].entry", "u_pkt_tx.u_fifo.g_entry[*].entry"]
 reason = "packet FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["u_clkrst.u_clock_mux.pass_delay[1]"]
-to = ["u_clkrst.u_clock_mux.u_nav_kill"]
-reason = "the clk_nav kill gate: it closes only after clk_nav has not toggled for 16 clk_osc cycles and opens two cycles after the nav gate is held closed, so it never cuts a running clk_nav pulse; tested by the control bench's nav_loss run"
 
 [[crossing]]
 scheme = "static"
@@ -105,3 +99,8 @@ reason = "scan inputs, held by the tester and read only in shift"
 what = "latch"
 names = ["*_lockup"]
 reason = "lockup latches where a top scan chain passes from one clock tree to the next"
+
+[[allow]]
+what = "latch"
+names = ["u_clkrst.u_clock_mux.u_nav_leg.u_enable_latch"]
+reason = "the clk_nav leg of the core clock mux: an enable latch, transparent while clk_nav is low, whose asynchronous clear stops a clk_nav that was lost while high"

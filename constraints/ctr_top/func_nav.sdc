@@ -103,10 +103,3 @@ foreach {from to bound} [list \
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
-# nav clock kill gate
-# nav_running (clk_osc) gates clk_nav behind its clock gate. Under the
-# clock-to-clock bound the timer drops this gating check without timing it,
-# so the gate's pin gets a bound of its own.
-set_max_delay -ignore_clock_latency $osc_period -to [get_pins u_clkrst.u_clock_mux.u_nav_kill/B]
-# hold is meaningless on an asynchronous crossing
-set_false_path -hold -to [get_pins u_clkrst.u_clock_mux.u_nav_kill/B]

@@ -14,7 +14,7 @@ create_generated_clock -name core_clk -source [get_ports clk_osc] -master_clock 
   [get_pins u_clkrst.u_clock_mux.u_merge/X]
 # The nav gate is closed in this mode. Its clock stops at the gate's output,
 # not by case analysis on the enable, so both gates' enable checks stay timed.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_nav] [get_pins u_clkrst.u_clock_mux.u_nav_gate/GCLK]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_nav] [get_pins u_clkrst.u_clock_mux.u_nav_leg.u_gate/X]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_osc clk_nav core_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_osc clk_nav core_clk}]
 set_clock_uncertainty -setup 0.3 [get_clocks tdc_clk]

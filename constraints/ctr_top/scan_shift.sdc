@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # mux drives nothing in shift. Its gated clocks are stopped at the gates'
 # outputs, which keeps the gates' enable checks timed.
 set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
-  [get_pins {u_clkrst.u_clock_mux.u_osc_gate/GCLK u_clkrst.u_clock_mux.u_nav_gate/GCLK}]
+  [get_pins {u_clkrst.u_clock_mux.u_osc_gate/GCLK u_clkrst.u_clock_mux.u_nav_leg.u_gate/X}]
 
 # shift mode: the test clock muxes put scan_clk on every root
 set_case_analysis 1 [get_ports test_mode]
