@@ -46,8 +46,8 @@ read_rtl -top $top {*}$options {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# an always-enabled gate would otherwise be swept
-set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_lgcp_1"]
+# an always-enabled gate would otherwise be swept, and the nav leg keeps its latch
+set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_lgcp_1 || ref_name == sg13g2_dllrq_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
 synthesize -effort medium
