@@ -177,14 +177,23 @@ request is refused, with an ERROR packet, when any of these holds:
   search use the summed-histogram memory, which holds one histogram).
 
 An accepted dump sets FREEZE on epoch E1 and THAW on epoch E2 in the
-broadcast. Once every unmasked quadrant reports ``frozen``, the top reads
-word 0 to 1023 from all four quadrants in one aligned stream (one word a
-cycle), and each quadrant writes zero to each word as it streams it. Two
+broadcast. The dump's mask is the quadrant mask in force at epoch E1 (see
+Delay-lock loop and NCO). Once every quadrant, masked or not, reports
+``frozen``, the top reads word 0 to 1023 from all four quadrants in one
+aligned stream (one word a cycle), and each quadrant writes zero to each
+word as it streams it. A quadrant reports ``frozen`` once it has activated
+a FREEZE epoch, and also while it has popped no tag since its FIFO
+pointers were last cleared (by ``rst_n``, CORE_RESET or TDC_RESET) and its
+FIFO's read side is empty: nothing of it is then in flight, and without
+tags it would never reach E1. A quadrant that has not frozen is never
+cleared, since it may still be binning detections from before the window.
+Two
 consecutive words (2r and 2r+1) from the four quadrants give four summed
 bins, written as row r of the summed-histogram memory: bin ``4r+i`` in
 bits ``16i+15:16i``. A summed bin saturates at 65,535 and then sets the
-dump's SATURATED flag. A masked quadrant's words are streamed and cleared
-but not added.
+dump's SATURATED flag. The words of a quadrant masked at E1 are streamed
+and cleared but not added, so that counts from before its mask are gone
+when it is unmasked.
 
 The search then correlates the summed histogram H with the folded code F
 (2,048 entries of 8 bits, written by the host) for each offset *o* from
@@ -195,25 +204,33 @@ SEARCH_START to SEARCH_START + SEARCH_SPAN - 1 (mod 2,048)::
 and reports the largest C(o) and its offset (the first in search order on a
 tie) in a SEARCH_RESULT packet. Each offset takes 513 cycles, so a full
 span of 2,048 takes about 8.7 ms at 120 MHz. The SATURATED flag of the
-result packet is the OR of the summed-bin saturation and every unmasked
-quadrant's HIST_OVERFLOW since the previous dump; the dump clears those
-quadrant flags.
+result packet is the OR of the summed-bin saturation and the HIST_OVERFLOW,
+since the previous dump, of every quadrant unmasked at E1; the dump clears
+those quadrant flags.
 
 Delay-lock loop and NCO
 -----------------------
 
+A write of the quadrant mask (CTRL[7:4]) takes effect at an epoch, not at
+once: the mask in force at epoch *k* is CTRL[7:4] as it stands when epoch
+*k* is broadcast, and a write acts from the next broadcast on. A dump uses
+the mask of its epoch E1, and the loop the mask of each snapshot's epoch,
+so that a dump and the loop read the same mask in both functional modes.
+A write within a few hundred nanoseconds of a broadcast may fall on either
+side of it.
+
 The NCO numbers epochs from 0 at each start (CTRL.RUN rising). Epoch 0 is
 (EPOCH_TIME0, PHASE0, RATE0) and epoch 1 is epoch 0 advanced by one period
 with the same rate. For k >= 1, epoch k+1 is computed from the snapshot of
-epoch k-1 (the counts between T_(k-1) and T_k), which every unmasked
-quadrant provides when it activates epoch k::
+epoch k-1 (the counts between T_(k-1) and T_k), which every quadrant
+unmasked at epoch k-1 provides when it activates epoch k::
 
     T_(k+1)   = T_k + P                                  (mod 2^32)
     phi_(k+1) = phi_k + (r_k * P)[46:15] + a_k           (mod 2^32)
     r_(k+1)   = clamp(r_k + b_k, 0, 2^24 - 1)
 
 where P is EPOCH_PERIOD (24 bits, at least 2^18) and, with S_j the sum of
-snapshot counter *j* over the unmasked quadrants, prompt index m = L/2 and
+snapshot counter *j* over the quadrants unmasked at epoch k-1, prompt index m = L/2 and
 spacing s = DLL_SPACING (1 to L/2 - 1; other values act as 1)::
 
     E   = S_(m-s)
@@ -228,8 +245,8 @@ spacing s = DLL_SPACING (1 to L/2 - 1; other values act as 1)::
 ``trunc`` rounds toward zero. A local phase behind the received code gives
 La above E, so D is positive and advances the phase. With CTRL.LOOP at 0, a_k and b_k are 0. Epoch
 k+1 is broadcast as soon as it is computed and a telemetry packet for it is
-sent. Epoch 0 is broadcast at start and epoch 1 when every unmasked
-quadrant has activated epoch 0.
+sent. Epoch 0 is broadcast at start and epoch 1 when every quadrant
+unmasked at epoch 0 has activated epoch 0.
 
 Packets
 -------
@@ -304,7 +321,8 @@ Top registers
 name           offset  acc   fields
 =============  ======  ====  ==================================================
 ID             0x000   r     0x5E1C_0001
-CTRL           0x001   rw    0 RUN, 1 LOOP, 7:4 quadrant mask (1 = used), reset 0xF0
+CTRL           0x001   rw    0 RUN, 1 LOOP, 7:4 quadrant mask (1 = used,
+                             acts from the next epoch), reset 0xF0
 EPOCH_PERIOD   0x002   rw    23:0, values below 2^18 read and act as 2^18
 EPOCH_TIME0    0x003   rw    T_0
 PHASE0         0x004   rw    phi_0
@@ -383,6 +401,19 @@ clk_osc within 4 clk_osc cycles and the selection reads clk_osc. A later
 CLOCK_SELECT of clk_nav while clk_nav is lost is held until clk_nav runs
 again.
 
+The nav leg of the mux is an enable latch, transparent while clk_nav is
+low and with an asynchronous clear, followed by an AND with clk_nav. On a
+fallback the nav side's handshake is reset first, which closes the latch at
+once if clk_nav is low, or at its next low phase if it runs. Two clk_osc
+cycles later a reset synchronizer on clk_nav clears the latch, which forces
+low a gate left open by a clk_nav stopped high. core_clk has no pulse
+shorter than the shorter half period of the two sources when clk_nav stops
+high or low and restarts at any time. A fallback stops core_clk for about
+175 ns from clk_nav's last edge (16 monitor cycles, the synchronizer and
+the clk_osc gate's opening), longer than the 60 ns that a tag FIFO holds
+at one tag per tdc_clk cycle, so tags can be dropped; they are counted in
+DROPPED, and PROCESSED plus DROPPED still equals the tags received.
+
 Modes
 ~~~~~
 
@@ -431,8 +462,8 @@ minimum length of each reset, from its command's last word (or from
 reset         domains                     length in clk_osc cycles
 ============  ==========================  =======================
 rst_n         all                         16 + 1,536 after rst_n rises
-CORE_RESET    core (not the counters that
-              only rst_n clears)          64 + 16 + 1,536
+CORE_RESET    core (not the counters      64 + 16 + 1,536
+              that only rst_n clears)
 TDC_RESET     tdc side of every quadrant  64 + 16
 ============  ==========================  =======================
 
@@ -468,7 +499,8 @@ Further rules
 - LAST_TIME and EPOCH_NUM read 0 before the first entry or broadcast.
 - FREEZE and THAW on one epoch: THAW wins. UNBINNED counts every tag mapped
   while binning is off, whatever TRACK is.
-- A dump clears HIST_OVERFLOW of the unmasked quadrants only.
+- A dump clears HIST_OVERFLOW of the quadrants unmasked at its epoch E1
+  only.
 - Register reads and writes on the partition interface are answered exactly
   4 core cycles after the request.
 
@@ -494,6 +526,11 @@ clk_nav lost while selected                        fallback to clk_osc, NAV_LOST
 telemetry with no room in the egress FIFO          discarded, TELEM_LOST
 tag on a full FIFO, during a reset sequence        dropped, DROPPED
 freeze epoch reached while TRACK is 0              window still opens; nothing binned
+CTRL mask write while a dump is pending or         acts from the next epoch; the dump
+streams                                            keeps the mask of its epoch E1
+first tag after a FIFO clear reaching a quadrant   not supported: that quadrant's
+while the stream reads it                          later words are neither read nor
+                                                   cleared (about 8.5 us window)
 =================================================  ====================================
 
 Partition interface

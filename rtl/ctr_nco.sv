@@ -33,6 +33,7 @@ module ctr_nco (
   output logic [1:0]  broadcast_flags,
   output logic [31:0] committed_number,
   output logic        committed,
+  output logic [3:0]  snapshot_mask,
 
   output logic        telemetry_request,
   input  logic        telemetry_taken
@@ -72,9 +73,10 @@ module ctr_nco (
   logic                     epoch_clk;
   logic [1:0]               next_flags;
   logic                     broadcast_seen;
+  logic [3:0]               epoch_mask;
 
-  // activation of the current epoch in every used quadrant
-  assign all_activated = &(activated | ~quadrant_mask);
+  // activation of the current epoch in every quadrant whose snapshot is used
+  assign all_activated = &(activated | ~snapshot_mask);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -229,6 +231,8 @@ module ctr_nco (
       epoch_rate   <= '0;
       epoch_flags  <= '0;
       epoch_number <= '0;
+      epoch_mask   <= '0;
+      snapshot_mask <= '0;
     end else begin
       epoch_toggle <= ~epoch_toggle;
       epoch_time   <= next_time;
@@ -236,6 +240,10 @@ module ctr_nco (
       epoch_rate   <= next_rate;
       epoch_flags  <= next_flags;
       epoch_number <= next_number;
+      // a mask write acts from the next epoch, and the loop reads the
+      // snapshot of epoch k-1 with the mask of that epoch
+      epoch_mask    <= quadrant_mask;
+      snapshot_mask <= (next_number == '0) ? quadrant_mask : epoch_mask;
     end
   end
 

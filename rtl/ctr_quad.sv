@@ -204,6 +204,7 @@ module ctr_quad #(
     .code_wdata     (code_wdata),
     .code_rdata     (code_rdata),
     .fifo_occupied  (fifo_occupied),
+    .fifo_clear_core (fifo_clear_core),
     .entry_valid    (entry_valid),
     .entry_marker   (entry_marker),
     .entry_time     (entry_time),

@@ -69,6 +69,7 @@ module ctr_search (
 
   search_state_t             state;
   logic                      freeze_sent;
+  logic [3:0]                dump_mask;
   logic [10:0]               stream_count;
   logic [3:0]                drain_count;
   logic [DUMP_LATENCY-1:0]   arrive_valid;
@@ -149,9 +150,10 @@ module ctr_search (
                         thaw_armed;
   assign search_busy  = (state == SEARCH_CORRELATE) | (state == SEARCH_FLUSH) | (state == SEARCH_RESULT);
   assign span         = ((search_span == '0) || (search_span > SPAN_FULL)) ? SPAN_FULL : search_span;
-  assign start_ready  = freeze_sent & (&(frozen | ~quadrant_mask));
+  // every quadrant is frozen before the stream, so that a masked one is cleared too
+  assign start_ready  = freeze_sent & (&frozen);
 
-  assign bus_mask  = quadrant_mask;
+  assign bus_mask  = dump_mask;
   assign bus_addr  = QSTATUS_CLEAR;
   assign bus_wdata = 32'd1;
 
@@ -164,6 +166,7 @@ module ctr_search (
       freeze_epoch   <= '0;
       thaw_epoch     <= '0;
       freeze_sent    <= 1'b0;
+      dump_mask      <= '0;
       stream_count   <= '0;
       drain_count    <= '0;
       dump_read      <= 1'b0;
@@ -179,9 +182,11 @@ module ctr_search (
       if (bus_done) begin
         bus_request <= 1'b0;
       end
+      // the dump takes the mask of its freeze epoch, as the epoch does
       if (broadcast && broadcast_flags[0] && freeze_armed) begin
         freeze_armed <= 1'b0;
         freeze_sent  <= 1'b1;
+        dump_mask    <= quadrant_mask;
       end
       if (broadcast && broadcast_flags[1] && thaw_armed) begin
         thaw_armed <= 1'b0;
@@ -204,7 +209,7 @@ module ctr_search (
         SEARCH_ARMED: begin
           // the quadrant overflow flags are taken once binning has stopped, then cleared
           if (start_ready) begin
-            saturated    <= |(overflow & quadrant_mask);
+            saturated    <= |(overflow & dump_mask);
             bus_request  <= 1'b1;
             stream_count <= '0;
             state        <= SEARCH_STREAM;
@@ -273,7 +278,7 @@ module ctr_search (
 
   always_ff @(posedge capture_clk) begin
     for (int q = 0; q < 4; q++) begin
-      captured[q] <= quadrant_mask[q] ? dump_data[q] : 32'd0;
+      captured[q] <= dump_mask[q] ? dump_data[q] : 32'd0;
     end
   end
 

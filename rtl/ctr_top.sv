@@ -104,6 +104,7 @@ module ctr_top (
   logic [15:0]           discriminator;
   logic                  dll_request;
   logic [3:0]            dll_mask;
+  logic [3:0]            snapshot_mask;
   logic [9:0]            dll_addr;
   logic                  dll_done;
   logic [3:0][31:0]      bus_response;
@@ -314,6 +315,7 @@ module ctr_top (
     .broadcast_flags   (broadcast_flags),
     .committed_number  (committed_number),
     .committed         (committed),
+    .snapshot_mask     (snapshot_mask),
     .telemetry_request (telemetry_request),
     .telemetry_taken   (telemetry_taken)
   );
@@ -327,7 +329,7 @@ module ctr_top (
     .busy           (dll_busy),
     .ready          (dll_ready),
     .loop           (loop),
-    .quadrant_mask  (quadrant_mask),
+    .quadrant_mask  (snapshot_mask),
     .spacing        (dll_spacing),
     .gain           (dll_gain),
     .poisson_weight (poisson_weight),

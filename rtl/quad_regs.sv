@@ -20,6 +20,7 @@ module quad_regs #(
   input  logic [31:0]             code_rdata,
 
   input  logic                    fifo_occupied,
+  input  logic                    fifo_clear_core,
   input  logic                    entry_valid,
   input  logic                    entry_marker,
   input  logic [31:0]             entry_time,
@@ -107,6 +108,8 @@ module quad_regs #(
   logic                 epoch_late;
   logic                 code_refused;
   logic                 seen_tag;
+  logic                 binning_off;
+  logic                 tag_since_clear;
   logic                 snapshot_toggle;
 
   always_ff @(posedge core_clk or negedge core_por_n) begin
@@ -132,7 +135,7 @@ module quad_regs #(
       code_refused <= 1'b0;
       seen_tag <= 1'b0;
       snapshot_toggle <= 1'b0;
-      frozen <= 1'b0;
+      binning_off <= 1'b0;
       track <= 1'b0;
     end else begin
       if (unbinned_tag) begin
@@ -166,7 +169,7 @@ module quad_regs #(
       if (snapshot_taken) begin
         snap_count <= snap_count + 1'b1;
         snapshot_toggle <= !snapshot_toggle;
-        frozen <= !snapshot_bin;
+        binning_off <= !snapshot_bin;
       end
 
       // sticky flags, a set wins over a clear in the same cycle
@@ -191,6 +194,20 @@ module quad_regs #(
       end
     end
   end
+
+  // a quadrant with no tag since its FIFO was cleared has nothing in flight
+  // and would never reach the freeze epoch, so it counts as frozen
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tag_since_clear <= 1'b0;
+    end else if (fifo_clear_core) begin
+      tag_since_clear <= 1'b0;
+    end else if (entry_valid && !entry_marker) begin
+      tag_since_clear <= 1'b1;
+    end
+  end
+
+  assign frozen = binning_off || (!tag_since_clear && !fifo_occupied);
 
   assign stat_tag_time = last_time;
   assign stat_flags = {2'b00, pending_empty, clear_busy, seen_tag, hist_overflow, frozen, snapshot_toggle};
