@@ -207,7 +207,9 @@ module quad_regs #(
     end
   end
 
-  assign frozen = binning_off || (!tag_since_clear && !fifo_occupied);
+  // the popped entry stands between the FIFO and the flag for one cycle,
+  // so that frozen does not rise for a cycle after the first tag's pop
+  assign frozen = binning_off || (!tag_since_clear && !fifo_occupied && !(entry_valid && !entry_marker));
 
   assign stat_tag_time = last_time;
   assign stat_flags = {2'b00, pending_empty, clear_busy, seen_tag, hist_overflow, frozen, snapshot_toggle};
