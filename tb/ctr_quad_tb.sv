@@ -241,6 +241,7 @@ module ctr_quad_tb;
   logic [31:0] m_popped     = 32'd0;
   logic [31:0] m_last_time  = 32'd0;
   logic [31:0] m_tags_since_por = 32'd0;
+  bit          m_tag_popped     = 1'b0;
 
   // what the specification leaves open is tracked and left unchecked until it is known again
   bit m_last_known     = 1'b0;
@@ -410,6 +411,7 @@ module ctr_quad_tb;
     end
     m_fifo_writes++;
     if (marker) m_markers++;
+    if (!marker) m_tag_popped = 1'b1;
     model_entry(marker, t);
   endfunction
 
@@ -754,6 +756,10 @@ module ctr_quad_tb;
     end
   end
 
+  // fifo pointer clear
+  always @(posedge core_clk)
+    if (fifo_clear_core === 1'b1 || core_rst_n === 1'b0) m_tag_popped = 1'b0;
+
   // ------------------------------------------------------------------
   // configuration bus
 
@@ -935,6 +941,15 @@ module ctr_quad_tb;
   // ------------------------------------------------------------------
   // registers at rest
 
+  // an idle quadrant reads frozen, which the bench can only tell with the fifo at rest
+  function automatic bit frozen_known();
+    return !m_binning || m_tag_popped || drained;
+  endfunction
+
+  function automatic bit frozen_expected();
+    return !m_binning || !m_tag_popped;
+  endfunction
+
   task automatic check_state(string where);
     logic [31:0] value;
     logic [31:0] occupied;
@@ -969,13 +984,14 @@ module ctr_quad_tb;
     end else if (popped !== m_popped) begin
       fail($sformatf("%s: POPPED %0d, expected %0d", where, popped, m_popped));
     end
-    status_mask = {m_seen_known, 2'b11, !m_late_unknown, 1'b1};
-    status = {m_tags_since_por != 0, !m_binning, m_refused, m_late, m_overflow};
+    status_mask = {m_seen_known, frozen_known(), 1'b1, !m_late_unknown, 1'b1};
+    status = {m_tags_since_por != 0, frozen_expected(), m_refused, m_late, m_overflow};
     reg_read(REG_QSTATUS, value);
     if ((value[4:0] & status_mask) !== (status & status_mask))
       fail($sformatf("%s: QSTATUS %b, expected %b (mask %b)", where, value[4:0], status, status_mask));
     expect_reg(REG_QCTRL, {31'd0, m_track}, 32'd1, {where, ": QCTRL"});
-    if (stat_flags[1] !== !m_binning) fail($sformatf("%s: stat_flags[1] frozen = %b", where, stat_flags[1]));
+    if (frozen_known() && stat_flags[1] !== frozen_expected())
+      fail($sformatf("%s: stat_flags[1] frozen = %b, expected %b", where, stat_flags[1], frozen_expected()));
     if (stat_flags[2] !== m_overflow) fail($sformatf("%s: stat_flags[2] = %b", where, stat_flags[2]));
     if (m_seen_known && stat_flags[3] !== (m_tags_since_por != 0))
       fail($sformatf("%s: stat_flags[3] = %b", where, stat_flags[3]));
@@ -1505,6 +1521,49 @@ module ctr_quad_tb;
     tdc_resume();
   endtask
 
+  // the first tag after a fifo clear ends the idle frozen state, with binning on
+  task automatic first_tag_unfreezes(string where);
+    script_item_t items[$];
+    int lag;
+    int after;
+    int raised;
+    bit early;
+    settle();
+    if (!m_binning || m_tag_popped) fail($sformatf("bench: %s: quadrant not idle with binning on", where));
+    if (stat_flags[1] !== 1'b1) fail($sformatf("%s: idle, stat_flags[1] frozen = %b, expected 1", where, stat_flags[1]));
+    items.push_back(tag_item(8'(random32())));
+    for (int i = 0; i < 40; i++) items.push_back(idle_item());
+    lag = 0;
+    after = 0;
+    raised = 0;
+    early = 1'b0;
+    fork
+      run_script(items);
+      begin
+        while (!m_tag_popped) begin
+          @(posedge core_clk);
+          if (!m_tag_popped && stat_flags[1] !== 1'b1) early = 1'b1;
+        end
+        while (stat_flags[1] !== 1'b0 && lag < 40) begin
+          @(posedge core_clk);
+          lag++;
+        end
+        while (script_left > 0) begin
+          @(posedge core_clk);
+          after++;
+          if (stat_flags[1] !== 1'b0 && raised == 0) raised = after;
+        end
+      end
+    join
+    if (early) fail($sformatf("%s: frozen dropped before the first tag", where));
+    // the write pointer crosses a two-stage synchronizer, so eight core cycles are allowed
+    if (lag > 8) fail($sformatf("%s: frozen still 1 %0d core cycles after the first tag", where, lag));
+    else progress($sformatf("%s: frozen dropped %0d core cycles after the first tag", where, lag));
+    if (raised > 0)
+      fail($sformatf("%s: frozen back to 1 in core cycle %0d after it dropped, with binning on", where, raised));
+    quiet_check(where);
+  endtask
+
   task automatic run_markers();
     script_item_t items[$];
     power_on("markers");
@@ -1589,12 +1648,7 @@ module ctr_quad_tb;
     settle();
     run_script(items);
     quiet_check("120 idle cycles after a tdc reset");
-    items.delete();
-    items.push_back(tag_item(8'(random32())));
-    for (int i = 0; i < 40; i++) items.push_back(idle_item());
-    settle();
-    run_script(items);
-    quiet_check("markers after the first tag");
+    first_tag_unfreezes("markers after the first tag");
 
     set_traffic(1024, 1);
     tags_on = 1'b1;
