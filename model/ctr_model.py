@@ -2,6 +2,8 @@
 
 The model never counts core cycles. Host commands and tag-time entries are
 applied in the order in which the bench guarantees them to take effect.
+Where the block may legally take either order, the model raises ModelError
+rather than pick one.
 """
 
 from dataclasses import dataclass, field
@@ -17,6 +19,14 @@ CODE_WORDS = 512
 RATE_MAX = (1 << 24) - 1
 PERIOD_MIN = 1 << 18
 WINDOW_MIN = 1 << 19
+CYCLE_MASK = (1 << 24) - 1
+
+# The block broadcasts an epoch some core cycles after the activation that
+# completes it, so a quadrant whose next entry comes within this many tdc
+# cycles of an overwritten pending epoch may have activated it first.
+OVERWRITE_GUARD = 256
+# a dump stream lasts 1,024 core cycles, at most about 1,000 tdc cycles on clk_nav
+STREAM_GUARD = 1200
 
 FREEZE = 1
 THAW = 2
@@ -184,6 +194,7 @@ class Epoch:
     phase: int
     rate: int
     flags: int = 0
+    mask: int = 0xF
 
 
 @dataclass
@@ -214,22 +225,48 @@ class Quadrant:
         self.epoch_late = False
         self.code_refused = False
         self.seen_tag = False
+        self.freeze_number = None
+        self.overwritten = None
+        self.frozen_time = None
+        self.silent = True
         self.chips_used = set()
+
+    def clear_fifo(self, time):
+        if not self.frozen:
+            self.frozen_time = time
+        self.silent = True
 
     @property
     def frozen(self):
-        return not self.binning
+        """Binning stopped by a FREEZE epoch, or no tag popped since the FIFO was cleared."""
+        return not self.binning or self.silent
 
     def qstatus(self):
         return (int(self.hist_overflow) | int(self.epoch_late) << 1
                 | int(self.code_refused) << 2 | int(self.frozen) << 3
                 | int(self.seen_tag) << 4)
 
-    def broadcast(self, epoch):
+    def broadcast(self, epoch, cycle=None):
+        if self.pending is not None and cycle is not None:
+            self.overwritten = cycle
         self.pending = epoch
 
     def pop(self, t, marker):
         """One FIFO entry in tag time; returns True on an epoch activation."""
+        frozen = self.frozen
+        activated = self.activate(t)
+        self.popped += 1
+        self.last_time = t & MASK32
+        if not marker:
+            self.processed += 1
+            self.seen_tag = True
+            self.silent = False
+            self.count(t)
+        if self.frozen != frozen:
+            self.frozen_time = t
+        return activated
+
+    def activate(self, t):
         activated = False
         if self.pending is not None and time_reached(t, self.pending.time):
             self.snapshot = self.lags
@@ -238,19 +275,18 @@ class Quadrant:
             self.pending = None
             if self.current.flags & FREEZE:
                 self.binning = False
+                self.freeze_number = self.current.number
             if self.current.flags & THAW:
                 self.binning = True
             self.snap_count += 1
             activated = True
-        self.popped += 1
-        self.last_time = t & MASK32
-        if marker:
-            return activated
-        self.processed += 1
-        self.seen_tag = True
+        return activated
+
+    def count(self, t):
+        """Maps a tag under the current epoch into the lag counters and the histogram."""
         if self.current is None:
             self.noepoch += 1
-            return activated
+            return
         hc, late = map_phase(t, self.current)
         if late:
             self.epoch_late = True
@@ -269,7 +305,6 @@ class Quadrant:
                     self.hist_overflow = True
                 else:
                     self.hist[b] += 1
-        return activated
 
     def read(self, offset):
         """Register read; None for an unmapped offset."""
@@ -331,6 +366,7 @@ class CtrModel:
         self.nav_selected = False
         self.telemetry = []
         self.search_results = []
+        self.broadcast_times = []
         self.reset_core()
 
     # resets
@@ -358,6 +394,10 @@ class CtrModel:
         self.telem_lost = 0
         self.running = False
         self.last = None
+        self.epochs = {}
+        self.undelivered = []
+        self.undelivered_cycle = None
+        self.now = None
         self.dump = None
         self.dump_busy = False
 
@@ -371,9 +411,10 @@ class CtrModel:
     def mask(self):
         return (self.ctrl >> 4) & 0xF
 
-    @property
-    def unmasked(self):
-        return [q for q in range(4) if self.mask >> q & 1]
+    def unmasked_at(self, number):
+        """Quadrants unmasked at an epoch: CTRL[7:4] as it stood when the epoch was broadcast."""
+        mask = self.epochs[number].mask
+        return [q for q in range(4) if mask >> q & 1]
 
     def status(self):
         pending = self.dump_busy and not self.dump["streamed"]
@@ -498,15 +539,30 @@ class CtrModel:
             return [[header(ERROR, 1), ERR_DUMP_REFUSED]]
         self.dump = {"e1": e1, "e2": e2, "streamed": False}
         self.dump_busy = True
+        self.check_stream()
         return []
+
+    # resets that clear the FIFO pointers
+
+    def tdc_reset(self, time):
+        self.now = time
+        for quad in self.quads:
+            quad.clear_fifo(time)
+        self.check_stream()
+
+    def core_reset(self, time):
+        self.reset_core()
+        for quad in self.quads:
+            quad.frozen_time = time
 
     # NCO and DLL
 
     def start_nco(self):
         self.running = True
+        self.epochs = {}
         epoch = Epoch(0, self.time0, self.phase0, self.rate0 & 0xFFFFFF,
-                      self.flags_for(0))
-        self.broadcast(epoch)
+                      self.flags_for(0), self.mask)
+        self.broadcast(epoch, deferred=False)
 
     def flags_for(self, number):
         flags = 0
@@ -517,10 +573,23 @@ class CtrModel:
                 flags |= THAW
         return flags
 
-    def broadcast(self, epoch):
+    def broadcast(self, epoch, deferred=True):
+        """An epoch computed on an activation reaches the quadrants after that tag cycle."""
         self.last = epoch
-        for quad in self.quads:
-            quad.broadcast(epoch)
+        self.epochs[epoch.number] = epoch
+        if not deferred:
+            for quad in self.quads:
+                quad.broadcast(epoch)
+            return
+        self.broadcast_times.append(self.now)
+        self.undelivered.append(epoch)
+        self.undelivered_cycle = self.now >> 8
+
+    def deliver(self):
+        for epoch in self.undelivered:
+            for quad in self.quads:
+                quad.broadcast(epoch, self.undelivered_cycle)
+        self.undelivered = []
 
     def next_epoch(self):
         k = self.last.number
@@ -528,10 +597,10 @@ class CtrModel:
         if k == 0:
             epoch = Epoch(1, (self.last.time + p) & MASK32,
                           (self.last.phase + rate_advance(self.last.rate, p)) & MASK32,
-                          self.last.rate, self.flags_for(1))
+                          self.last.rate, self.flags_for(1), self.mask)
             self.broadcast(epoch)
             return
-        sums = [sum(self.quads[q].snapshot[j] for q in self.unmasked)
+        sums = [sum(self.quads[q].snapshot[j] for q in self.unmasked_at(k - 1))
                 for j in range(self.lag_count)]
         early, late, floor, d = discriminator(sums, self.spacing, self.poisson_w,
                                               self.lag_count)
@@ -539,7 +608,7 @@ class CtrModel:
         r = self.last.rate
         epoch = Epoch(k + 1, (self.last.time + p) & MASK32,
                       (self.last.phase + rate_advance(r, p) + a) & MASK32,
-                      clamp(r + b, 0, RATE_MAX), self.flags_for(k + 1))
+                      clamp(r + b, 0, RATE_MAX), self.flags_for(k + 1), self.mask)
         self.broadcast(epoch)
         self.telemetry.append([header(TELEMETRY, 8), epoch.number & MASK32, early, late,
                                floor, d & MASK32, epoch.rate, epoch.phase, epoch.time])
@@ -547,27 +616,61 @@ class CtrModel:
     # tag time
 
     def pop(self, q, t, marker):
-        if self.quads[q].pop(t, marker):
+        cycle = t >> 8
+        if self.undelivered and cycle != self.undelivered_cycle:
+            self.deliver()
+        quad = self.quads[q]
+        if quad.overwritten is not None:
+            if ((cycle - quad.overwritten) & CYCLE_MASK) < OVERWRITE_GUARD:
+                raise ModelError(f"quadrant {q} entry at {t:#010x} comes just after a broadcast "
+                                 f"overwrote its pending epoch, which it may have activated first")
+            quad.overwritten = None
+        stream = self.dump.get("stream_time") if self.dump is not None else None
+        if (quad.silent and not marker and stream is not None
+                and ((cycle - (stream >> 8)) & CYCLE_MASK) < STREAM_GUARD):
+            raise ModelError(f"quadrant {q} ends its frozen state with a tag at {t:#010x} "
+                             f"while the dump stream may still read it")
+        self.now = t
+        if quad.pop(t, marker):
             self.after_activation()
 
+    def wait_set(self, number):
+        """Quadrants whose activation of epoch `number` the next epoch waits for."""
+        quads = self.unmasked_at(max(number - 1, 0))
+        if not quads:
+            raise ModelError(f"epoch {number + 1} would wait for no quadrant")
+        return quads
+
     def after_activation(self):
-        unmasked = self.unmasked
-        if not unmasked:
-            return
-        if (self.dump is not None and not self.dump["streamed"]
-                and all(self.quads[q].current is not None
-                        and self.quads[q].current.number == self.dump["e1"]
-                        and self.quads[q].frozen for q in unmasked)):
-            self.stream_dump()
+        self.check_stream()
         while (self.running and self.last is not None
-               and all(self.quads[q].current is self.last for q in unmasked)):
+               and all(self.quads[q].current is self.last for q in self.wait_set(self.last.number))):
             self.next_epoch()
+        self.check_stream()
+
+    def check_stream(self):
+        """The stream starts once E1 is broadcast and every quadrant, masked or not, is frozen."""
+        if self.dump is None or self.dump["streamed"]:
+            return
+        if not all(quad.frozen for quad in self.quads):
+            return
+        # a quadrant with no tag since its FIFO was cleared is frozen before E1
+        # exists, but the stream still waits for the broadcast that carries the freeze
+        e1 = self.dump["e1"]
+        if e1 not in self.epochs:
+            return
+        for quad in self.quads:
+            if not quad.binning and quad.freeze_number != e1:
+                raise ModelError(f"quadrant {quad.index} is frozen by epoch {quad.freeze_number}, "
+                                 f"not by E1 {e1}")
+        self.stream_dump()
 
     def stream_dump(self):
-        saturated = any(self.quads[q].hist_overflow for q in self.unmasked)
+        unmasked = self.unmasked_at(self.dump["e1"])
+        saturated = any(self.quads[q].hist_overflow for q in unmasked)
         summed = [0] * BINS
         for q, quad in enumerate(self.quads):
-            if q in self.unmasked:
+            if q in unmasked:
                 for b in range(BINS):
                     summed[b] += quad.hist[b]
                 quad.hist_overflow = False
@@ -579,6 +682,7 @@ class CtrModel:
         self.sum_rows = [sum(summed[4 * r + i] << (16 * i) for i in range(4))
                          for r in range(BINS // 4)]
         self.dump["streamed"] = True
+        self.dump["stream_time"] = self.now
         self.dump["summed"] = summed
         if any(f is None for f in self.fold):
             raise ModelError("search over a folded code that was never written")
@@ -593,20 +697,59 @@ class CtrModel:
         self.dump_busy = False
 
 
-def entry_stream(q, tags):
+class EntryStream:
     """Tags and idle markers of one quadrant as (relative time, cycle, q, marker).
 
     tags is a sorted list of (cycle, fine). Markers follow every 16 idle
-    cycles after a tag and go on without end after the last tag.
+    cycles after a tag until the next tag, and go on without end after the
+    last one. A tdc reset ends them until the next tag, and a core reset
+    discards those that fall in its hold.
     """
-    for i, (cycle, fine) in enumerate(tags):
-        yield (cycle * 256 + fine, cycle, q, False)
-        following = tags[i + 1][0] if i + 1 < len(tags) else None
+
+    def __init__(self, q, tags):
+        self.q = q
+        self.tags = tags
+        self.index = 0
+        self.anchor = None
+        self.count = 0
+        self.quiet_from = None
+        self.mutes = []
+
+    def next_tag(self):
+        return self.tags[self.index] if self.index < len(self.tags) else None
+
+    def markers(self, first, last):
+        """Cycles of the markers still to come between two cycles, both included."""
+        if self.anchor is None:
+            return []
+        tag = self.next_tag()
+        cycles = []
         j = 1
-        while following is None or cycle + MARKER_IDLE * j < following:
-            marker_cycle = cycle + MARKER_IDLE * j
-            yield (marker_cycle * 256 + fine, marker_cycle, q, True)
+        while True:
+            cycle = self.anchor[0] + MARKER_IDLE * j
+            if cycle > last or (tag is not None and cycle >= tag[0]):
+                return cycles
+            if cycle >= first and (self.quiet_from is None or cycle < self.quiet_from):
+                cycles.append(cycle)
             j += 1
+
+    def next(self):
+        tag = self.next_tag()
+        while self.anchor is not None:
+            cycle = self.anchor[0] + MARKER_IDLE * (self.count + 1)
+            if tag is not None and cycle >= tag[0]:
+                break
+            if self.quiet_from is not None and cycle >= self.quiet_from:
+                break
+            self.count += 1
+            if any(first <= cycle <= last for first, last in self.mutes):
+                continue
+            return (cycle * 256 + self.anchor[1], cycle, self.q, True)
+        if tag is None:
+            return None
+        self.index += 1
+        self.anchor, self.count, self.quiet_from = tag, 0, None
+        return (tag[0] * 256 + tag[1], tag[0], self.q, False)
 
 
 class Timeline:
@@ -615,22 +758,54 @@ class Timeline:
     def __init__(self, model, origin, tags_by_quad):
         self.model = model
         self.origin = origin & MASK32
-        self.streams = [entry_stream(q, tags) for q, tags in enumerate(tags_by_quad)]
+        self.streams = [EntryStream(q, tags) for q, tags in enumerate(tags_by_quad)]
         self.heap = []
         for stream in self.streams:
             self._pull(stream)
         self.cycle = 0
 
     def _pull(self, stream):
-        item = next(stream, None)
+        item = stream.next()
         if item is not None:
-            heapq.heappush(self.heap, (item, id(stream), stream))
+            heapq.heappush(self.heap, (item, stream.q, stream))
 
     def _step(self):
         (rel, cycle, q, marker), _, stream = heapq.heappop(self.heap)
         self._pull(stream)
         self.cycle = cycle
         self.model.pop(q, (self.origin + rel) & MASK32, marker)
+
+    def _drop_markers(self, keep):
+        """Takes queued markers off the heap where keep(stream, cycle) is false."""
+        kept, again = [], []
+        for entry in self.heap:
+            (_, cycle, _, marker), _, stream = entry
+            if marker and not keep(stream, cycle):
+                again.append(stream)
+            else:
+                kept.append(entry)
+        self.heap = kept
+        heapq.heapify(self.heap)
+        for stream in again:
+            self._pull(stream)
+
+    def markers_between(self, first, last):
+        """(quadrant, relative time) of every marker still to come in a span of cycles."""
+        found = []
+        for stream in self.streams:
+            for cycle in stream.markers(first, last):
+                found.append((stream.q, cycle * 256 + stream.anchor[1]))
+        return found
+
+    def tdc_reset(self, cycle):
+        for stream in self.streams:
+            stream.quiet_from = cycle
+        self._drop_markers(lambda stream, c: c < cycle)
+
+    def core_reset(self, first, last):
+        for stream in self.streams:
+            stream.mutes.append((first, last))
+        self._drop_markers(lambda stream, c: not first <= c <= last)
 
     def advance_to(self, cycle):
         """Every entry of a cycle below the given one."""

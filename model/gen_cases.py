@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes tests/cases/<scenario>/*.hex for the top-level testbench."""
 
+import bisect
 import itertools
 import sys
 from pathlib import Path
@@ -9,6 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ctr_model import (  # noqa: E402
     MASK32, LAG_COUNT, BINS, BIN_MAX, CODE_WORDS, CLOCK_SELECT, DUMP, REG_READ, ERROR, TDC_RESET,
+    CORE_RESET,
     CtrModel, Timeline, ModelError, header, map_phase, Epoch, rate_advance,
     R_ID, R_CTRL, R_EPOCH_PERIOD, R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN,
     R_DLL_SPACING, R_POISSON_W, R_STATUS, R_EPOCH_NUM, R_RATE, R_PHASE,
@@ -51,6 +53,18 @@ PERIOD = 1 << 18
 HOST_CYCLES = 40
 LATENCY_CYCLES = 200
 HALF_CHIP = 1 << 17
+
+# reset sequences in tdc cycles, from the command to the end of tag_hold
+TDC_RESET_CYCLES = 80
+CORE_RESET_CYCLES = 1400
+
+# A mask write must land this many tdc cycles before a broadcast, or after
+# the activation that triggers one, since the block broadcasts some core
+# cycles after that activation.
+MASK_BEFORE = 100
+MASK_AFTER = 150
+# tdc cycles in a core cycle on the faster core clock, clk_osc
+FASTEST_CORE = 0.83
 
 
 def quad(q, offset):
@@ -99,6 +113,10 @@ class Case:
         self.code_words = code_words
         self.limit = max((t[-1][0] for t in self.tags if t), default=0) + 400000
         self.debt = 0
+        self.anchored = False
+        self.tags_started = False
+        self.mask_writes = []
+        self.earliest = 0
 
     def op(self, *words):
         self.script += [w & MASK32 for w in words]
@@ -118,10 +136,51 @@ class Case:
         self.model.power_on_reset()
 
     def write(self, address, data):
+        if address == R_CTRL and (data >> 4) & 0xF != self.model.mask and self.tags_started:
+            if not self.anchored:
+                raise ModelError(f"{self.name}: a mask write must follow a wait for a tag cycle")
+            cycle = self.timeline.cycle
+            self.mask_writes.append((cycle, cycle + self.debt + HOST_CYCLES))
         self.expect_errors(self.model.reg_write(address, data))
         self.host(OP_WRITE, address, data)
 
+    def check_frozen_read(self, q):
+        """The bench reads between `earliest` and the model's cycle plus its debt."""
+        quad = self.model.quads[q]
+        latest = self.timeline.cycle + self.debt + HOST_CYCLES
+        if quad.frozen_time is not None:
+            cycle = self.cycle_of(quad.frozen_time)
+            if self.earliest <= cycle <= latest:
+                raise ModelError(f"{self.name}: quadrant {q} changed its frozen state in "
+                                 f"cycle {cycle}, while QSTATUS may be read")
+        if quad.silent:
+            cycle = self.next_tag(q, self.timeline.cycle)
+            if cycle is not None and cycle <= latest + 16:
+                raise ModelError(f"{self.name}: quadrant {q} may end its frozen state in "
+                                 f"cycle {cycle}, while QSTATUS is read")
+
+    def earliest_search_end(self):
+        """First tag cycle in which the block may have ended the dump's stream and search."""
+        span = self.model.search_span or 2048
+        stream = self.cycle_of(self.model.dump["stream_time"])
+        return stream + int((1024 + 513 * span) * FASTEST_CORE)
+
+    def next_tag(self, q, cycle):
+        tags = self.tags[q]
+        i = bisect.bisect_left(tags, (cycle, 0))
+        return tags[i][0] if i < len(tags) else None
+
+    def check_quiet(self, first, last, what):
+        for q in range(4):
+            cycle = self.next_tag(q, first)
+            if cycle is not None and cycle <= last:
+                raise ModelError(f"{self.name}: quadrant {q} has a tag in cycle {cycle}, "
+                                 f"within {what}")
+
     def read(self, address, kind=READ_EXACT, aux=0):
+        q = (address >> 12) - 1
+        if 0 <= q < 4 and address & 0xFFF == Q_QSTATUS:
+            self.check_frozen_read(q)
         packets = self.model.reg_read(address)
         self.expect_errors(packets[:-1])
         data = packets[-1][2]
@@ -137,7 +196,37 @@ class Case:
     def raw(self, words, errors=()):
         for code in errors:
             self.op(OP_EXPECT_ERROR, code)
+        i = 0
+        while i < len(words):
+            kind, length = words[i] >> 24, (words[i] >> 16) & 0xFF
+            if length == 0 and kind == TDC_RESET:
+                self.tdc_reset()
+            elif length == 0 and kind == CORE_RESET:
+                self.core_reset()
+            i += 1 + length
         self.host(OP_RAW, len(words), *words)
+
+    def tdc_reset(self):
+        """Tags must keep clear of the hold, and no marker in it may decide an epoch."""
+        first = self.timeline.cycle
+        last = first + self.debt + HOST_CYCLES + TDC_RESET_CYCLES
+        self.check_quiet(first - 2, last + 8, "a TDC_RESET")
+        for q, rel in self.timeline.markers_between(first, last + 8):
+            pending = self.model.quads[q].pending
+            if pending is not None and ((self.stimulus.origin + rel - pending.time) & MASK32) < 1 << 31:
+                raise ModelError(f"{self.name}: a quadrant {q} marker in the TDC_RESET hold "
+                                 f"would activate epoch {pending.number}")
+        self.timeline.tdc_reset(first)
+        self.model.tdc_reset((self.stimulus.origin + first * 256) & MASK32)
+        self.debt += TDC_RESET_CYCLES
+
+    def core_reset(self):
+        first = self.timeline.cycle
+        last = first + self.debt + HOST_CYCLES + CORE_RESET_CYCLES
+        self.check_quiet(first - 2, last + 8, "a CORE_RESET")
+        self.timeline.core_reset(first, last + 8)
+        self.model.core_reset((self.stimulus.origin + first * 256) & MASK32)
+        self.debt += CORE_RESET_CYCLES
 
     def clock_select(self, nav):
         self.model.clock_select(nav)
@@ -160,6 +249,7 @@ class Case:
                                     self.limit)
         stream = self.timeline.cycle
         self.wait_cycle(stream + lead)
+        self.earliest = self.earliest_search_end()
         span = self.model.search_span or 2048
         self.timeline.advance_to(stream + 2 * 1024 + 513 * span + 256)
         self.model.finish_search()
@@ -168,11 +258,15 @@ class Case:
             raise ModelError(f"{self.name}: the dump after search {count} is refused")
         self.op(OP_DUMP_STORM, e1, e1 + 2, count)
         self.debt = LATENCY_CYCLES
+        self.anchored = False
         return e1
 
     def start_tags(self):
         self.op(OP_START_TAGS)
         self.debt = 0
+        self.anchored = True
+        self.tags_started = True
+        self.earliest = 0
 
     def wait_cycle(self, cycle):
         if cycle < self.timeline.cycle + self.debt:
@@ -180,6 +274,8 @@ class Case:
         self.op(OP_WAIT_CYCLE, cycle)
         self.timeline.advance_to(cycle)
         self.debt = 0
+        self.anchored = True
+        self.earliest = cycle
 
     def wait_telem(self, number):
         if self.model.last is not None and self.model.last.number >= number:
@@ -189,6 +285,8 @@ class Case:
             lambda: self.model.last is not None and self.model.last.number >= number,
             self.limit)
         self.debt = LATENCY_CYCLES
+        self.anchored = False
+        self.earliest = self.cycle_of(self.model.now)
 
     def wait_search(self, count):
         """The search itself runs in core cycles: the bench resumes up to its length later."""
@@ -199,6 +297,8 @@ class Case:
         self.timeline.advance_to(self.timeline.cycle + 2 * 1024 + 513 * span + 256)
         self.model.finish_search()
         self.debt = LATENCY_CYCLES
+        self.anchored = False
+        self.earliest = self.earliest_search_end()
 
     def wait_resp(self):
         self.op(OP_WAIT_RESP)
@@ -208,6 +308,11 @@ class Case:
 
     def cycle_of(self, time):
         return ((time - self.stimulus.origin) & MASK32) >> 8
+
+    def epoch_cycle(self, number):
+        """Tag cycle of an epoch's reference time at the present period."""
+        last = self.model.last
+        return self.cycle_of(last.time + (number - last.number) * self.model.period)
 
     # common sequences
 
@@ -283,7 +388,16 @@ class Case:
             self.read(quad(q, Q_POPPED), READ_CAPTURE, slot_base + 4 * q)
             self.read(quad(q, Q_OCCUPIED), READ_CAPTURE, slot_base + 4 * q + 1)
 
+    def check_mask_writes(self):
+        broadcasts = [self.cycle_of(t) for t in self.model.broadcast_times if t is not None]
+        for low, high in self.mask_writes:
+            for cycle in broadcasts:
+                if low - MASK_AFTER <= cycle <= high + MASK_BEFORE:
+                    raise ModelError(f"{self.name}: a mask write in cycles {low} to {high} "
+                                     f"lies near the broadcast triggered in cycle {cycle}")
+
     def end(self):
+        self.check_mask_writes()
         self.wait_resp()
         self.op(OP_BACKPRESSURE, 0)
         self.op(OP_END)
@@ -666,19 +780,20 @@ def saturate(code_words, crossing=66050, tail=300, shared=16400):
 
 
 def silent_masked(code_words):
-    """Quadrant 1 is masked and silent after a TDC reset while two dumps run.
+    """Quadrant 1 is masked and silent after a TDC reset while the first of two dumps runs.
 
-    A masked quadrant's words must be streamed and cleared by every dump, so
-    its counts from before the TDC reset are gone when it is unmasked. The
-    block clears only a frozen quadrant, and a quadrant with no tag since
-    its TDC reset never freezes: this run fails on the design.
+    With no tag since its FIFO was cleared the quadrant reports frozen, so
+    the first dump streams and clears its words without adding them, and its
+    counts from before the TDC reset are gone by the second dump. Its last
+    tag falls 112 cycles before epoch 2, so that the seventh idle marker
+    activates epoch 2 in the cycle in which the others do.
     """
     origin = 0x7FFC0000
     stim = Stimulus(origin, 0x51EC0000, 0x3C0000, [0x11, 0x22, 0x33, 0x44], CODE)
     for q in (0, 2, 3):
         stim.segments.append(Segment(q, 0, 2600, 256, BIASED))
         stim.segments.append(Segment(q, 3200, 12800, 256, BIASED))
-    stim.segments.append(Segment(1, 0, 2000, 256, UNIFORM))
+    stim.segments.append(Segment(1, 0, 2001, 256, UNIFORM))
     stim.segments.append(Segment(1, 10000, 6000, 256, UNIFORM))
     case = Case("silent_masked", stim, 1500, code_words)
     cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256),
@@ -690,14 +805,22 @@ def silent_masked(code_words):
     case.start_tags()
     case.wait_cycle(2800)
     case.raw([header(TDC_RESET, 0)])
-    case.wait_cycle(3100)
+
+    # every FIFO is empty and has popped no tag since the reset
+    case.wait_cycle(2950)
+    for q in range(4):
+        case.read(quad(q, Q_QSTATUS))
+    case.wait_cycle(3120)
     first = case.model.last.number + 2
     assert case.dump(first, first + 2)
     case.wait_search(1)
     case.read_sum_rows(range(0, 4))
 
-    # unmasked once its tags are back
+    # unmasked half a period before its tags return
+    case.wait_cycle(9500)
     case.ctrl(True, False, 0xF)
+    case.read(quad(0, Q_QSTATUS))
+    case.read(quad(1, Q_QSTATUS))
     case.wait_cycle(10500)
     second = case.model.last.number + 2
     assert case.dump(second, second + 2)
@@ -707,18 +830,120 @@ def silent_masked(code_words):
     return case
 
 
-BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_chain]
-# a listed miss, left out of the bench's runs
-MISSES = [silent_masked]
+def masked_dumps(code_words):
+    """Quadrant 2 runs masked through two dumps, is unmasked inside the third's window and
+    is summed by the fourth."""
+    origin = 0x3A000000
+    true_phase = 0x27180000
+    true_rate = 0x520000
+    stim = Stimulus(origin, true_phase, true_rate, [0x2718, 0x2818, 0x2845, 0x9045], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 25000, 256, BIASED))
+    case = Case("masked_dumps", stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16}
+    setup(case, cfg)
+    case.load_fold(FOLD, 1020, 2)
+    case.ctrl(True, True, 0xB)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+
+    # masked, quadrant 2 still freezes for the stream and reports it
+    for count in (1, 2):
+        first = case.model.last.number + 2
+        assert case.dump(first, first + 2)
+        case.wait_cycle(case.epoch_cycle(first) + 500)
+        case.read(quad(2, Q_QSTATUS))
+        case.wait_search(count)
+        case.read_sum_rows(busiest_rows(case, 4))
+
+    # the write lands one epoch after E1, so the dump keeps quadrant 2 out
+    first = case.model.last.number + 2
+    assert case.dump(first, first + 2)
+    case.wait_cycle(case.epoch_cycle(first + 1) + 400)
+    case.ctrl(True, True, 0xF)
+    case.read(quad(2, Q_QSTATUS))
+    case.wait_search(3)
+    case.read_sum_rows(busiest_rows(case, 4))
+
+    first = case.model.last.number + 2
+    assert case.dump(first, first + 2)
+    case.wait_search(4)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(2,))
+    return case
+
+
+def unmask_stream(name, nav, code_words):
+    """Quadrant 1 is unmasked while a dump streams, 400 cycles after E1, and joins the loop
+    from the next broadcast on. Both clocks must give the same telemetry and results."""
+    origin = 0x0C800000
+    true_phase = 0x3FA00000
+    true_rate = 0x460000
+    stim = Stimulus(origin, true_phase, true_rate, [0x5151, 0x6161, 0x7171, 0x8181], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 13000, 256, BIASED))
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) - HALF_CHIP // 3,
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16}
+    setup(case, cfg, nav)
+    case.load_fold(FOLD, 500, 2)
+    case.ctrl(True, True, 0xD)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+    assert case.dump(4, 6)
+
+    # the stream of 1,024 core cycles starts at E1 and ends after 850 to 1,000 tag cycles
+    case.wait_cycle(case.epoch_cycle(4) + 400)
+    case.ctrl(True, True, 0xF)
+    case.wait_search(1)
+    case.read_sum_rows(busiest_rows(case, 4))
+
+    first = case.model.last.number + 2
+    assert case.dump(first, first + 2)
+    case.wait_search(2)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(1,))
+    return case
+
+
+def unmask_osc(code_words):
+    return unmask_stream("unmask_osc", False, code_words)
+
+
+def unmask_nav(code_words):
+    return unmask_stream("unmask_nav", True, code_words)
+
+
+def busiest_rows(case, count):
+    summed = case.model.dump["summed"]
+    weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
+    return sorted(sorted(range(BINS // 4), key=lambda r: -weight[r])[:count])
+
+
+BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_chain,
+            silent_masked, masked_dumps, unmask_osc, unmask_nav]
+# cases that differ only in the core clock, so the model must give them one result
+SAME_RESULT = [("unmask_osc", "unmask_nav")]
 
 
 def main():
-    for build in BUILDERS + MISSES:
+    cases = {}
+    for build in BUILDERS:
         case = generate(build)
+        cases[case.name] = case
         print(f"{case.name}: {len(case.script)} script words, "
               f"{len(case.model.telemetry)} telemetry, "
               f"{len(case.model.search_results)} search results, "
               f"tags {[len(t) for t in case.tags]}, last cycle {case.timeline.cycle}")
+    for first, second in SAME_RESULT:
+        a, b = cases[first].model, cases[second].model
+        if a.telemetry != b.telemetry or a.search_results != b.search_results:
+            raise ModelError(f"{first} and {second} have different model results")
 
 
 if __name__ == "__main__":

@@ -6,9 +6,10 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ctr_model import (  # noqa: E402
-    MASK32, BINS, BIN_MAX, LAG_COUNT, CtrModel, Epoch, Quadrant, ModelError, discriminator,
-    loop_terms, map_phase, search, first_mismatch, header, TELEMETRY, R_CTRL, R_EPOCH_PERIOD,
-    R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN, R_POISSON_W,
+    MASK32, BINS, BIN_MAX, LAG_COUNT, CtrModel, Epoch, Quadrant, ModelError, Timeline,
+    discriminator, loop_terms, map_phase, search, first_mismatch, header, TELEMETRY, R_CTRL,
+    R_EPOCH_PERIOD, R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN, R_POISSON_W, R_FOLD,
+    R_SEARCH_SPAN, Q_QSTATUS, Q_SNAP_COUNT,
 )
 from ctr_stimulus import xorshift32  # noqa: E402
 
@@ -67,14 +68,13 @@ def test_nco_epoch_from_snapshots():
     m = LAG_COUNT // 2
     snapshot = [10] * LAG_COUNT
     snapshot[m - 1], snapshot[m + 1] = 40, 20
-    for q in model.quads:
-        q.pop(0x1000, True)
-    model.after_activation()
+    for q in range(4):
+        model.pop(q, 0x1000, True)
     assert model.last.number == 1
     for q in model.quads:
         q.lags = list(snapshot)
-        q.pop(0x1000 + (1 << 18), True)
-    model.after_activation()
+    for q in range(4):
+        model.pop(q, 0x1000 + (1 << 18), True)
     # E 160, La 80, F 40; D = -80 * 4096 / (240 - 80 + 50) = -1560.38
     advance = ((1 << 22) * (1 << 18)) >> 15
     assert model.telemetry[-1] == [header(TELEMETRY, 8), 2, 160, 80, 40, (-1560) & MASK32,
@@ -125,3 +125,119 @@ def test_comparison_catches_a_bad_expected_value():
     observed[0][5] = 1561
     assert "word 5" in first_mismatch(expected, observed)
     assert first_mismatch(expected, observed[:0]) is not None
+
+
+# quadrant masks by epoch, frozen quadrants and tdc resets
+
+PERIOD = 1 << 18
+TIME0 = 0x1000
+MIDDLE = LAG_COUNT // 2
+
+
+def running_model(mask):
+    model = CtrModel()
+    model.reg_write(R_EPOCH_PERIOD, PERIOD)
+    model.reg_write(R_EPOCH_TIME0, TIME0)
+    model.reg_write(R_CTRL, (mask << 4) | 1)
+    return model
+
+
+def epoch_time(k):
+    return TIME0 + k * PERIOD
+
+
+def pop_markers(model, quads, k, weight=False):
+    """One marker on each quadrant at T_k; with weight, quadrant q's early count is 10^q."""
+    for q in quads:
+        if weight:
+            model.quads[q].lags = [0] * LAG_COUNT
+            model.quads[q].lags[MIDDLE - 1] = 10 ** q
+        model.pop(q, epoch_time(k), True)
+
+
+def write_fold(model, value):
+    for w in range(BINS // 4):
+        model.reg_write(R_FOLD + w, value)
+    model.reg_write(R_SEARCH_SPAN, 1)
+
+
+def test_mask_write_acts_from_the_next_broadcast():
+    model = running_model(0x7)
+    pop_markers(model, range(4), 0, True)
+    model.reg_write(R_CTRL, 0xF1)
+    pop_markers(model, range(4), 1, True)
+    # epoch 3 waits only for the quadrants unmasked at epoch 1
+    pop_markers(model, range(3), 2, True)
+    assert model.last.number == 3
+    pop_markers(model, [3], 2, True)
+    pop_markers(model, range(3), 3, True)
+    assert model.last.number == 3
+    pop_markers(model, [3], 3, True)
+    assert [t[1] for t in model.telemetry] == [2, 3, 4]
+    # E sums the quadrants unmasked at epochs 0, 1 and 2
+    assert [t[2] for t in model.telemetry] == [111, 111, 1111]
+
+
+def test_quadrant_without_tags_reads_frozen():
+    model = running_model(0xF)
+    assert model.reg_read(0x1000 | Q_QSTATUS)[-1][2] & 8
+    model.pop(0, epoch_time(0), False)
+    assert not model.reg_read(0x1000 | Q_QSTATUS)[-1][2] & 8
+    model.tdc_reset(epoch_time(0) + 0x1000)
+    assert model.reg_read(0x1000 | Q_QSTATUS)[-1][2] & 8
+
+
+def test_dump_keeps_the_mask_of_e1():
+    model = running_model(0xE)
+    write_fold(model, 0x01010101)
+    for q in range(4):
+        model.quads[q].hist[5] = 100 * (q + 1)
+    model.quads[0].hist_overflow = True
+    assert model.request_dump(2, 4) == []
+    pop_markers(model, range(4), 0)
+    pop_markers(model, range(4), 1)
+    model.reg_write(R_CTRL, 0xF1)
+    pop_markers(model, range(4), 2)
+    # quadrant 0 is masked at E1: streamed and cleared, neither added nor its overflow taken
+    assert model.search_results[0][3] == 900
+    assert model.search_results[0][4] >> 31 == 0
+    assert model.quads[0].hist[5] == 0
+    assert model.reg_read(0x1000 | Q_QSTATUS)[-1][2] & 1
+
+
+def test_silent_quadrant_joins_the_stream():
+    model = running_model(0x7)
+    write_fold(model, 0x01010101)
+    for q in range(4):
+        model.quads[q].hist[7] = q + 1
+    assert model.request_dump(2, 4) == []
+    pop_markers(model, range(3), 0)
+    model.reg_write(R_CTRL, 0xF1)
+    pop_markers(model, range(3), 1)
+    pop_markers(model, range(3), 2)
+    # quadrant 3 has popped no tag, so it is frozen without reaching E1, and it is unmasked at E1
+    assert model.search_results[0][3] == 1 + 2 + 3 + 4
+    assert model.quads[3].hist[7] == 0
+    # its first tag may meet the stream, which reads it as frozen
+    with pytest.raises(ModelError):
+        model.pop(3, epoch_time(2) + 100 * 256, False)
+
+
+def test_broadcast_reaches_the_quadrants_after_the_tag_cycle():
+    model = running_model(0x7)
+    pop_markers(model, range(3), 0)
+    model.pop(3, epoch_time(0) + 0x80, True)
+    assert model.reg_read(0x4000 | Q_SNAP_COUNT)[-1][2] == 1
+    pop_markers(model, range(3), 1)
+    with pytest.raises(ModelError):
+        model.pop(3, epoch_time(1) + 5 * 256, True)
+
+
+def test_tdc_reset_ends_the_markers():
+    model = CtrModel()
+    timeline = Timeline(model, 0, [[(0, 10)], [], [], []])
+    timeline.advance_to(100)
+    assert model.quads[0].popped == 7
+    timeline.tdc_reset(100)
+    timeline.advance_to(400)
+    assert model.quads[0].popped == 7
