@@ -1,7 +1,8 @@
 # top-level scenario testbench: cases, model tests, Verilator runs
 
 BENCH_TOP_DIR   ?= build/bench_top
-BENCH_TOP_RUNS  ?= workload dump_osc dump_nav hits silent switch saturate dump_chain
+BENCH_TOP_RUNS  ?= workload dump_osc dump_nav hits silent switch saturate dump_chain silent_masked \
+                   masked_dumps unmask_osc unmask_nav
 BENCH_THREADS   ?= 4
 PYTHON          ?= python3
 
@@ -33,10 +34,23 @@ $(BENCH_TOP_DIR)/files.f: $(BENCH_TOP_SOURCES)
 	mkdir -p $(BENCH_TOP_DIR)
 	printf '%s\n' $(BENCH_TOP_SOURCES) > $@
 
-bench-top-build: $(BENCH_TOP_DIR)/files.f
+# Verilator drives none of the delayed signals of a $$recrem check, which
+# leaves the nav leg's latch in reset: its runs take a run-time copy of the
+# cell models in which the latch's delayed reset follows its pin
+VERILATOR_CELLS_FIX := /^module sg13g2_dllrq_1 /,/^endmodule/ s/^\(\s*wire delayed_D, delayed_RESET_B, delayed_GATE_N;\)$$/\1\n\tassign delayed_RESET_B = RESET_B;/
+
+$(BENCH_TOP_DIR)/verilator_cells.v: $(CELL_MODELS)/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed '$(VERILATOR_CELLS_FIX)' $< > $@
+	grep -q 'assign delayed_RESET_B = RESET_B;' $@
+
+$(BENCH_TOP_DIR)/verilator.f: $(BENCH_TOP_DIR)/files.f $(BENCH_TOP_DIR)/verilator_cells.v
+	sed 's|^$(CELL_MODELS)/sg13g2_stdcell.v$$|$(BENCH_TOP_DIR)/verilator_cells.v|' $< > $@
+
+bench-top-build: $(BENCH_TOP_DIR)/verilator.f
 	verilator --binary --timing -j $(BENCH_THREADS) --top-module ctr_top_tb \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -Mdir $(BENCH_TOP_DIR)/obj -f $(BENCH_TOP_DIR)/files.f \
+	  -Mdir $(BENCH_TOP_DIR)/obj -f $(BENCH_TOP_DIR)/verilator.f \
 	  > $(BENCH_TOP_DIR)/build.log 2>&1 || (tail -40 $(BENCH_TOP_DIR)/build.log; exit 1)
 
 # each run is one plusargs string, with the clk_osc period last as sign-off adds it;
