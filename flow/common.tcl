@@ -62,6 +62,7 @@ proc read_mode_sdc {mode tree_built} {
     if {$mode eq "scan_shift"} {
       set_shift_sync_hold_uncertainty
       set_shift_pin_window
+      set_scan_port_hold_uncertainty
     }
   }
 }
@@ -93,6 +94,40 @@ proc set_shift_sync_hold_uncertainty {} {
     }
   }
   if {[llength $pins]} { set_clock_uncertainty -hold $::shift_sync_hold_uncertainty $pins }
+}
+
+# The scan inputs' budgets count from the mean scan_clk arrival, which the
+# top's own timer takes over its registers alone. Flat timing also counts
+# the partitions' registers, whose earlier arrival put that mean 0.26 ns
+# ahead of a top chain's first register and cost it 5 ps of hold. The top's
+# chain starts get a hold uncertainty of their own in the flow.
+proc set_scan_port_hold_uncertainty {} {
+  if {![info exists ::scan_port_hold_uncertainty]} return
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          foreach term [$inst getITerms] {
+            if {[$term getIoType] eq "OUTPUT"} { lappend nets [$term getNet] }
+          }
+        } elseif {[string match sg13g2_sdf* $master]} {
+          set name [string map {[ \\[ ] \\]} [$inst getName]]
+          lappend pins {*}[get_pins -quiet -of_objects [get_cells -quiet $name] -filter "is_register_clock"]
+        }
+      }
+    }
+  }
+  if {![llength $pins]} { error "set_scan_port_hold_uncertainty: no register behind the scan inputs" }
+  set_clock_uncertainty -hold $::scan_port_hold_uncertainty $pins
 }
 
 # Routing takes hold slack off the SRAMs' inputs, and the sign-off read

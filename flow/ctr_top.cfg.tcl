@@ -59,6 +59,7 @@ set hold_margin 0.1
 set remove_placement_buffers 1
 set routed_hold_margin 0.05
 set macro_hold_uncertainty 0.1
+set scan_port_hold_uncertainty 0.3
 # scan shift: the partitions' core_clk and tdc_clk pins together, by delay
 # cells on the scan input of the earlier tree's test clock mux
 set scan_legs {core_clk u_clkrst.u_core_test_mux.u_cell/A1 tdc_clk u_clkrst.u_tdc_test_mux.u_cell/A1}
