@@ -1,5 +1,60 @@
 `timescale 1ns/1ps
 
+// the clock mux is watched through probes bound into its two cells, whose
+// instance names survive flattening when the rest of the dut hierarchy does not
+package ctr_ctl_probes;
+  int    merge_count = 0;
+  int    latch_count = 0;
+  string merge_path = "";
+  string latch_path = "";
+  logic  core_clk;
+  logic  nav_enable;
+  logic  nav_clear_n;
+
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+endpackage
+
+module ctr_ctl_merge_probe (
+  input logic x
+);
+  bit mine = 1'b0;
+
+  initial begin
+    mine = ctr_ctl_probes::path_has($sformatf("%m"), "u_clock_mux.u_merge");
+    if (mine) begin
+      ctr_ctl_probes::merge_count++;
+      ctr_ctl_probes::merge_path = $sformatf("%m");
+    end
+  end
+
+  always @(x or mine) if (mine) ctr_ctl_probes::core_clk = x;
+endmodule
+
+module ctr_ctl_latch_probe (
+  input logic d,
+  input logic reset_n
+);
+  bit mine = 1'b0;
+
+  initial begin
+    mine = ctr_ctl_probes::path_has($sformatf("%m"), "u_nav_leg.u_enable_latch");
+    if (mine) begin
+      ctr_ctl_probes::latch_count++;
+      ctr_ctl_probes::latch_path = $sformatf("%m");
+    end
+  end
+
+  always @(d or mine) if (mine) ctr_ctl_probes::nav_enable = d;
+  always @(reset_n or mine) if (mine) ctr_ctl_probes::nav_clear_n = reset_n;
+endmodule
+
+bind sg13g2_or2_1 ctr_ctl_merge_probe u_ctl_probe (.x(X));
+bind sg13g2_dllrq_1 ctr_ctl_latch_probe u_ctl_probe (.d(D), .reset_n(RESET_B));
+
 module ctr_top_ctl_tb;
 
   localparam int LAG_COUNT = 24;
@@ -139,7 +194,9 @@ module ctr_top_ctl_tb;
   bit    clocks_ready = 1'b0;
   bit    nav_run = 1'b1;
   bit    nav_stop_high = 1'b0;
+  bit    nav_hold = 1'b0;
   bit    trace = 1'b0;
+  string fault = "";
 
   int errors = 0;
 
@@ -160,6 +217,7 @@ module ctr_top_ctl_tb;
     void'($value$plusargs("cut_to=%d", cut_to));
     void'($value$plusargs("cut_step=%d", cut_step));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("fault=%s", fault));
     void'($urandom(seed));
     nav_phase = real'($urandom_range(0, 9000)) / 1000.0;
     tdc_phase = real'($urandom_range(0, 9000)) / 1000.0;
@@ -172,13 +230,21 @@ module ctr_top_ctl_tb;
     forever #(osc_period / 2.0) clk_osc = ~clk_osc;
   end
 
+  // a held clk_nav restarts with an edge at the moment nav_hold falls
   initial begin
     wait (clocks_ready);
     #(nav_phase);
     forever begin
       #(nav_period / 2.0);
-      if (nav_run) clk_nav = ~clk_nav;
-      else clk_nav = nav_stop_high;
+      if (nav_hold) begin
+        clk_nav = nav_stop_high;
+        wait (!nav_hold);
+        clk_nav = ~clk_nav;
+      end else if (nav_run) begin
+        clk_nav = ~clk_nav;
+      end else begin
+        clk_nav = nav_stop_high;
+      end
     end
   end
 
@@ -856,7 +922,8 @@ module ctr_top_ctl_tb;
 
   function automatic void expect_quad_reset(int q, bit idle);
     expect_reg(qreg(q, Q_QCTRL), 0, 32'h1);
-    expect_reg(qreg(q, Q_QSTATUS), 0, idle ? 32'h1F : 32'h0F);
+    // with no tag popped since the FIFO was cleared, an idle quadrant reads frozen
+    expect_reg(qreg(q, Q_QSTATUS), idle ? 32'h08 : 32'h00, idle ? 32'h1F : 32'h0F);
     expect_reg(qreg(q, Q_UNBINNED), 0);
     expect_reg(qreg(q, Q_SNAP_COUNT), 0);
     for (int j = 0; j < lags; j++) expect_reg(qreg(q, Q_LAG_SNAP + 12'(j)), 0);
@@ -1872,6 +1939,176 @@ module ctr_top_ctl_tb;
     #(4500.0);
   endtask
 
+  // core clock pulses and the source of each rising edge
+  realtime core_edge = 0.0;
+  realtime osc_rise = 0.0;
+  realtime pulse_min = 1.0e9;
+  realtime sweep_min = 1.0e9;
+  bit      pulse_watch = 1'b0;
+  int      pulse_short = 0;
+  realtime run_start = 0.0;
+  int      run_length = 0;
+  int      foreign_edges = 0;
+
+  always @(posedge clk_osc) osc_rise = $realtime;
+
+  // probes register at time zero, so they are counted a picosecond later
+  initial begin
+    #0.001;
+    if (ctr_ctl_probes::merge_count != 1 || ctr_ctl_probes::latch_count != 1) begin
+      fail($sformatf("clock mux probes bound %0d times to u_merge (%s) and %0d times to u_enable_latch (%s), once each expected",
+                     ctr_ctl_probes::merge_count, ctr_ctl_probes::merge_path, ctr_ctl_probes::latch_count,
+                     ctr_ctl_probes::latch_path));
+      finish_bench();
+    end
+  end
+
+  always @(ctr_ctl_probes::core_clk) begin
+    realtime width;
+    width = $realtime - core_edge;
+    if (pulse_watch) begin
+      if (width < pulse_min) pulse_min = width;
+      if (width < osc_period / 2.0 - 0.002) begin
+        pulse_short++;
+        if (pulse_short <= 10)
+          fail($sformatf("core_clk %0s phase of %0.3f ns, below half the clk_osc period",
+                         ctr_ctl_probes::core_clk ? "low" : "high", width));
+      end
+    end
+    core_edge = $realtime;
+  end
+
+  // clk_osc's own edge comes in the same time step, so the source is judged a picosecond later
+  always @(posedge ctr_ctl_probes::core_clk) begin
+    realtime rise;
+    rise = $realtime;
+    #0.001;
+    if (rise - osc_rise < 0.0005) begin
+      if (run_length == 0) run_start = rise;
+      run_length++;
+    end else begin
+      if (pulse_watch && run_length >= 8) foreign_edges++;
+      run_length = 0;
+    end
+  end
+
+  // +fault=no_clear holds the nav latch clear off, so that a clk_nav stopped
+  // high leaves the nav leg open. The pulse and fallback checks must then fail.
+  // The force names the RTL hierarchy, which a flat netlist lacks, so it is
+  // built only with CTL_BENCH_FAULTS.
+  initial begin
+    wait (clocks_ready);
+    if (fault == "no_clear") begin
+`ifdef CTL_BENCH_FAULTS
+      note("fault: the nav latch clear never asserts");
+      force dut.u_clkrst.u_clock_mux.nav_clear_n = 1'b1;
+`else
+      fail("+fault=no_clear needs a bench built with CTL_BENCH_FAULTS");
+      finish_bench();
+`endif
+    end else if (fault != "") begin
+      fail({"unknown fault ", fault});
+      finish_bench();
+    end
+  end
+
+  realtime clear_delay = 0.0;
+  realtime clear_fall = 0.0;
+  int      sweep_points = 0;
+  int      clear_misses = 0;
+
+  always @(negedge ctr_ctl_probes::nav_clear_n) clear_fall = $realtime;
+
+  // one stop of a selected clk_nav, restarted `offset` ns after the nav handshake reset.
+  // nav_rst_n is taken from the fall of the latch's D: nav_enable is reset by it
+  // and, with clk_nav selected and stopped, falls at no other time.
+  task automatic nav_restart(bit high, realtime offset, string what);
+    realtime reset_at, clear_at, restart_at, fallback_at;
+    bit      seen;
+    select_clock(1'b1);
+    wait_status(S_NAV, S_NAV | S_BUSY, 60, {what, ": switch to clk_nav"});
+    osc_wait(60);
+    if (ctr_ctl_probes::nav_enable !== 1'b1) begin
+      fail($sformatf("%s: nav_enable is %b before the stop, so its fall cannot mark nav_rst_n", what,
+                     ctr_ctl_probes::nav_enable));
+      return;
+    end
+
+    pulse_min = 1.0e9;
+    pulse_watch = 1'b1;
+    foreign_edges = 0;
+    nav_stop_high = high;
+    nav_hold = 1'b1;
+    seen = 1'b0;
+    fork
+      begin
+        fork
+          begin
+            @(negedge ctr_ctl_probes::nav_enable);
+            seen = 1'b1;
+          end
+          osc_wait(400);
+        join_any
+        disable fork;
+      end
+    join
+    if (!seen) begin
+      fail({what, ": nav_rst_n did not fall (nav_enable stayed high)"});
+      nav_hold = 1'b0;
+      pulse_watch = 1'b0;
+      return;
+    end
+    reset_at = $realtime;
+    #(offset);
+    nav_hold = 1'b0;
+    restart_at = $realtime;
+    #(400.0);
+    pulse_watch = 1'b0;
+    clear_at = clear_fall >= reset_at ? clear_fall : -1.0;
+
+    fallback_at = run_start;
+    if (run_length < 8 || foreign_edges > 0)
+      fail($sformatf("%s: core_clk not on clk_osc after the restart (%0d edges from clk_osc, %0d from elsewhere)", what,
+                     run_length, foreign_edges));
+    else if (fallback_at - reset_at > 5 * osc_period)
+      fail($sformatf("%s: core_clk on clk_osc %0.3f ns after nav_rst_n fell", what, fallback_at - reset_at));
+    if (clear_at < 0.0) clear_misses++;
+    else if (clear_at < restart_at && clear_at - reset_at > clear_delay) clear_delay = clear_at - reset_at;
+    if (pulse_min < sweep_min) sweep_min = pulse_min;
+    sweep_points++;
+    if (trace)
+      note($sformatf("%s: restart %0.3f ns after nav_rst_n, %0.3f ns after the clear, shortest phase %0.3f ns", what,
+                     offset, clear_at < 0.0 ? 0.0 : restart_at - clear_at, pulse_min));
+
+    check_reg(R_STATUS, S_NAV_LOST, S_NAV | S_BUSY | S_NAV_LOST, {what, ": fallback"});
+    send_write(R_STATUS_CLEAR, 32'h4);
+    while (tx_q.size() > 0) @(osc_sampled);
+    osc_wait(30);
+    check_reg(R_STATUS, 0, S_NAV_LOST, {what, ": NAV_LOST cleared"});
+  endtask
+
+  // Restarts across one clk_osc period after the fallback come first and
+  // measure the delay from nav_rst_n to the clear. Then clk_nav restarts at
+  // every point from nav_rst_n to 5 ns after the clear, in 0.5 ns steps.
+  task automatic nav_restart_sweep(bit high);
+    string   level;
+    realtime offset;
+    int      first;
+    level = high ? "stopped high" : "stopped low";
+    first = sweep_points;
+    clear_delay = 0.0;
+    for (int k = 0; k * 0.5 < osc_period + 0.5; k++)
+      nav_restart(high, 60.0 + k * 0.5, $sformatf("clk_nav %s, restart at %0.1f ns", level, 60.0 + k * 0.5));
+    if (clear_delay <= 0.0) fail($sformatf("clk_nav %s: nav_clear_n never fell before a restart", level));
+    offset = 0.0;
+    while (offset < clear_delay + 5.5) begin
+      nav_restart(high, offset, $sformatf("clk_nav %s, restart at %0.1f ns", level, offset));
+      offset += 0.5;
+    end
+    note($sformatf("clk_nav %s: %0d restarts, the clear %0.3f ns after nav_rst_n, restarts from %0.3f to %0.3f ns after the clear",
+                   level, sweep_points - first, clear_delay, -clear_delay, offset - 0.5 - clear_delay));
+  endtask
+
   task automatic test_nav_loss();
     int mark, id;
     int unsigned restart;
@@ -1892,6 +2129,16 @@ module ctr_top_ctl_tb;
     note("clk_nav stops while selected");
     nav_loss_case(1'b1);
     nav_loss_case(1'b0);
+
+    note("clk_nav restarts around the fallback, with tags and register reads running");
+    chatter_on = 1'b1;
+    fork chatter(); join_none
+    nav_restart_sweep(1'b1);
+    nav_restart_sweep(1'b0);
+    chatter_on = 1'b0;
+    wait_quiet();
+    note($sformatf("%0d restarts, shortest core_clk phase %0.3f ns, %0d phases below %0.3f ns, %0d restarts with no clear seen",
+                   sweep_points, sweep_min, pulse_short, osc_period / 2.0, clear_misses));
 
     note("select of clk_nav while it is lost");
     stop_nav(1'b0, 40);
