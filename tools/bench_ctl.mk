@@ -1,4 +1,4 @@
-# make -f tools/bench_ctl.mk [verilator|poppy|all] from the project root
+# make -f tools/bench_ctl.mk [verilator|poppy|fault|all] from the project root
 
 CTL_DIR ?= build/bench_ctl
 CTL_TOP := ctr_top_ctl_tb
@@ -33,7 +33,10 @@ CTL_RUNS := \
 
 PERIOD := +period_ns=8.333
 
-.PHONY: all verilator poppy ctl_clean
+# a run that must fail, on a bench built with its fault injection
+FAULT_RUN := +test=nav_loss +fault=no_clear $(PERIOD)
+
+.PHONY: all verilator poppy fault ctl_clean
 
 all: verilator poppy
 
@@ -41,10 +44,27 @@ $(CTL_DIR)/files.f: $(CTL_BENCH) $(RTL_FILES)
 	mkdir -p $(CTL_DIR)
 	printf '%s\n' $(CTL_BENCH) $(RTL_FILES) $(KIT_FILES) > $@
 
-$(CTL_DIR)/vl/V$(CTL_TOP): $(CTL_DIR)/files.f
-	taskset -c 0-$$(($(CTL_THREADS) - 1)) verilator --binary --timing -j $(CTL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps --top-module $(CTL_TOP) -f $(CTL_DIR)/files.f -Mdir $(CTL_DIR)/vl \
-	  > $(CTL_DIR)/verilator_build.log 2>&1
+# Verilator drives none of the delayed signals of a $$recrem check, which
+# leaves the nav leg's latch in reset: its runs take a run-time copy of the
+# cell models in which the latch's delayed reset follows its pin
+VERILATOR_CELLS_FIX := /^module sg13g2_dllrq_1 /,/^endmodule/ s/^\(\s*wire delayed_D, delayed_RESET_B, delayed_GATE_N;\)$$/\1\n\tassign delayed_RESET_B = RESET_B;/
+
+$(CTL_DIR)/verilator_cells.v: $(CELL_MODELS)/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed '$(VERILATOR_CELLS_FIX)' $< > $@
+	grep -q 'assign delayed_RESET_B = RESET_B;' $@
+
+$(CTL_DIR)/verilator.f: $(CTL_DIR)/files.f $(CTL_DIR)/verilator_cells.v
+	sed 's|^$(CELL_MODELS)/sg13g2_stdcell.v$$|$(CTL_DIR)/verilator_cells.v|' $< > $@
+
+VERILATOR_BUILD = taskset -c 0-$$(($(CTL_THREADS) - 1)) verilator --binary --timing -j $(CTL_THREADS) -Wno-fatal -Wno-lint \
+  -Wno-style --timescale 1ns/1ps --top-module $(CTL_TOP) -f $(CTL_DIR)/verilator.f
+
+$(CTL_DIR)/vl/V$(CTL_TOP): $(CTL_DIR)/verilator.f
+	$(VERILATOR_BUILD) -Mdir $(CTL_DIR)/vl > $(CTL_DIR)/verilator_build.log 2>&1
+
+$(CTL_DIR)/vl_fault/V$(CTL_TOP): $(CTL_DIR)/verilator.f
+	$(VERILATOR_BUILD) -DCTL_BENCH_FAULTS -Mdir $(CTL_DIR)/vl_fault > $(CTL_DIR)/verilator_fault_build.log 2>&1
 
 verilator: $(CTL_DIR)/vl/V$(CTL_TOP)
 	@set -e; start=$$(date +%s.%N); \
@@ -66,5 +86,14 @@ poppy: $(CTL_DIR)/files.f
 	  echo "$$name: $$(grep -E '^BENCH (PASS|FAIL)' $(CTL_DIR)/poppy_$$name.log | tail -1)"; \
 	done
 
+# passes only when the injected fault ends the run in BENCH FAIL
+fault: $(CTL_DIR)/vl_fault/V$(CTL_TOP)
+	@log=$(CTL_DIR)/vl_fault_no_clear.log; \
+	taskset -c 0 $< $(FAULT_RUN) > $$log 2>&1 || true; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	echo "nav_loss_no_clear: $$result"; \
+	grep -q 'fault: the nav latch clear never asserts' $$log || { echo "fault not injected, see $$log"; exit 1; }; \
+	case "$$result" in "BENCH FAIL"*) echo "fault caught";; *) echo "fault missed, see $$log"; exit 1;; esac
+
 ctl_clean:
-	rm -rf $(CTL_DIR)/vl $(CTL_DIR)/files.f
+	rm -rf $(CTL_DIR)/vl $(CTL_DIR)/vl_fault $(CTL_DIR)/files.f
