@@ -192,7 +192,9 @@ module ctr_top_ctl_tb;
   int    cut_to = 72;
   int    cut_step = 1;
   bit    clocks_ready = 1'b0;
+  bit    osc_run = 1'b1;
   bit    nav_run = 1'b1;
+  bit    tdc_run = 1'b1;
   bit    nav_stop_high = 1'b0;
   bit    nav_hold = 1'b0;
   bit    trace = 1'b0;
@@ -227,7 +229,7 @@ module ctr_top_ctl_tb;
   // clocks
   initial begin
     wait (clocks_ready);
-    forever #(osc_period / 2.0) clk_osc = ~clk_osc;
+    forever #(osc_period / 2.0) clk_osc = osc_run ? ~clk_osc : 1'b0;
   end
 
   // a held clk_nav restarts with an edge at the moment nav_hold falls
@@ -251,7 +253,7 @@ module ctr_top_ctl_tb;
   initial begin
     wait (clocks_ready);
     #(tdc_phase);
-    forever #(tdc_period / 2.0) tdc_clk = ~tdc_clk;
+    forever #(tdc_period / 2.0) tdc_clk = tdc_run ? ~tdc_clk : 1'b0;
   end
 
   initial begin
@@ -636,8 +638,12 @@ module ctr_top_ctl_tb;
     if (tx_left == 0) tx_packet_end();
   endfunction
 
-  // sample just before each rising edge of clk_osc
-  always @(negedge clk_osc) begin
+  // the packet side runs on scan_clk in test mode, and the host follows it there
+  bit  host_scan = 1'b0;
+  wire host_clk = host_scan ? scan_clk : clk_osc;
+
+  // sample just before each rising edge of the host clock
+  always @(negedge host_clk) begin
     osc_cycle++;
     if (!rst_n) rst_low_samples++;
     else rst_low_samples = 0;
@@ -661,7 +667,7 @@ module ctr_top_ctl_tb;
   end
 
   // drive 1 ns after each rising edge
-  always @(posedge clk_osc) begin
+  always @(posedge host_clk) begin
     #1.0;
     if (rst_n && (tx_fired || !pkt_in_valid)) begin
       if (tx_q.size() > 0 && (tx_gap_pct == 0 || $urandom_range(0, 99) >= tx_gap_pct)) begin
@@ -2163,6 +2169,125 @@ module ctr_top_ctl_tb;
     check_balance("clk_nav loss");
   endtask
 
+  // test mode
+  int unsigned scan_entry = 0;
+
+  // clk_osc, clk_nav and tdc_clk stop low and the switch falls in a low phase
+  // of scan_clk, so that no tree sees a short pulse. scan_en stays low, as in
+  // capture: the functional paths then run on scan_clk, and the RTL has no
+  // chains for it to switch.
+  task automatic enter_test_mode();
+    wait_quiet();
+    nav_stop_high = 1'b0;
+    nav_run = 1'b0;
+    osc_run = 1'b0;
+    tdc_run = 1'b0;
+    #(osc_period + nav_period + tdc_period);
+    if (clk_osc !== 1'b0 || clk_nav !== 1'b0 || tdc_clk !== 1'b0)
+      fail($sformatf("clocks not stopped low before test mode: clk_osc %b clk_nav %b tdc_clk %b", clk_osc, clk_nav,
+                     tdc_clk));
+    @(negedge scan_clk);
+    #1.0;
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    host_scan = 1'b1;
+    scan_entry = osc_cycle;
+  endtask
+
+  task automatic leave_test_mode(bit nav);
+    wait_quiet();
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b0;
+    host_scan = 1'b0;
+    osc_run = 1'b1;
+    tdc_run = 1'b1;
+    nav_run = nav;
+    osc_wait(40);
+  endtask
+
+  // STATUS read back to back until `cycles` host cycles have passed
+  task automatic hold_status(logic [31:0] value, int cycles, string what);
+    int unsigned start;
+    int reads;
+    start = osc_cycle;
+    reads = 0;
+    while (osc_cycle - start < cycles) begin
+      check_reg(R_STATUS, value, S_NAV | S_BUSY | S_NAV_LOST, what);
+      reads++;
+    end
+    note($sformatf("%s: %0d reads over %0d cycles", what, reads, osc_cycle - start));
+  endtask
+
+  // one tag a quadrant in each of `count` scan_clk cycles, with tdc_clk stopped
+  task automatic scan_tags(int count);
+    for (int i = 0; i < count; i++) begin
+      @(posedge scan_clk);
+      #2.0;
+      for (int q = 0; q < quads; q++) begin
+        tag_valid[q] = 1'b1;
+        tag_time[q] = {24'(tdc_base + tdc_edge + i + 1), 8'(q)};
+      end
+    end
+    @(posedge scan_clk);
+    #2.0;
+    tag_valid = '0;
+  endtask
+
+  task automatic test_scan_clocks();
+    int unsigned processed_before [4], dropped_before [4];
+    int tags;
+
+    tags = 8;
+    init_bench();
+    check_reg(R_STATUS, 0, S_NAV | S_BUSY | S_NAV_LOST, "STATUS after rst_n");
+
+    // with the monitor fresh at the switch, a nav tree without scan_clk
+    // shows as NAV_LOST some 20 cycles later
+    note("test mode, clk_nav running up to the switch");
+    enter_test_mode();
+    check_reg(R_ID, ID_VALUE, '1, "ID on scan_clk");
+    hold_status(0, 120, "STATUS on scan_clk");
+    send_write(R_POISSON_W, 32'h5CA7);
+    expect_reg(R_POISSON_W, 32'h5CA7, 32'hFFFF);
+    wait_quiet();
+    if (osc_cycle - scan_entry < 100)
+      fail($sformatf("only %0d scan_clk cycles in test mode", osc_cycle - scan_entry));
+
+    note("tags on scan_clk");
+    read_counts();
+    for (int q = 0; q < quads; q++) begin
+      processed_before[q] = got_processed[q];
+      dropped_before[q] = got_dropped[q];
+    end
+    scan_tags(tags);
+    osc_wait(40);
+    read_counts();
+    for (int q = 0; q < quads; q++)
+      if (got_processed[q] - processed_before[q] + got_dropped[q] - dropped_before[q] != tags)
+        fail($sformatf("quadrant %0d: PROCESSED %0d to %0d, DROPPED %0d to %0d after %0d tags on scan_clk", q,
+                       processed_before[q], got_processed[q], dropped_before[q], got_dropped[q], tags));
+    leave_test_mode(1'b1);
+
+    note("functional mode again");
+    check_reg(R_POISSON_W, 32'h5CA7, 32'hFFFF, "POISSON_W written on scan_clk");
+    hold_status(0, 100, "STATUS after test mode");
+
+    note("NAV_LOST from functional mode, cleared on scan_clk");
+    stop_nav(1'b0, 60);
+    check_reg(R_STATUS, S_NAV_LOST, S_NAV | S_BUSY | S_NAV_LOST, "NAV_LOST before test mode");
+    enter_test_mode();
+    check_reg(R_STATUS, S_NAV_LOST, S_NAV | S_BUSY | S_NAV_LOST, "NAV_LOST kept into test mode");
+    send_write(R_STATUS_CLEAR, 32'h0);
+    check_reg(R_STATUS, S_NAV_LOST, S_NAV_LOST, "STATUS_CLEAR with 0 on scan_clk");
+    send_write(R_STATUS_CLEAR, 32'h4);
+    osc_wait(20);
+    hold_status(0, 120, "STATUS after STATUS_CLEAR on scan_clk");
+    leave_test_mode(1'b1);
+    hold_status(0, 100, "STATUS with clk_nav back");
+    check_reg(R_ID, ID_VALUE, '1, "ID after test mode");
+  endtask
+
   // each test stands in its own process, which keeps the generated code in smaller pieces
   bit test_start = 1'b0;
   bit test_done = 1'b0;
@@ -2256,6 +2381,14 @@ module ctr_top_ctl_tb;
   end
 
   initial begin
+    wait (test_start);
+    if (test_name == "scan_clocks") begin
+      test_scan_clocks();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     wait (clocks_ready);
     fork
       begin
@@ -2266,7 +2399,7 @@ module ctr_top_ctl_tb;
     join_none
     note($sformatf("test %s, seed %0d, clk_osc %0.3f ns, clk_nav %0.3f ns, tdc_clk %0.3f ns", test_name, seed,
                    osc_period, nav_period, tdc_period));
-    if (test_name == "regs" || test_name == "backpressure" || test_name == "core_reset" || test_name == "tdc_reset" || test_name == "por_reset" || test_name == "reset_combo" || test_name == "reset_sweep" || test_name == "cut_ingress" || test_name == "cut_egress" || test_name == "clock_switch" || test_name == "nav_loss") begin
+    if (test_name == "regs" || test_name == "backpressure" || test_name == "core_reset" || test_name == "tdc_reset" || test_name == "por_reset" || test_name == "reset_combo" || test_name == "reset_sweep" || test_name == "cut_ingress" || test_name == "cut_egress" || test_name == "clock_switch" || test_name == "nav_loss" || test_name == "scan_clocks") begin
       test_start = 1'b1;
       wait (test_done);
     end else begin
