@@ -29,7 +29,8 @@ CTL_RUNS := \
   test=cut_ingress \
   test=cut_egress \
   test=clock_switch:seed=6 \
-  test=nav_loss
+  test=nav_loss \
+  test=scan_clocks
 
 PERIOD := +period_ns=8.333
 
