@@ -79,8 +79,7 @@
       "+test=dump_chain",
       "+test=silent_masked",
       "+test=masked_dumps",
-      "+test=unmask_osc",
-      "+test=unmask_nav",
+      "+test=unmask_osc,unmask_nav",
       "+test=hits +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"

@@ -79,6 +79,11 @@ module ctr_top_tb;
 
   // case data
   string       test_name;
+  string       case_names [$];
+  int          case_index;
+  bit          case_open;
+  int          total_errors;
+  string       failed_cases;
   logic [31:0] script_mem [SCRIPT_WORDS];
   logic [31:0] tag_mem    [TAG_WORDS];
   logic [31:0] code_mem   [512];
@@ -253,13 +258,15 @@ module ctr_top_tb;
   always @(posedge tdc_clk) begin
     if (tags_running || tags_start) begin
       #2.0;
-      if (!tags_running) begin
+      // the next case may have stopped the stimulus during the delay
+      if (tags_running) begin
+        tl_cycle++;
+        drive_cycle(tl_cycle);
+      end else if (tags_start) begin
         tags_running = 1'b1;
         tl_cycle = 0;
-      end else begin
-        tl_cycle++;
+        drive_cycle(tl_cycle);
       end
-      drive_cycle(tl_cycle);
     end
   end
 
@@ -552,9 +559,25 @@ module ctr_top_tb;
     if (worst != 1000) fail($sformatf("throughput %0d detections per 1000 cycles", worst));
   endtask
 
+  task automatic close_case();
+    if (!case_open) return;
+    case_open = 1'b0;
+    total_errors += errors;
+    if (errors != 0) failed_cases = {failed_cases, failed_cases == "" ? "" : ", ", test_name};
+    if (case_names.size() > 1)
+      $display("%0.3f us: case %s %s (%0d mismatches)", now_us(), test_name,
+               errors == 0 ? "passed" : "failed", errors);
+  endtask
+
   task automatic finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d mismatches)", errors);
+    close_case();
+    if (case_names.size() <= 1) begin
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL (%0d mismatches)", errors);
+    end else begin
+      if (total_errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL in %s (%0d mismatches)", failed_cases, total_errors);
+    end
     $finish;
   endtask
 
@@ -686,12 +709,13 @@ module ctr_top_tb;
     end
   endtask
 
-  initial begin
-    string folder;
-    real watchdog_ns;
+  // bench state as at time zero
+  task automatic reset_bench();
     errors = 0;
     monitor_on = 1'b0;
-    rst_n = 1'b1;
+    tags_start = 1'b0;
+    tags_running = 1'b0;
+    tl_cycle = 0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -708,9 +732,6 @@ module ctr_top_tb;
     pkt_out_ready = 1'b1;
     backpressure = 1'b0;
     ready_rng = 32'h2545_F491;
-    tags_start = 1'b0;
-    tags_running = 1'b0;
-    tl_cycle = 0;
     craft_next = 0;
     queue_head = 0;
     queue_tail = 0;
@@ -718,15 +739,22 @@ module ctr_top_tb;
     search_received = 0;
     telem_last = -1;
     in_packet = 1'b0;
+    rx_length = 0;
+    rx_index = 0;
     last_header_cycle = 0;
     mark_cycle = 0;
     for (int i = 0; i < 64; i++) slot[i] = '0;
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
-      $finish;
-    end
+  // a shorter file leaves the previous case's words behind, so clear first
+  task automatic load_case();
+    string folder;
     folder = {"tests/cases/", test_name, "/"};
+    for (int i = 0; i < SCRIPT_WORDS; i++) script_mem[i] = 'x;
+    for (int i = 0; i < TAG_WORDS; i++) tag_mem[i] = 'x;
+    for (int i = 0; i < 512; i++) code_mem[i] = 'x;
+    for (int i = 0; i < TELEM_WORDS; i++) telem_mem[i] = 'x;
+    for (int i = 0; i < SEARCH_WORDS; i++) search_mem[i] = 'x;
     $readmemh({folder, "script.hex"}, script_mem);
     $readmemh({folder, "tags.hex"}, tag_mem);
     $readmemh({folder, "code.hex"}, code_mem);
@@ -738,21 +766,70 @@ module ctr_top_tb;
     for (int q = 0; q < 4; q++) rng[q] = seed_word[q];
     $display("test %s: %0d telemetry and %0d search results expected, clk_osc %0.3f ns",
              test_name, telem_count, search_count, 2.0 * osc_half_ns);
+  endtask
 
+  // an earlier case's timer must not end a later one, hence the case number
+  task automatic start_watchdog();
+    real watchdog_ns;
+    int owner;
     watchdog_ns = real'(script_mem[0]) * 1000.0;
+    owner = case_index;
     fork
       begin
         #(watchdog_ns);
-        fail($sformatf("watchdog after %0.0f us (telemetry %0d of %0d, search %0d of %0d, responses %0d of %0d, tag cycle %0d)",
-                       watchdog_ns / 1000.0, telem_received, telem_count, search_received,
-                       search_count, queue_head, queue_tail, tl_cycle));
-        $display("BENCH FAIL watchdog");
-        $finish;
+        if (case_index == owner && case_open) begin
+          fail($sformatf("watchdog after %0.0f us (telemetry %0d of %0d, search %0d of %0d, responses %0d of %0d, tag cycle %0d)",
+                         watchdog_ns / 1000.0, telem_received, telem_count, search_received,
+                         search_count, queue_head, queue_tail, tl_cycle));
+          if (case_names.size() > 1) $display("BENCH FAIL watchdog in %s", test_name);
+          else $display("BENCH FAIL watchdog");
+          $finish;
+        end
       end
     join_none
+  endtask
 
-    run_script();
-    end_checks();
+  function automatic void split_names(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) case_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  initial begin
+    string list;
+    rst_n = 1'b1;
+    total_errors = 0;
+    failed_cases = "";
+    case_open = 1'b0;
+    reset_bench();
+
+    if (!$value$plusargs("test=%s", list)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+    split_names(list);
+    if (case_names.size() == 0) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+
+    // case scripts open with the power-on reset, and rst_n is high between
+    // cases as at time zero, so every case starts from the same reset
+    for (case_index = 0; case_index < case_names.size(); case_index++) begin
+      test_name = case_names[case_index];
+      if (case_index > 0) reset_bench();
+      case_open = 1'b1;
+      load_case();
+      start_watchdog();
+      if (case_index > 0 && script_mem[1] !== OP_RESET) power_on_reset();
+      run_script();
+      end_checks();
+      close_case();
+    end
     finish_run();
   end
 
