@@ -121,6 +121,20 @@ The insertions and skews are those of the clock table of R30 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
+clk_nav may stop at any time and at either level, and it may restart at any
+time. After 16 clk_osc cycles with no clk_nav edge the block switches the
+core clock back to clk_osc by itself and sets NAV_LOST. The clk_nav leg of
+the mux is an enable latch, transparent while clk_nav is low
+(``u_clkrst.u_clock_mux.u_nav_leg.u_enable_latch``, sg13g2_dllrq_1),
+followed by an AND with clk_nav. The nav side's handshake reset closes the
+latch at once when clk_nav stopped low, and two clk_osc cycles later a reset
+synchronizer on clk_nav clears it when clk_nav stopped high. No core_clk
+phase is then shorter than half a clk_osc period, wherever clk_nav stops or
+restarts, so the chip needs no glitch-free stop of clk_nav. The latch and
+its clear are timed inside the block. In a fallback core_clk stops for about
+175 ns from clk_nav's last edge, and tags that arrive while a partition's
+FIFO is full are dropped and counted in DROPPED.
+
 Port timing
 -----------
 

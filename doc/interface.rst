@@ -408,7 +408,10 @@ once if clk_nav is low, or at its next low phase if it runs. Two clk_osc
 cycles later a reset synchronizer on clk_nav clears the latch, which forces
 low a gate left open by a clk_nav stopped high. core_clk has no pulse
 shorter than the shorter half period of the two sources when clk_nav stops
-high or low and restarts at any time. A fallback stops core_clk for about
+high or low and restarts at any time, with one exception: a rising clk_nav
+edge that meets the handshake reset within the latch's setup and hold
+window can leave a runt pulse. Both events are asynchronous, so this window
+can't be closed. A fallback stops core_clk for about
 175 ns from clk_nav's last edge (16 monitor cycles, the synchronizer and
 the clk_osc gate's opening), longer than the 60 ns that a tag FIFO holds
 at one tag per tdc_clk cycle, so tags can be dropped; they are counted in
