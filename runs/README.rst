@@ -387,3 +387,30 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,574 / 22,144
      - `R30 <r29_signoff.rst>`_
+   * - R31
+     - 6864ed1
+     - both
+     - rehearsal ``make signoff`` with the nav leg's latch and the masks in
+       dumps: the partition passes all but record, the top fails design (13
+       bench runs), coverage and mutants (the control bench of that commit)
+       and levels; every layout check and all seven own checks pass; final
+       DEFs the same as R32's
+     - as R32
+     - 0
+     - as R32
+     - as R32
+     - 0
+     - 14,705 / 21,917
+     - `R31 <r31_signoff.rst>`_
+   * - R32
+     - e2c1eed
+     - both
+     - clean ``make signoff`` of release 1.1: SIGNOFF PASS at both levels,
+       all seven own checks pass; ``--release`` runs on the same build
+     - +0.059 (sign-off), +0.036 (flat)
+     - 0
+     - +0.103 (sign-off), +0.059 (flat)
+     - 0 first routes; 2 / 1 after the repairs
+     - 0
+     - 14,705 / 21,917
+     - `R32 <r31_signoff.rst>`_
