@@ -5,9 +5,12 @@ The plan was read against the requirements by reviewers who had no part in
 writing it, each working concrete cases through it. Every fault they could
 show is listed here with its fix and the test or run that covers it. A
 second reading added cases R14 to R18, and a reading of the reshaped
-outline and the fifth top scan chain added R19 and R20. Every test and run
-named in the last column passes as of run R19 (runs/), on the RTL and on
-the routed netlists where the column names a netlist simulation.
+outline and the fifth top scan chain added R19 and R20. The amendments for
+the clk_nav stop path and for masks in dumps added R21 to R25. Every test
+and run named in the last column passes as of run R32 (runs/), on the RTL
+and on the routed netlists where the column names a netlist simulation,
+except R26, which stays open. R26 was found after the amendments, when the
+control bench was run in the event simulation with the cells' timing.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +205,75 @@ the routed netlists where the column names a netlist simulation.
        the new netlist.
      - Runs R17 and R18: five top chains of 711 to 715 flops, ``make
        scan-sim`` (21 chains), the sign-off's equiv and rtl checks.
+   * - R21
+     - A falling-edge enable register on the clk_nav leg keeps an open gate
+       while clk_nav is stopped low, since the handshake reset changes its
+       D but no falling edge follows. A clk_nav that restarts 1 ns before
+       the delayed clear then passes a 1 ns pulse onto core_clk.
+     - serious
+     - The nav leg is an enable latch, transparent while clk_nav is low
+       (sg13g2_dllrq_1), with its clear on RESET_B, followed by an AND with
+       clk_nav. The handshake reset closes it at once while the clock is
+       low.
+     - Control bench run ``nav_loss`` (clk_nav stopped high and low, restart
+       swept from the handshake reset to 5 ns after the clear in 0.5 ns
+       steps, no core_clk phase under 4.167 ns); ``make switch-sim`` at both
+       corners.
+   * - R22
+     - Clearing a masked quadrant that has not frozen lets the stream's
+       clear meet an increment on one word: the quadrant may still be
+       binning detections from before the window, and a count that read the
+       word before the clear writes the old value plus one after it.
+     - serious
+     - Every quadrant, masked or not, is frozen before the stream reads it.
+       A quadrant that has popped no tag since its FIFO was last cleared,
+       with its FIFO empty, counts as frozen, since nothing of it is in
+       flight.
+     - Scenario bench runs ``silent_masked`` and ``masked_dumps`` (a
+       quadrant masked across two dumps with traffic and unmasked in
+       mid-window); the partition bench's ``markers`` run (frozen falls
+       with the first tag after a FIFO clear and does not rise again while
+       binning).
+   * - R23
+     - A mask write that takes effect at once acts in core time: an unmask
+       18.5 us after a stream starts lands after the stream in func_osc and
+       inside it in func_nav, and puts stale snapshots into the next DLL
+       sums, so the two modes and the model disagree.
+     - serious
+     - A mask write takes effect at the next epoch broadcast. A dump uses
+       the mask of its freeze epoch E1 and the loop the mask of each
+       snapshot's epoch (interface specification, sections Dump and coarse
+       search, Delay-lock loop and NCO); the model follows.
+     - Scenario bench runs ``unmask_osc`` and ``unmask_nav`` (an unmask
+       written during a stream, equal to the model in both modes);
+       ``silent_masked``'s telemetry.
+   * - R24
+     - A fallback under full traffic stops core_clk for about 175 ns
+       against the 60 ns that a tag FIFO holds, so tags are dropped.
+     - minor
+     - No fix. The drops are counted in DROPPED, and PROCESSED plus DROPPED
+       equals the tags received (interface specification, section Clocks
+       and clock switching).
+     - Control bench run ``nav_loss`` checks the count identity.
+   * - R25
+     - The latch clear's synchronizer takes its asynchronous input from a
+       scanned register, whose chain data would clear the synchronizer and
+       the latch during shift.
+     - minor
+     - The synchronizer's test_mode bypass holds the clear inactive in
+       scan_shift.
+     - ``make scan-sim`` through all 21 chains; the sign-off's scan_shift
+       timing.
+   * - R26
+     - clk_nav stopped low restarts with a rising edge in the same instant as
+       the handshake reset. The latch's D falls as its gate closes, and with
+       the cells' own zero delays the AND passes a zero-width pulse.
+     - minor
+     - No fix. Both events are asynchronous, so the latch's setup and hold
+       window around the restarting edge can't be closed. The interface
+       specification (section Clocks and clock switching) states the
+       exception.
+     - Open. Control bench run ``nav_loss``, restart at 0.0 ns after the
+       handshake reset: passes in the two-state simulation, fails in the
+       event simulation with the cells' timing (core_clk high phase of
+       0.000 ns).

@@ -4,9 +4,9 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R30 (commit e19859b).
-Release 1.0 is the block of run R19, whose figures are in its release
-note.
+implementation plan. The figures below come from run R32 (commit e2c1eed).
+Release 1.1 is the block of run R32. Release 1.0 is the block of run R19,
+whose figures are in its release note.
 
 Outline
 -------
@@ -69,8 +69,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.077% (R30)
-top                        1.5%    0.073% (R30)
+partition                  1.0%    0.084% (R32)
+top                        1.5%    0.098% (R32)
 =========================  ======  ===========================
 
 Clocks
@@ -106,18 +106,18 @@ are:
 =====================  ========================================  ==============  ===========
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
-core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.06 ns
-                                                                 0.7 ns          skew 0.27
-core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.37 ns
-                                                                 0.7 ns          skew 0.27
-clk_osc                its registers (mean), the packet side     none            2.86 ns
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.17 ns
+                                                                 0.7 ns          skew 0.34
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.10 ns
+                                                                 0.7 ns          skew 0.34
+clk_osc                its registers (mean), the packet side     none            3.06 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.07 ns
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.05 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            4.01 ns
+scan_clk, scan_shift   every register (mean)                     none            3.67 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R30 (the clock
+The insertions and skews are those of the clock table of R32 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -243,7 +243,7 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R30's scan chain
+A chain holds at most 800 flops. The lengths are those of R32's scan chain
 reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
@@ -252,13 +252,13 @@ chains                       where                    tree               flops  
 0, 4, 8, 12                  chain 0 of u_quad0 to 3  tdc_clk            683           0
 1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           773           0
 2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           773           0
-3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           771           0
-16                           top                      clk_nav, clk_osc   715           1
-17                           top                      clk_osc, tdc_clk,  715           2
+3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           772           0
+16                           top                      clk_nav, clk_osc   717           1
+17                           top                      clk_osc, tdc_clk,  717           2
                                                       core_clk
-18                           top                      core_clk           715           0
-19                           top                      core_clk           715           0
-20                           top                      core_clk           711           0
+18                           top                      core_clk           717           0
+19                           top                      core_clk           717           0
+20                           top                      core_clk           717           0
 ===========================  =======================  =================  ============  ============
 
 Only the shift is a timed mode. A capture cycle (``test_mode`` high,
@@ -285,8 +285,8 @@ level      metal fill on        density rules
 =========  ===================  ==========================================
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
-top        Metal1 to TopMetal2  every rule met, Activ 36.91% against at
-                                least 35% (R30, commit e19859b)
+top        Metal1 to TopMetal2  every rule met, Activ 36.86% against at
+                                least 35% (R32, commit e2c1eed)
 =========  ===================  ==========================================
 
 Checks left to the chip

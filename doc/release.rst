@@ -4,8 +4,8 @@ Selkirk-CTR release 1.0
 Release 1.0 hands ``ctr_top`` to chip integration: the photon-counting
 code-tracking receiver on IHP SG13G2 at 120 MHz, four hardened ``ctr_quad``
 partitions and a top on one layout in three modes (func_osc, func_nav,
-scan_shift). The tag ``v1.0`` names the commit of this note. Its layout
-inputs (RTL, constraints, flow scripts and settings) are those of commit
+scan_shift). Release 1.0 is commit 594bc3c, tagged ``v1.0``, a tag that a
+fresh clone of main may not carry. Its layout inputs (RTL, constraints, flow scripts and settings) are those of commit
 56b7a2d, from which run R19 built and signed off the block; the commits
 between them change documents, records, the hand-off checks, the top's
 equivalence target, a bad case of the clock-table check and one scenario

@@ -1,0 +1,118 @@
+Selkirk-CTR release 1.1
+=======================
+
+Release 1.1 hands ``ctr_top`` to chip integration with the top signed off.
+The block is the photon-counting code-tracking receiver on IHP SG13G2 at
+120 MHz, four hardened ``ctr_quad`` partitions and a top on one layout in
+three modes (func_osc, func_nav, scan_shift). Release 1.1 is the commit
+tagged ``v1.1``. Its layout inputs (RTL, constraints, flow scripts and
+settings) are those of commit e2c1eed, from which run R32 built and signed
+off the block. The commits between them add documents, records, the
+pictures and runs/signoff.csv of R32, and nothing that the layout or the
+sign-off's function checks read.
+
+Sign-off
+--------
+
+One ``make signoff`` from a clean checkout of e2c1eed (run R32, 58 min),
+with ``SIGNOFF_ARGS=--record``:
+
+=========  =================================================================
+level      verdict
+=========  =================================================================
+ctr_quad   SIGNOFF PASS, 29 checks (setup +0.172 ns, hold +0.085 ns)
+ctr_top    SIGNOFF PASS, 30 checks (setup +0.059 ns, hold +0.103 ns)
+=========  =================================================================
+
+Nothing is on the pending list. The project's own checks (flat timing,
+clock table, utilization, floorplan, scan shift, four-state reset and
+clock-switch simulations) all pass in the same run. Flat timing across the
+hierarchy reads setup +0.036 ns (func_osc) and +0.673 ns (func_nav) at the
+slow corner, and hold +0.059 ns at the fast corner.
+
+The release bars of the sign-off command (``signoff run --release``) were
+run on the same build, each level with its own output folder:
+
+=========  =================================================================
+level      verdict
+=========  =================================================================
+ctr_quad   SIGNOFF PASS, 30 checks (373 s)
+ctr_top    SIGNOFF PASS, 31 checks (2,248 s); mutants by the design's own
+           bench 26 of 30 and 15 of 20 in control logic (bars 26 and 14)
+=========  =================================================================
+
+Views
+-----
+
+``make handoff`` builds the views from the R32 database into
+``build/handoff/`` and reads each back. All steps passed in 68 s; the
+read-back's output is kept with the run records of R32.
+
+========================================  ===============================================
+view                                      read-back
+========================================  ===============================================
+ctr_top.gds, ctr_top.lef                  outline 2,879.04 x 1,935.36 um and every pin of
+                                          the routed DEF, on its layer and edge; keep-out
+                                          open on Metal1 to Metal5
+ctr_top.v, ctr_quad.v and ``*_fill.v``    both levels link, with and without fill
+ctr_top.spef, ctr_quad.spef, the three    worst setup and hold of each mode at the slow
+standalone SDCs                           and fast corners within 7.5 ps of the
+                                          sign-off's (limit 10 ps)
+ctr_top_slow/typ/fast.lib                 timed in a wrapper at each corner
+ctr_top_slow/typ/fast.sdf                 read back onto the netlists at three corners,
+                                          every arc and check annotated
+ctr_top_clocks.csv, ctr_top_ports.csv     27 clock rows and 177 port rows
+========================================  ===============================================
+
+The clock table and the clock-switch simulation in this folder are those
+of R32.
+
+Changes since 1.0
+-----------------
+
+- The nav leg of the core clock mux is an enable latch, transparent while
+  clk_nav is low (sg13g2_dllrq_1), and an AND with clk_nav. A reset
+  synchronizer on clk_nav clears the latch two clk_osc cycles after the
+  handshake reset, held off in scan_shift. The clk_osc to clk_nav crossing
+  now ends on register pins, so the kill gate, its bound and its pending
+  row are gone.
+- A mask write acts from the next epoch broadcast. A dump takes the mask of
+  its freeze epoch, the loop the mask of each snapshot's epoch. Every
+  quadrant is frozen before the stream reads it, and a quadrant that has
+  popped no tag since its FIFO was cleared, with its FIFO empty, counts as
+  frozen. QSTATUS bit 3 reads 1 for such a quadrant.
+- The scenario case ``silent_masked`` and three new cases pass in the
+  bench; the control bench covers a clk_nav stop with restarts swept around
+  the fallback and the test-mode clocking.
+- Layout work since 1.0: decap filler and Activ fill for the global Activ
+  density, test-port budgets, the partitions' scan clock pins brought
+  together, an antenna repair at macro pins, a top floorplan and placement
+  whose first global route ends with no overflow, scan chains that end on
+  registers known after reset, and a hold uncertainty behind the scan
+  inputs for flat timing.
+
+Known limitations
+-----------------
+
+- The incremental global routes after the repairs end 2 tracks (partition)
+  and 1 track (top) over the adjusted capacity, on edges with free tracks.
+  Detailed routing is clean.
+- A clk_nav restart inside the enable latch's setup and hold window around
+  the handshake reset can leave a runt pulse on core_clk (interface
+  specification, section Clocks and clock switching).
+- A quadrant whose first tag after a FIFO clear arrives during a dump's
+  stream is not supported (interface specification, section Requests that
+  meet).
+- The partition is signed off without the density rules, since its
+  TopMetal2 belongs to the top. The density rules run at the top.
+- The top's DRC runs the kit's main rules only, as the sign-off command
+  allows over 10,000 cells. The chip must run the extra rules and the
+  density rules over the whole chip.
+- The extraction rules hold one process corner, so one SPEF serves every
+  corner; the sign-off scales the wire capacitance by 1.12 at the slow and
+  0.88 at the fast corner.
+- The flow times with the kit's standard-cell Liberty (revision 0.1.4), the
+  sign-off with the flow platform's copy (revision 0.1.3).
+- Scan capture is not a timed mode. The timing views hold no scan_shift
+  arcs.
+- The block is 80,737 cells as placed against about 77,000.

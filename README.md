@@ -11,89 +11,90 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of run R30, 2,879.04 x 1,935.36 um: the four
+The routed top of run R32, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, release note in doc/) is the routed block of run
-R19, one `make signoff` from a clean checkout of commit 56b7a2d. Main has
-moved on since: decap filler and Activ fill for the global Activ density
-rule, test-port budgets against the clock of the registers they meet, the
-partitions' two clock pins brought together in scan shift, the partition's
-shift window kept by its flow, an antenna ECO at macro pins, benches that
-read the packet outputs just before the clock edge that acts on them, a
-scenario run for surviving mutants, placement's setup buffers taken out
-at the top's clock tree stage, a top floorplan and placement whose global
-route ends with no overflow, and scan chains that end on registers known
-after reset (runs R22 to R30, records runs/r22_signoff.rst,
-runs/r25_signoff.rst and runs/r29_signoff.rst).
+Release 1.1 (the commit tagged `v1.1`, release note in doc/) is the
+routed block of run R32, one `make signoff` from a clean checkout of commit
+e2c1eed (58 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
+the partition and 30 for the top, with nothing on `signoff/pending`, and
+all seven of the project's own checks passing. Release 1.0 is commit
+594bc3c (tag `v1.0`), the block of run R19.
 
-The partition is **signed off** (SIGNOFF PASS, R23 to R30).
-The top is **not signed off**: R30, one `make signoff` from a clean
-checkout of commit e19859b (55 min), gave SIGNOFF OPEN, with 29 checks
-passed and one item open, on `signoff/pending` with its reason:
+Since 1.0 the nav leg of the core clock mux is an enable latch with an
+asynchronous clear and an AND with clk_nav, so the clk_osc to clk_nav
+crossing ends on register pins that the sign-off can bound, and masks act
+at epoch broadcasts, with every quadrant frozen before a dump reads it
+(interface specification, sections Clocks and clock switching, Dump and
+coarse search). The records are runs/r31_signoff.rst for 1.1 and
+runs/r22_signoff.rst, runs/r25_signoff.rst and runs/r29_signoff.rst for
+the layout work between the releases.
 
-- `constrained`: the bound on the clk_nav kill gate's input, a data pin
-  inside the clk_nav network, is set and met (flat timing in func_nav: +7.96 ns
-  slow, +8.18 ns fast, R30) but the check counts no bound there; the
-  sign-off's timer warns that the pin is not a valid endpoint when it reads
-  the bound. The row's reason starts with `tool:`, and the project's flat
-  timing check stands in. Tried again on sign-off 1.6d (runs/r25_signoff.rst,
-  runs/r29_signoff.rst), with the same result.
-
-Rule AFil.g, open up to R21, is met: the density deck read the top's Activ
-at 36.91% against at least 35% (R30), with no fill shape off the grid.
+The release bars (`signoff run --release`) pass on R32's build at both
+levels: 30 checks for the partition and 31 for the top, the control
+mutants 15 of 20 and all mutants 26 of 30 by the design's own bench. `make
+handoff` on the same build reads every view back.
 
 Both levels are routed to GDS from the committed files without
 `-allow_congestion`, and meet timing in every mode at the slow and fast
-corners, also in flat timing across the hierarchy. Global routing ends
-with no overflow at both levels, in both of the top's global routes (R30;
-the top's ended 1 track over the adjusted capacity in R28). All seven of
-the project's own checks pass in R30, the switch simulation with the slow
-and fast corners' routed delays among them.
+corners, also in flat timing across the hierarchy. The first global route
+of each level ends with no overflow, but the incremental routes after the
+repairs do not (open items).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.219 ns, hold +0.109 ns, 12.4 mW | R30 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (kill-gate tool item alone): setup +0.260 ns, hold +0.079 ns, 64.7 mW | R30 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.147 ns, +0.744 ns | R30 `make flat-timing` (sign-off parasitics) |
-| hold, every mode, flat, slow and fast corners | 0 | +0.043 ns (fast, func_osc and func_nav) | R30 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.06 ns (func_osc), 3.37 ns (func_nav) | R30 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.27 ns slow | R30 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.065 ns slow and fast | R30 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | at most 0.13 ns slow, 0.05 ns fast | R30 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R30 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R30 `make check-floorplan` |
-| partition utilization | 52% | 52.5% routed | R30 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R30 layout |
-| global Activ density (AFil.g) | at least 35% | 36.91% | R30 sign-off drc |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.077% / 0.073% | R30 sign-off |
-| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R23 sign-off bench (workload run) |
-| cells as placed, fill and decap excluded | about 77,000 | 80,440 (4 x 14,574 + 22,144) | R30 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 711 to 715 (21 chains) | R30 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.265 / low 4.069 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R30 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 6.2 ps | R30 `make handoff` |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.172 ns, hold +0.085 ns, 12.4 mW | R32 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.059 ns, hold +0.103 ns, 65.7 mW | R32 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.036 ns, +0.673 ns | R32 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.059 ns (fast, func_osc and func_nav) | R32 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.17 ns (func_osc), 3.10 ns (func_nav) | R32 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.34 ns slow | R32 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.047 ns (fast), 0.038 ns (slow) | R32 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.060 ns slow, 0.044 ns fast | R32 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R32 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R32 `make check-floorplan` |
+| partition utilization | 52% | 52.5% routed | R32 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R32 layout |
+| global Activ density (AFil.g) | at least 35% | 36.86% (Activ and its fill over the die in the GDS); the deck's AFil.g passes | R32 sign-off drc |
+| global-route overflow, both levels | 0 | first routes 0; after the repairs 2 tracks on 2 edges (partition), 1 track on 1 edge (top), with free tracks | R32 flow logs |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.084% / 0.098% | R32 sign-off |
+| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R32 sign-off bench (workload run) |
+| cells as placed, fill and decap excluded | about 77,000 | 80,737 (4 x 14,705 + 21,917) | R32 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 717 (21 chains) | R32 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.275 / low 4.059 ns slow, 4.211 / 4.123 ns fast with routed delays, five switches in every run | R32 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 7.5 ps | R32 `make handoff` |
 
-R30's final DEFs and netlists are byte for byte those of the working build
-on which its flow change was judged (runs/r29_signoff.rst). Setup margins
-are thinner than in R28 (partition +0.625, top +0.532 ns, flat +0.512 ns,
-flat hold +0.081 ns): the worst paths are now port paths, `scan_in[16]`
-down the centre channel into the first top chain, the partition's
-`fifo_clear_core` input, and a partition chain's end to `scan_out[2]` in
-flat timing.
+Setup margins are thinner than in R30 (partition +0.219, top +0.260 ns,
+flat +0.147 ns). The worst flat path is a port path, `scan_in[16]` down
+the centre channel into the scan input of the nav clear synchronizer's
+second stage, in func_osc at the slow corner (+0.036 ns); the worst
+sign-off path of the top is in func_osc at the slow corner (+0.059 ns).
 
-The slow-corner low pulse of 4.069 ns is the clk_osc path's own duty-cycle
-distortion at the mux output (its rise and fall delays differ by 0.098 ns
+The slow-corner low pulse of 4.059 ns is the clk_osc path's own duty-cycle
+distortion at the mux output (its rise and fall delays differ by 0.108 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
-lines, and `doc/` holds the clock table and the switch simulation of R30.
+lines, and `doc/` holds the clock table and the switch simulation of R32.
 
 ## Open items
 
-- The top's open sign-off item above (the kill-gate bound, a 'tool:' row).
+- Global routing: the first route of each level ends with no overflow, but
+  the incremental routes after the repairs end 2 tracks over the adjusted
+  capacity on 2 vertical edges in the partition (the phase mapper's
+  datapath at x 533 to 554 um, y 310 to 317 um, after the global-route
+  stage's setup and hold repair) and 1 track on 1 edge at the top (after
+  the routed stage's hold repair), each edge with free tracks. Detailed
+  routing ends with no violation at both levels. A full global route after
+  the partition's repairs still left 1 track (runs/r31_signoff.rst).
+- The control bench's `nav_loss` run fails one check in the event
+  simulator with the cells' timing: a clk_nav that restarts in the same
+  instant as the handshake reset gives a core_clk pulse of 0 ns. Such a
+  restart inside the latch's setup and hold window can leave a runt pulse;
+  the interface specification states the exception (design review R26).
 - The partition is signed off without the density rules: its TopMetal2,
   which the requirements give to the top, reads 0% and fails rule TM2.c,
   the only density rule that the partition alone breaks (R30's layout,
@@ -106,49 +107,35 @@ lines, and `doc/` holds the clock table and the switch simulation of R30.
   the sign-off with the flow platform's copy (revision 0.1.3). With the
   kit's, func_osc setup at the slow corner read 112 ps less on R16; the
   hand-off read-back compares with the platform's, as the sign-off does.
-- The block is 80,440 cells as placed (fill and decap excluded, antenna
-  diodes and macros included) against about 77,000: the top is 22,144
-  against a planned 13,000, its own units alone 16,434 (implementation
-  plan, section Sizes). From R21 to R27 the repair behind the clock tree
-  kept all of placement's setup buffers and the top stood at 25,211; since
-  R28 the top's clock tree stage takes them out but for those that drive a
-  partition pin, which R26 showed the antenna repair needs.
-- Mutants that survive the sign-off's default draw and that no short test
-  at the ports reaches: five at the top (4, 8, 94, 102, 104 by number, with
-  the reason of each in runs/r25_signoff.rst) and five in the partition.
-  Survivors 9 and 90 are caught by the scenario run `dump_chain`.
-- Survivor 108 shows a difference between the interface specification and
-  the block: a masked quadrant's words are to be streamed and cleared by a
-  dump, but the block clears a quadrant's words only once it has frozen, and
-  a quadrant with no tag since a TDC reset never freezes. The scenario case
-  `silent_masked` (tests/cases) fails on the design with 13 mismatches, the
-  search result from this difference and the DLL sums of three telemetry
-  packets just after the quadrant is unmasked, whose cause is not traced.
-  It is a listed miss, outside the bench's runs (row `bench:silent_masked`
-  in `signoff/pending`); neither the design nor the specification has been
-  changed. A core reset, which clears every
-  histogram word, before such a quadrant is unmasked should avoid it; this
-  is read from the specification and was not simulated.
+- The block is 80,737 cells as placed (fill and decap excluded, antenna
+  diodes and macros included) against about 77,000: the top is 21,917
+  against a planned 13,000 (implementation plan, section Sizes).
+- Mutants that survive the sign-off's draw and that no short test at the
+  ports reaches: at the top 4, 8, 94, 102, 104 and 108, in the partition 2,
+  14, 28 and 92, each with its reason in runs/r31_signoff.rst. Survivor 108
+  now differs from the block only when a quadrant's first tag after a FIFO
+  clear arrives during a stream, which the specification does not support.
+  By the design's own bench alone, as a release counts, 17, 23 and 97
+  survive as well; the control bench catches them.
+- A quadrant whose first tag after a FIFO clear arrives during the
+  1,024-word stream is not supported (interface specification, section
+  Requests that meet): its later words would be neither read nor cleared.
 - The router's timer reads no delay in an input port's own stage (the
   constraints' driving cell into the port's wire), where the sign-off reads
   up to 0.65 ns at the slow corner on the north ports' 1.5 mm channel
   wires. The flow puts those ports' buffers at the channel's mouth, so that
   the rest of the wire is a cell's load; the port stage itself stays unseen
   by the flow's repairs (runs/r29_signoff.rst).
-- Setup and hold margins are thinner than in R28 (status above). The core
-  reset reaches the partitions through a chain of slew buffers across the
-  band that the repair builds, not through a balanced tree, and its slack
-  moves with placement (into `u_quad0`: +0.166 ns in R29, +1.512 ns in
-  R30).
+- The core reset reaches the partitions through a chain of slew buffers
+  across the band that the repair builds, not through a balanced tree, and
+  its slack moves with placement.
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
-  modes.
-- `signoff run --release` gives SIGNOFF FAIL at the top while an item is
-  pending (see the release note).
-- The release note describes release 1.0 (R19). The integration notes, the
-  clock table and the switch simulation in doc/ and the hand-off views'
-  read-back (runs/r30_handoff_readback.txt) are those of R30.
-- The sign-off's rtl check proves 11,945 of 11,965 compare points; 20
-  (`u_search.row_sum` bits) rest on 20,000 random cycles (R20).
+  modes. The control run `scan_clocks` exercises it in the RTL only.
+- The model's CORE_RESET path is not exercised by a scenario case. The
+  scenario runs other than `unmask_osc,unmask_nav` and `silent` were not
+  run in the event simulator.
+- The sign-off's rtl check proves all but 20 compare points
+  (`u_search.row_sum` bits), which rest on 20,000 random cycles (R32).
 
 ## Building and testing
 
@@ -176,7 +163,7 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R30; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R32; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
