@@ -36,7 +36,7 @@ set scan_max_length 800
 set sync_first_stage {*sync*.stage\[0\]*}
 
 # placement
-set place_density 0.62
+set place_density 0.56
 set routing_layers Metal2-Metal5
 set scan_first_chain 0
 
