@@ -405,8 +405,9 @@ without fill. The records below the table give the cause and the fix.
    * - R32
      - e2c1eed
      - both
-     - clean ``make signoff`` of release 1.1: SIGNOFF PASS at both levels,
-       all seven own checks pass; ``--release`` runs on the same build
+     - clean ``make signoff``: SIGNOFF PASS at both levels, all seven own
+       checks pass, ``--release`` passes at both levels; the incremental
+       global routes after the repairs end over
      - +0.059 (sign-off), +0.036 (flat)
      - 0
      - +0.103 (sign-off), +0.059 (flat)
@@ -414,3 +415,28 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,705 / 21,917
      - `R32 <r31_signoff.rst>`_
+   * - R33
+     - c888f1d
+     - both
+     - ``make signoff`` with the partition's placement density at 0.56,
+       without ``--record``: every check passes but record (and the top's
+       levels after it); final DEFs the same as R34's
+     - as R34
+     - 0
+     - as R34
+     - 0
+     - 0
+     - 14,760 / 22,261
+     - `R33 <r31_signoff.rst>`_
+   * - R34
+     - 74807e4
+     - both
+     - clean ``make signoff`` of release 1.1: SIGNOFF PASS at both levels,
+       all seven own checks pass, ``--release`` on the same build
+     - +0.400 (sign-off), +0.362 (flat)
+     - 0
+     - +0.109 (sign-off), +0.076 (flat)
+     - 0
+     - 0
+     - 14,760 / 22,261
+     - `R34 <r31_signoff.rst>`_

@@ -1,12 +1,14 @@
-R31 and R32: the clk_nav stop on a latch's clear, masks in dumps
-================================================================
+R31 to R34: the clk_nav stop on a latch's clear, masks in dumps, release 1.1
+============================================================================
 
 R30 (commit e19859b) left the top at SIGNOFF OPEN on one row, the bound on
 the clk_nav kill gate's input, and the scenario case ``silent_masked``
 outside the bench's runs with 13 mismatches. Both are RTL changes after
 freeze, made as the implementation plan's two amendment sections say. This
 record gives the changes, the probes on working builds (P22 and later), the
-rehearsal R31 and the release run R32. All runs are on the same machine as
+rehearsal R31, the first clean pass R32, and R33 and R34 with the
+partition's placement density lowered for the global routes; R34 is
+release 1.1. All runs are on the same machine as
 R25 to R30, with the flow's thread count pinned at 8.
 
 The clk_nav stop path
@@ -311,4 +313,95 @@ ctr_top    ``SIGNOFF PASS ctr_top: 31 passed; not applicable: frozen,
 ``make handoff`` on R32's build read every view back (68 s), the worst
 slacks of the netlists, SPEF and SDCs within 7.5 ps of the sign-off's
 (runs/r32_handoff_readback.txt).
+
+R33 and R34: the partition at density 0.56
+------------------------------------------
+
+R33 is one ``make signoff`` of commit c888f1d (e2c1eed with the partition's
+placement density at 0.56) in a fresh clone, started 17:15 UTC, without
+``--record``. Every check passed but ``record`` at both levels (the
+committed figures were R30's, and the partition's setup slack and wire
+length moved past them) and the top's ``levels``, which follows the
+partition's verdict. R34 is the same layout, commit 74807e4 (release 1.1's
+records merged with c888f1d), run with ``SIGNOFF_ARGS=--record`` in a
+fresh clone from 17:42 to 18:35 UTC (exit 0, 53 min). Its final DEFs are
+byte for byte R33's.
+
+=========  ==================================================================
+level      verdict
+=========  ==================================================================
+ctr_quad   ``SIGNOFF PASS ctr_quad: 29 passed; not applicable: frozen,
+           rebuilt, levels, faults, record``: setup +0.419 ns, hold
+           +0.067 ns, 12.43 mW, IR drop 0.076%, mutants 27 of 30 and 19
+           of 20, lines and branches 100%
+ctr_top    ``SIGNOFF PASS ctr_top: 30 passed; not applicable: frozen,
+           rebuilt, faults, record``: setup +0.400 ns, hold +0.109 ns,
+           65.38 mW, IR drop 0.079%, drc with the density rules passed
+           (Activ and its fill 36.87% of the die, counted on the GDS),
+           mutants 28 of 30 and 16 of 20
+=========  ==================================================================
+
+All seven own checks pass (switch-sim: high 4.272, low 4.062 ns slow;
+high 4.210, low 4.124 ns fast; 4.167 ns at zero delay; five switches in
+every run). No global route of either level reports an edge over the
+adjusted capacity, neither the first routes nor the incremental ones after
+the repairs, and both final congestion reports read 0 on every layer.
+
+Flat timing, worst path of each mode (R34):
+
+==========  ======  ============================================================================  =========
+mode        corner  worst setup path                                                              slack
+==========  ======  ============================================================================  =========
+func_osc    slow    ``u_quad1/u_tag_fifo.entry_time[0]`` to ``u_quad1/u_mapper.late_tag``          +0.362 ns
+func_nav    slow    ``pkt_in_valid`` to ``u_pkt_rx.core_reset_request``                           +0.940 ns
+scan_shift  slow    ``u_nav_leg.u_enable_latch/Q`` to ``u_nav_leg.u_gate/A``                      +16.950 ns
+==========  ======  ============================================================================  =========
+
+==========  ======  ============================================================================  =========
+mode        corner  worst hold path                                                               slack
+==========  ======  ============================================================================  =========
+func_osc    fast    ``pkt_in_data[25]`` to ``u_pkt_rx.write_data[25]``                            +0.076 ns
+func_nav    fast    ``pkt_in_data[25]`` to ``u_pkt_rx.write_data[25]``                            +0.076 ns
+scan_shift  fast    ``u_cmd.u_cfg_bus.g_response[1].u_response.q[10]`` to                         +0.084 ns
+                    ``u_cmd.u_cfg_bus.g_response[3].u_response.q[0]`` (scan input)
+==========  ======  ============================================================================  =========
+
+=====================================  ===========  ===========
+figure                                 R32          R34
+=====================================  ===========  ===========
+sign-off setup, partition / top        +0.172 ns    +0.419 ns
+                                       +0.059 ns    +0.400 ns
+sign-off hold, partition / top         +0.085 ns    +0.067 ns
+                                       +0.103 ns    +0.109 ns
+flat setup, func_osc / func_nav slow   +0.036 ns    +0.362 ns
+                                       +0.673 ns    +0.940 ns
+flat hold, fast                        +0.059 ns    +0.076 ns
+partition utilization, routed          52.5%        52.8%
+cells as placed, partition / top       14,705       14,760
+                                       21,917       22,261
+global route after the repairs,        2 / 1        0 / 0
+tracks over, partition / top
+hand-off read-back, largest            7.5 ps       3.7 ps
+difference
+=====================================  ===========  ===========
+
+R34's release bars
+------------------
+
+``signoff run --release`` at both levels on R34's build, one after the
+other, each with its own output folder:
+
+=========  ==================================================================
+level      verdict
+=========  ==================================================================
+ctr_quad   ``SIGNOFF PASS ctr_quad: 30 passed; not applicable: frozen,
+           rebuilt, levels, faults`` (255 s)
+ctr_top    not finished: the run (about 37 min) was cut off with the
+           machine that held R34's build
+=========  ==================================================================
+
+``make handoff`` on R34's build read every view back (51 s), the worst
+slacks of the netlists, SPEF and SDCs within 3.7 ps of the sign-off's
+(runs/r34_handoff_readback.txt). doc/'s clock table and clock-switch
+simulation come from R34.
 
