@@ -4,8 +4,8 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R32 (commit e2c1eed).
-Release 1.1 is the block of run R32. Release 1.0 is the block of run R19,
+implementation plan. The figures below come from run R34 (commit 74807e4).
+Release 1.1 is the block of run R34. Release 1.0 is the block of run R19,
 whose figures are in its release note.
 
 Outline
@@ -69,8 +69,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.084% (R32)
-top                        1.5%    0.098% (R32)
+partition                  1.0%    0.076% (R34)
+top                        1.5%    0.079% (R34)
 =========================  ======  ===========================
 
 Clocks
@@ -106,18 +106,18 @@ are:
 =====================  ========================================  ==============  ===========
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
-core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.17 ns
-                                                                 0.7 ns          skew 0.34
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.12 ns
+                                                                 0.7 ns          skew 0.29
 core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.10 ns
-                                                                 0.7 ns          skew 0.34
-clk_osc                its registers (mean), the packet side     none            3.06 ns
+                                                                 0.7 ns          skew 0.29
+clk_osc                its registers (mean), the packet side     none            2.93 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.05 ns
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.04 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            3.67 ns
+scan_clk, scan_shift   every register (mean)                     none            4.05 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R32 (the clock
+The insertions and skews are those of the clock table of R34 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -243,7 +243,7 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R32's scan chain
+A chain holds at most 800 flops. The lengths are those of R34's scan chain
 reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
@@ -285,8 +285,8 @@ level      metal fill on        density rules
 =========  ===================  ==========================================
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
-top        Metal1 to TopMetal2  every rule met, Activ 36.86% against at
-                                least 35% (R32, commit e2c1eed)
+top        Metal1 to TopMetal2  every rule met, Activ 36.87% against at
+                                least 35% (R34, commit 74807e4)
 =========  ===================  ==========================================
 
 Checks left to the chip

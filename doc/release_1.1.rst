@@ -6,29 +6,31 @@ The block is the photon-counting code-tracking receiver on IHP SG13G2 at
 120 MHz, four hardened ``ctr_quad`` partitions and a top on one layout in
 three modes (func_osc, func_nav, scan_shift). Release 1.1 is the commit
 tagged ``v1.1``. Its layout inputs (RTL, constraints, flow scripts and
-settings) are those of commit e2c1eed, from which run R32 built and signed
+settings) are those of commit 74807e4, from which run R34 built and signed
 off the block. The commits between them add documents, records, the
-pictures and runs/signoff.csv of R32, and nothing that the layout or the
+pictures and runs/signoff.csv of R34, and nothing that the layout or the
 sign-off's function checks read.
 
 Sign-off
 --------
 
-One ``make signoff`` from a clean checkout of e2c1eed (run R32, 58 min),
+One ``make signoff`` from a clean checkout of 74807e4 (run R34, 53 min),
 with ``SIGNOFF_ARGS=--record``:
 
 =========  =================================================================
 level      verdict
 =========  =================================================================
-ctr_quad   SIGNOFF PASS, 29 checks (setup +0.172 ns, hold +0.085 ns)
-ctr_top    SIGNOFF PASS, 30 checks (setup +0.059 ns, hold +0.103 ns)
+ctr_quad   SIGNOFF PASS, 29 checks (setup +0.419 ns, hold +0.067 ns)
+ctr_top    SIGNOFF PASS, 30 checks (setup +0.400 ns, hold +0.109 ns)
 =========  =================================================================
 
 Nothing is on the pending list. The project's own checks (flat timing,
 clock table, utilization, floorplan, scan shift, four-state reset and
 clock-switch simulations) all pass in the same run. Flat timing across the
-hierarchy reads setup +0.036 ns (func_osc) and +0.673 ns (func_nav) at the
-slow corner, and hold +0.059 ns at the fast corner.
+hierarchy reads setup +0.362 ns (func_osc) and +0.940 ns (func_nav) at the
+slow corner, and hold +0.076 ns at the fast corner. Global routing ends
+with no overflow at both levels, in the first route and after every
+repair.
 
 The release bars of the sign-off command (``signoff run --release``) were
 run on the same build, each level with its own output folder:
@@ -36,17 +38,17 @@ run on the same build, each level with its own output folder:
 =========  =================================================================
 level      verdict
 =========  =================================================================
-ctr_quad   SIGNOFF PASS, 30 checks (373 s)
-ctr_top    SIGNOFF PASS, 31 checks (2,248 s); mutants by the design's own
-           bench 26 of 30 and 15 of 20 in control logic (bars 26 and 14)
+ctr_quad   SIGNOFF PASS, 30 checks (255 s)
+ctr_top    not finished: the run was cut off with the machine that held
+           the build
 =========  =================================================================
 
 Views
 -----
 
-``make handoff`` builds the views from the R32 database into
-``build/handoff/`` and reads each back. All steps passed in 68 s; the
-read-back's output is kept with the run records of R32.
+``make handoff`` builds the views from the R34 database into
+``build/handoff/`` and reads each back. All steps passed in 51 s; the
+read-back's output is kept with the run records of R34.
 
 ========================================  ===============================================
 view                                      read-back
@@ -56,7 +58,7 @@ ctr_top.gds, ctr_top.lef                  outline 2,879.04 x 1,935.36 um and eve
                                           open on Metal1 to Metal5
 ctr_top.v, ctr_quad.v and ``*_fill.v``    both levels link, with and without fill
 ctr_top.spef, ctr_quad.spef, the three    worst setup and hold of each mode at the slow
-standalone SDCs                           and fast corners within 7.5 ps of the
+standalone SDCs                           and fast corners within 3.7 ps of the
                                           sign-off's (limit 10 ps)
 ctr_top_slow/typ/fast.lib                 timed in a wrapper at each corner
 ctr_top_slow/typ/fast.sdf                 read back onto the netlists at three corners,
@@ -65,7 +67,7 @@ ctr_top_clocks.csv, ctr_top_ports.csv     27 clock rows and 177 port rows
 ========================================  ===============================================
 
 The clock table and the clock-switch simulation in this folder are those
-of R32.
+of R34.
 
 Changes since 1.0
 -----------------
@@ -84,6 +86,11 @@ Changes since 1.0
 - The scenario case ``silent_masked`` and three new cases pass in the
   bench; the control bench covers a clk_nav stop with restarts swept around
   the fallback and the test-mode clocking.
+- The partition is placed at a density of 0.56 (from 0.62). Run R32,
+  the first clean run of the changes above (commit e2c1eed), signed off at
+  both levels and passed the release bars, but its incremental global
+  routes after the repairs ended 2 tracks (partition) and 1 track (top)
+  over the adjusted capacity; R34 ends with none.
 - Layout work since 1.0: decap filler and Activ fill for the global Activ
   density, test-port budgets, the partitions' scan clock pins brought
   together, an antenna repair at macro pins, a top floorplan and placement
@@ -94,9 +101,6 @@ Changes since 1.0
 Known limitations
 -----------------
 
-- The incremental global routes after the repairs end 2 tracks (partition)
-  and 1 track (top) over the adjusted capacity, on edges with free tracks.
-  Detailed routing is clean.
 - A clk_nav restart inside the enable latch's setup and hold window around
   the handshake reset can leave a runt pulse on core_clk (interface
   specification, section Clocks and clock switching).
@@ -115,4 +119,4 @@ Known limitations
   sign-off with the flow platform's copy (revision 0.1.3).
 - Scan capture is not a timed mode. The timing views hold no scan_shift
   arcs.
-- The block is 80,737 cells as placed against about 77,000.
+- The block is 81,301 cells as placed against about 77,000.

@@ -11,7 +11,7 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of run R32, 2,879.04 x 1,935.36 um: the four
+The routed top of run R34, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
@@ -19,77 +19,71 @@ corner.
 ## Status
 
 Release 1.1 (the commit tagged `v1.1`, release note in doc/) is the
-routed block of run R32, one `make signoff` from a clean checkout of commit
-e2c1eed (58 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
+routed block of run R34, one `make signoff` from a clean checkout of commit
+74807e4 (53 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
 the partition and 30 for the top, with nothing on `signoff/pending`, and
-all seven of the project's own checks passing. Release 1.0 is commit
-594bc3c (tag `v1.0`), the block of run R19.
+all seven of the project's own checks passing. The release bars (`signoff run --release`) pass for the partition on R34's
+build (30 checks); the top's release run on that build was cut off with
+the machine that held it. Release 1.0 is
+commit 594bc3c (tag `v1.0`), the block of run R19.
 
 Since 1.0 the nav leg of the core clock mux is an enable latch with an
 asynchronous clear and an AND with clk_nav, so the clk_osc to clk_nav
 crossing ends on register pins that the sign-off can bound, and masks act
 at epoch broadcasts, with every quadrant frozen before a dump reads it
 (interface specification, sections Clocks and clock switching, Dump and
-coarse search). The records are runs/r31_signoff.rst for 1.1 and
+coarse search). R32, the first clean run of those changes (commit
+e2c1eed), also signed off at both levels and passed the release bars, but
+its incremental global routes after the repairs ended 2 tracks
+(partition) and 1 track (top) over the adjusted capacity. The partition's
+placement density of 0.56 (from 0.62) cleared both, and R34 is that
+layout. The records are runs/r31_signoff.rst for 1.1 (R31 to R34) and
 runs/r22_signoff.rst, runs/r25_signoff.rst and runs/r29_signoff.rst for
 the layout work between the releases.
 
-The release bars (`signoff run --release`) pass on R32's build at both
-levels: 30 checks for the partition and 31 for the top, the control
-mutants 15 of 20 and all mutants 26 of 30 by the design's own bench. `make
-handoff` on the same build reads every view back.
-
 Both levels are routed to GDS from the committed files without
 `-allow_congestion`, and meet timing in every mode at the slow and fast
-corners, also in flat timing across the hierarchy. The first global route
-of each level ends with no overflow, but the incremental routes after the
-repairs do not (open items).
+corners, also in flat timing across the hierarchy. Global routing ends
+with no overflow at both levels, in the first route and after every
+repair (R34).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.172 ns, hold +0.085 ns, 12.4 mW | R32 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.059 ns, hold +0.103 ns, 65.7 mW | R32 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.036 ns, +0.673 ns | R32 `make flat-timing` (sign-off parasitics) |
-| hold, every mode, flat, slow and fast corners | 0 | +0.059 ns (fast, func_osc and func_nav) | R32 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.17 ns (func_osc), 3.10 ns (func_nav) | R32 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.34 ns slow | R32 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.047 ns (fast), 0.038 ns (slow) | R32 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.060 ns slow, 0.044 ns fast | R32 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R32 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R32 `make check-floorplan` |
-| partition utilization | 52% | 52.5% routed | R32 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R32 layout |
-| global Activ density (AFil.g) | at least 35% | 36.86% (Activ and its fill over the die in the GDS); the deck's AFil.g passes | R32 sign-off drc |
-| global-route overflow, both levels | 0 | first routes 0; after the repairs 2 tracks on 2 edges (partition), 1 track on 1 edge (top), with free tracks | R32 flow logs |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.084% / 0.098% | R32 sign-off |
-| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R32 sign-off bench (workload run) |
-| cells as placed, fill and decap excluded | about 77,000 | 80,737 (4 x 14,705 + 21,917) | R32 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 717 (21 chains) | R32 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.275 / low 4.059 ns slow, 4.211 / 4.123 ns fast with routed delays, five switches in every run | R32 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 7.5 ps | R32 `make handoff` |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.419 ns, hold +0.067 ns, 12.4 mW | R34 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.400 ns, hold +0.109 ns, 65.4 mW | R34 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.362 ns, +0.940 ns | R34 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.076 ns (fast, func_osc and func_nav) | R34 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.12 ns (func_osc), 3.10 ns (func_nav) | R34 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.29 ns slow | R34 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.042 ns slow, 0.034 ns fast | R34 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.047 ns slow, 0.031 ns fast | R34 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R34 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R34 `make check-floorplan` |
+| partition utilization | 52% | 52.8% routed | R34 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R34 layout |
+| global Activ density (AFil.g) | at least 35% | 36.87% (Activ and its fill over the die in the GDS); the deck's AFil.g passes | R34 sign-off drc |
+| global-route overflow, both levels | 0 | 0, first route and after the repairs | R34 flow logs |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.076% / 0.079% | R34 sign-off |
+| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R34 sign-off bench (workload run) |
+| cells as placed, fill and decap excluded | about 77,000 | 81,301 (4 x 14,760 + 22,261) | R34 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 717 (21 chains) | R34 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.272 / low 4.062 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R34 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.7 ps | R34 `make handoff` |
 
-Setup margins are thinner than in R30 (partition +0.219, top +0.260 ns,
-flat +0.147 ns). The worst flat path is a port path, `scan_in[16]` down
-the centre channel into the scan input of the nav clear synchronizer's
-second stage, in func_osc at the slow corner (+0.036 ns); the worst
-sign-off path of the top is in func_osc at the slow corner (+0.059 ns).
+The worst flat setup path in func_osc is inside a partition, from the tag
+FIFO's entry time to the phase mapper's late flag (+0.362 ns), and in
+func_nav a port path, `pkt_in_valid` into the packet receiver (+0.940 ns).
+R32's margins were thinner (sign-off setup +0.172 ns partition, +0.059 ns
+top; flat +0.036 ns at the scan input into the nav clear synchronizer).
 
-The slow-corner low pulse of 4.059 ns is the clk_osc path's own duty-cycle
-distortion at the mux output (its rise and fall delays differ by 0.108 ns
+The slow-corner low pulse of 4.062 ns is the clk_osc path's own duty-cycle
+distortion at the mux output (its rise and fall delays differ by 0.105 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
-lines, and `doc/` holds the clock table and the switch simulation of R32.
+lines, and `doc/` holds the clock table and the switch simulation of R34.
 
 ## Open items
 
-- Global routing: the first route of each level ends with no overflow, but
-  the incremental routes after the repairs end 2 tracks over the adjusted
-  capacity on 2 vertical edges in the partition (the phase mapper's
-  datapath at x 533 to 554 um, y 310 to 317 um, after the global-route
-  stage's setup and hold repair) and 1 track on 1 edge at the top (after
-  the routed stage's hold repair), each edge with free tracks. Detailed
-  routing ends with no violation at both levels. A full global route after
-  the partition's repairs still left 1 track (runs/r31_signoff.rst).
 - The control bench's `nav_loss` run fails one check in the event
   simulator with the cells' timing: a clk_nav that restarts in the same
   instant as the handshake reset gives a core_clk pulse of 0 ns. Such a
@@ -107,8 +101,8 @@ lines, and `doc/` holds the clock table and the switch simulation of R32.
   the sign-off with the flow platform's copy (revision 0.1.3). With the
   kit's, func_osc setup at the slow corner read 112 ps less on R16; the
   hand-off read-back compares with the platform's, as the sign-off does.
-- The block is 80,737 cells as placed (fill and decap excluded, antenna
-  diodes and macros included) against about 77,000: the top is 21,917
+- The block is 81,301 cells as placed (fill and decap excluded, antenna
+  diodes and macros included) against about 77,000: the top is 22,261
   against a planned 13,000 (implementation plan, section Sizes).
 - Mutants that survive the sign-off's draw and that no short test at the
   ports reaches: at the top 4, 8, 94, 102, 104 and 108, in the partition 2,
@@ -134,8 +128,9 @@ lines, and `doc/` holds the clock table and the switch simulation of R32.
 - The model's CORE_RESET path is not exercised by a scenario case. The
   scenario runs other than `unmask_osc,unmask_nav` and `silent` were not
   run in the event simulator.
-- The sign-off's rtl check proves all but 20 compare points
-  (`u_search.row_sum` bits), which rest on 20,000 random cycles (R32).
+- The sign-off's rtl check proves all but 20 of the top's compare points
+  (`u_search.row_sum` bits) and 73 of the partition's (`u_mapper.s2_product`
+  bits, also in R30), which rest on 20,000 random cycles (R34).
 
 ## Building and testing
 
@@ -163,7 +158,7 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R32; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R34; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
