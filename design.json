@@ -78,7 +78,7 @@
       "+test=saturate",
       "+test=dump_chain",
       "+test=silent_masked",
-      "+test=masked_dumps",
+      "+test=masked_dumps,masked_dumps_nav",
       "+test=unmask_osc,unmask_nav",
       "+test=hits +verilator+rand+reset+2 +verilator+seed+5"
     ],

@@ -229,9 +229,10 @@ control bench was run in the event simulation with the cells' timing.
        A quadrant that has popped no tag since its FIFO was last cleared,
        with its FIFO empty, counts as frozen, since nothing of it is in
        flight.
-     - Scenario bench runs ``silent_masked`` and ``masked_dumps`` (a
-       quadrant masked across two dumps with traffic and unmasked in
-       mid-window); the partition bench's ``markers`` run (frozen falls
+     - Scenario bench runs ``silent_masked``, ``masked_dumps`` and
+       ``masked_dumps_nav`` (a quadrant masked across two dumps with
+       traffic and unmasked in mid-window, in func_osc and in func_nav,
+       with one model result); the partition bench's ``markers`` run (frozen falls
        with the first tag after a FIFO clear and does not rise again while
        binning).
    * - R23

@@ -830,19 +830,19 @@ def silent_masked(code_words):
     return case
 
 
-def masked_dumps(code_words):
+def masked_dumps_stream(name, nav, code_words):
     """Quadrant 2 runs masked through two dumps, is unmasked inside the third's window and
-    is summed by the fourth."""
+    is summed by the fourth. Both clocks must give the same telemetry and results."""
     origin = 0x3A000000
     true_phase = 0x27180000
     true_rate = 0x520000
     stim = Stimulus(origin, true_phase, true_rate, [0x2718, 0x2818, 0x2845, 0x9045], CODE)
     for q in range(4):
         stim.segments.append(Segment(q, 0, 25000, 256, BIASED))
-    case = Case("masked_dumps", stim, 1500, code_words)
+    case = Case(name, stim, 1500, code_words)
     cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
            "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16}
-    setup(case, cfg)
+    setup(case, cfg, nav)
     case.load_fold(FOLD, 1020, 2)
     case.ctrl(True, True, 0xB)
     case.wait_resp()
@@ -874,6 +874,14 @@ def masked_dumps(code_words):
     case.stop_after(True, 0xF)
     case.final_reads(full_lags=(2,))
     return case
+
+
+def masked_dumps(code_words):
+    return masked_dumps_stream("masked_dumps", False, code_words)
+
+
+def masked_dumps_nav(code_words):
+    return masked_dumps_stream("masked_dumps_nav", True, code_words)
 
 
 def unmask_stream(name, nav, code_words):
@@ -926,9 +934,9 @@ def busiest_rows(case, count):
 
 
 BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_chain,
-            silent_masked, masked_dumps, unmask_osc, unmask_nav]
+            silent_masked, masked_dumps, masked_dumps_nav, unmask_osc, unmask_nav]
 # cases that differ only in the core clock, so the model must give them one result
-SAME_RESULT = [("unmask_osc", "unmask_nav")]
+SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav")]
 
 
 def main():

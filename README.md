@@ -126,8 +126,9 @@ lines, and `doc/` holds the clock table and the switch simulation of R34.
 - Scan capture (test_mode high, scan_en low) is not one of the three timed
   modes. The control run `scan_clocks` exercises it in the RTL only.
 - The model's CORE_RESET path is not exercised by a scenario case. The
-  scenario runs other than `unmask_osc,unmask_nav` and `silent` were not
-  run in the event simulator.
+  scenario runs other than `unmask_osc,unmask_nav`,
+  `masked_dumps,masked_dumps_nav` and `silent` were not run in the event
+  simulator.
 - The sign-off's rtl check proves all but 20 of the top's compare points
   (`u_search.row_sum` bits) and 73 of the partition's (`u_mapper.s2_product`
   bits, also in R30), which rest on 20,000 random cycles (R34).
