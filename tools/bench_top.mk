@@ -2,7 +2,7 @@
 
 BENCH_TOP_DIR   ?= build/bench_top
 BENCH_TOP_RUNS  ?= workload dump_osc dump_nav hits silent switch saturate dump_chain silent_masked \
-                   masked_dumps unmask_osc,unmask_nav
+                   masked_dumps,masked_dumps_nav unmask_osc,unmask_nav
 BENCH_THREADS   ?= 4
 PYTHON          ?= python3
 
