@@ -431,8 +431,9 @@ without fill. The records below the table give the cause and the fix.
    * - R34
      - 74807e4
      - both
-     - clean ``make signoff`` of release 1.1: SIGNOFF PASS at both levels,
-       all seven own checks pass, ``--release`` on the same build
+     - clean ``make signoff``: SIGNOFF PASS at both levels, all seven own
+       checks pass, ``--release`` passes for the partition; the top's
+       release run was cut off with the machine that held the build
      - +0.400 (sign-off), +0.362 (flat)
      - 0
      - +0.109 (sign-off), +0.076 (flat)
@@ -440,3 +441,29 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,760 / 22,261
      - `R34 <r31_signoff.rst>`_
+   * - R35
+     - 4344d3d
+     - both
+     - clean ``make signoff`` on a new machine, stopped during the top's
+       sign-off when the bench gained ``masked_dumps_nav``; the partition
+       passed (29 checks); final DEFs the same as R36's
+     - not reached
+     - 0
+     - not reached
+     - 0
+     - 0
+     - 14,760 / 22,261
+     - `R35 <r31_signoff.rst>`_
+   * - R36
+     - d0af495
+     - both
+     - clean ``make signoff`` of release 1.1: SIGNOFF PASS at both levels,
+       all seven own checks pass, ``--release`` passes at both levels on
+       the same build; every figure as R34's
+     - +0.400 (sign-off), +0.362 (flat)
+     - 0
+     - +0.109 (sign-off), +0.076 (flat)
+     - 0
+     - 0
+     - 14,760 / 22,261
+     - `R36 <r31_signoff.rst>`_

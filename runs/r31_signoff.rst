@@ -1,4 +1,4 @@
-R31 to R34: the clk_nav stop on a latch's clear, masks in dumps, release 1.1
+R31 to R36: the clk_nav stop on a latch's clear, masks in dumps, release 1.1
 ============================================================================
 
 R30 (commit e19859b) left the top at SIGNOFF OPEN on one row, the bound on
@@ -6,10 +6,11 @@ the clk_nav kill gate's input, and the scenario case ``silent_masked``
 outside the bench's runs with 13 mismatches. Both are RTL changes after
 freeze, made as the implementation plan's two amendment sections say. This
 record gives the changes, the probes on working builds (P22 and later), the
-rehearsal R31, the first clean pass R32, and R33 and R34 with the
-partition's placement density lowered for the global routes; R34 is
-release 1.1. All runs are on the same machine as
-R25 to R30, with the flow's thread count pinned at 8.
+rehearsal R31, the first clean pass R32, R33 and R34 with the
+partition's placement density lowered for the global routes, and R35 and
+R36 on a new machine; R36 is release 1.1. R31 to R34 ran on the same
+machine as R25 to R30, and every run has the flow's thread count pinned
+at 8.
 
 The clk_nav stop path
 ---------------------
@@ -176,7 +177,7 @@ repair (commit 6864ed1). On a working build flat timing then passed every
 scene, worst hold +0.067 ns.
 
 R31: a rehearsal of the whole run
---------------------------------
+---------------------------------
 
 R31 is one ``make signoff`` in a fresh clone of commit 6864ed1, beside the
 project's other folders, with an empty build folder under /var/cache
@@ -223,22 +224,22 @@ plus dropped).
 
 Flat timing, worst path of each mode (R32, sign-off parasitics):
 
-==========  ======  ===========================================================================  =========
-mode        corner  worst setup path                                                             slack
-==========  ======  ===========================================================================  =========
-func_osc    slow    ``scan_in[16]`` to ``u_clkrst.u_clock_mux.u_nav_clear_sync.u_sync.stage[1]``  +0.036 ns
+==========  ======  ================================================================================  =========
+mode        corner  worst setup path                                                                  slack
+==========  ======  ================================================================================  =========
+func_osc    slow    ``scan_in[16]`` to ``u_clkrst.u_clock_mux.u_nav_clear_sync.u_sync.stage[1]``      +0.036 ns
                     (scan input pin)
-func_nav    slow    ``pkt_in_valid`` to ``u_pkt_rx.core_reset_request``                          +0.673 ns
-scan_shift  slow    ``u_nav_leg.u_enable_latch/Q`` to ``u_nav_leg.u_gate/A``                     +16.916 ns
-==========  ======  ===========================================================================  =========
+func_nav    slow    ``pkt_in_valid`` to ``u_pkt_rx.core_reset_request``                               +0.673 ns
+scan_shift  slow    ``u_nav_leg.u_enable_latch/Q`` to ``u_nav_leg.u_gate/A``                          +16.916 ns
+==========  ======  ================================================================================  =========
 
-==========  ======  ===========================================================================  =========
-mode        corner  worst hold path                                                              slack
-==========  ======  ===========================================================================  =========
-func_osc    fast    ``pkt_in_data[19]`` to ``u_pkt_rx.write_data[19]``                          +0.059 ns
-func_nav    fast    ``pkt_in_data[19]`` to ``u_pkt_rx.write_data[19]``                          +0.059 ns
-scan_shift  fast    ``u_quad1/u_mapper.s2_phase[17]`` to ``u_quad1/u_mapper.s3_phase[17]``       +0.078 ns
-==========  ======  ===========================================================================  =========
+==========  ======  ================================================================================  =========
+mode        corner  worst hold path                                                                   slack
+==========  ======  ================================================================================  =========
+func_osc    fast    ``pkt_in_data[19]`` to ``u_pkt_rx.write_data[19]``                                +0.059 ns
+func_nav    fast    ``pkt_in_data[19]`` to ``u_pkt_rx.write_data[19]``                                +0.059 ns
+scan_shift  fast    ``u_quad1/u_mapper.s2_phase[17]`` to ``u_quad1/u_mapper.s3_phase[17]``            +0.078 ns
+==========  ======  ================================================================================  =========
 
 =====================================  ===========  ===========
 figure                                 R30          R32
@@ -405,3 +406,65 @@ slacks of the netlists, SPEF and SDCs within 3.7 ps of the sign-off's
 (runs/r34_handoff_readback.txt). doc/'s clock table and clock-switch
 simulation come from R34.
 
+R35 and R36: release 1.1 on a new machine
+-----------------------------------------
+
+The machine that held R34's build was shut down during the top's release
+run, and its build folder was lost with it. The runs went on from the
+committed files on a new machine of the same kind (15 cores, 47 GB).
+
+R35 is one ``make signoff`` of commit 4344d3d (R34's records on 74807e4)
+in a fresh clone, started 19:07 UTC. The partition passed (29 checks). It
+was stopped during the top's sign-off, at 19:48, because the scenario
+bench gained the func_nav run of ``masked_dumps``: the case
+``masked_dumps_nav`` plays the same script with the core clock on clk_nav,
+and the generator requires one model result for the pair. It joins
+``masked_dumps`` in one bench run (5.2 s for both in the two-state
+simulation), passes in the event simulation too, and with one telemetry
+word altered the run fails naming ``masked_dumps_nav``.
+
+R36 is one ``make signoff`` of commit d0af495 with
+``SIGNOFF_ARGS=--record`` in a fresh clone, 19:53 to 21:37 UTC (exit 0,
+104 min; the new machine's DRC and LVS ran slower than the old one's).
+
+=========  ==================================================================
+level      verdict
+=========  ==================================================================
+ctr_quad   ``SIGNOFF PASS ctr_quad: 29 passed; not applicable: frozen,
+           rebuilt, levels, faults, record``
+ctr_top    ``SIGNOFF PASS ctr_top: 30 passed; not applicable: frozen,
+           rebuilt, faults, record``
+=========  ==================================================================
+
+R36 repeats R34. The recorded runs/signoff.csv is R34's byte for byte,
+both pictures are the same files, each sign-off item passes with R34's
+item count, and the own checks give R34's figures (flat timing's worst
+paths, the clock table, utilization, scan chains and the switch
+simulation). R35's and R36's final DEFs are byte for byte the same, so
+the layout repeats across the two machines and within one. The partition's
+mutants (27 of 30 and 19 of 20) and the top's (28 of 30 and 16 of 20) are
+those of R34, and the top's bench passes 18 of 18 items with the new run.
+Global routing ends with no overflow at both levels: no route reports an
+edge over the adjusted capacity, and both final congestion reports read 0.
+
+``signoff run --release`` on R36's build, one level after the other, each
+with its own output folder:
+
+=========  ==================================================================
+level      verdict
+=========  ==================================================================
+ctr_quad   ``SIGNOFF PASS ctr_quad: 30 passed; not applicable: frozen,
+           rebuilt, levels, faults`` (673 s); mutants 27 of 30 caught
+           (90%, at least 85) and control mutants 19 of 20 (95%, at least
+           70), survivors 2, 14, 28 and 92
+ctr_top    ``SIGNOFF PASS ctr_top: 31 passed; not applicable: frozen,
+           rebuilt, faults`` (3,749 s); mutants 26 of 30 caught (87%, at
+           least 85) and control mutants 15 of 20 (75%, at least 70),
+           survivors 4, 8, 17, 23, 94, 97, 102, 104 and 108
+=========  ==================================================================
+
+``make handoff`` on R36's build read every view back (98 s). Its output
+(runs/r36_handoff_readback.txt) is R34's line for line but for the time
+taken, the worst slacks of the netlists, SPEF and SDCs within 3.7 ps of the
+sign-off's. doc/'s clock table and clock-switch simulation come from R36,
+and differ from R34's only in the run and commit they name.
