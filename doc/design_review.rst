@@ -7,7 +7,7 @@ show is listed here with its fix and the test or run that covers it. A
 second reading added cases R14 to R18, and a reading of the reshaped
 outline and the fifth top scan chain added R19 and R20. The amendments for
 the clk_nav stop path and for masks in dumps added R21 to R25. Every test
-and run named in the last column passes as of run R34 (runs/), on the RTL
+and run named in the last column passes as of run R36 (runs/), on the RTL
 and on the routed netlists where the column names a netlist simulation,
 except R26, which stays open. R26 was found after the amendments, when the
 control bench was run in the event simulation with the cells' timing.

@@ -4,8 +4,8 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R34 (commit 74807e4).
-Release 1.1 is the block of run R34. Release 1.0 is the block of run R19,
+implementation plan. The figures below come from run R36 (commit d0af495).
+Release 1.1 is the block of run R36, whose layout is that of R34. Release 1.0 is the block of run R19,
 whose figures are in its release note.
 
 Outline
@@ -69,8 +69,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.076% (R34)
-top                        1.5%    0.079% (R34)
+partition                  1.0%    0.076% (R36)
+top                        1.5%    0.079% (R36)
 =========================  ======  ===========================
 
 Clocks
@@ -117,7 +117,7 @@ tdc_clk                the partitions' capture and FIFO          skew 0.5 ns    
 scan_clk, scan_shift   every register (mean)                     none            4.05 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R34 (the clock
+The insertions and skews are those of the clock table of R36 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -243,7 +243,7 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R34's scan chain
+A chain holds at most 800 flops. The lengths are those of R36's scan chain
 reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
@@ -286,7 +286,8 @@ level      metal fill on        density rules
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
 top        Metal1 to TopMetal2  every rule met, Activ 36.87% against at
-                                least 35% (R34, commit 74807e4)
+                                least 35% (R34, commit 74807e4;
+                                R36, the same layout, passes again)
 =========  ===================  ==========================================
 
 Checks left to the chip

@@ -5,16 +5,15 @@ Release 1.1 hands ``ctr_top`` to chip integration with the top signed off.
 The block is the photon-counting code-tracking receiver on IHP SG13G2 at
 120 MHz, four hardened ``ctr_quad`` partitions and a top on one layout in
 three modes (func_osc, func_nav, scan_shift). Release 1.1 is the commit
-tagged ``v1.1``. Its layout inputs (RTL, constraints, flow scripts and
-settings) are those of commit 74807e4, from which run R34 built and signed
-off the block. The commits between them add documents, records, the
-pictures and runs/signoff.csv of R34, and nothing that the layout or the
-sign-off's function checks read.
+tagged ``v1.1``. Its layout inputs and benches are those of commit d0af495,
+from which run R36 built and signed off the block. The commits between them
+add documents, records, the sign-off excerpts and the hand-off read-back of
+R36, and nothing that the layout or the sign-off's function checks read.
 
 Sign-off
 --------
 
-One ``make signoff`` from a clean checkout of 74807e4 (run R34, 53 min),
+One ``make signoff`` from a clean checkout of d0af495 (run R36, 104 min),
 with ``SIGNOFF_ARGS=--record``:
 
 =========  =================================================================
@@ -32,23 +31,30 @@ slow corner, and hold +0.076 ns at the fast corner. Global routing ends
 with no overflow at both levels, in the first route and after every
 repair.
 
+R36 repeats the layout of run R34 (commit 74807e4, the same layout inputs):
+runs/signoff.csv, both pictures, the sign-off's item counts and every
+figure of the own checks are the same. Commit d0af495 adds the scenario
+case ``masked_dumps_nav``, the func_nav run of ``masked_dumps``.
+
 The release bars of the sign-off command (``signoff run --release``) were
-run on the same build, each level with its own output folder:
+run on R36's build, each level with its own output folder:
 
 =========  =================================================================
 level      verdict
 =========  =================================================================
-ctr_quad   SIGNOFF PASS, 30 checks (255 s)
-ctr_top    not finished: the run was cut off with the machine that held
-           the build
+ctr_quad   SIGNOFF PASS, 30 checks (673 s); mutants 27 of 30 caught (90%),
+           control mutants 19 of 20 (95%)
+ctr_top    SIGNOFF PASS, 31 checks (62 min); mutants 26 of 30 caught
+           (87%), control mutants 15 of 20 (75%)
 =========  =================================================================
 
 Views
 -----
 
-``make handoff`` builds the views from the R34 database into
-``build/handoff/`` and reads each back. All steps passed in 51 s; the
-read-back's output is kept with the run records of R34.
+``make handoff`` builds the views from the R36 database into
+``build/handoff/`` and reads each back. All steps passed in 98 s, and the read-back's output is
+kept with the run records of R36. It is the same as R34's, line for line,
+but for the time taken.
 
 ========================================  ===============================================
 view                                      read-back
@@ -67,7 +73,7 @@ ctr_top_clocks.csv, ctr_top_ports.csv     27 clock rows and 177 port rows
 ========================================  ===============================================
 
 The clock table and the clock-switch simulation in this folder are those
-of R34.
+of R36.
 
 Changes since 1.0
 -----------------
@@ -83,14 +89,15 @@ Changes since 1.0
   quadrant is frozen before the stream reads it, and a quadrant that has
   popped no tag since its FIFO was cleared, with its FIFO empty, counts as
   frozen. QSTATUS bit 3 reads 1 for such a quadrant.
-- The scenario case ``silent_masked`` and three new cases pass in the
-  bench; the control bench covers a clk_nav stop with restarts swept around
+- The scenario case ``silent_masked`` and four new cases pass in the
+  bench (``masked_dumps`` and an unmask during a stream, each in func_osc
+  and in func_nav); the control bench covers a clk_nav stop with restarts swept around
   the fallback and the test-mode clocking.
 - The partition is placed at a density of 0.56 (from 0.62). Run R32,
   the first clean run of the changes above (commit e2c1eed), signed off at
   both levels and passed the release bars, but its incremental global
   routes after the repairs ended 2 tracks (partition) and 1 track (top)
-  over the adjusted capacity; R34 ends with none.
+  over the adjusted capacity; R34 and R36 end with none.
 - Layout work since 1.0: decap filler and Activ fill for the global Activ
   density, test-port budgets, the partitions' scan clock pins brought
   together, an antenna repair at macro pins, a top floorplan and placement

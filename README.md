@@ -11,7 +11,7 @@ It is built on IHP SG13G2 at 120 MHz, with 18 SRAM macros, in three modes
 
 ![ctr_top routed](runs/img/ctr_top_routed.png)
 
-The routed top of run R34, 2,879.04 x 1,935.36 um: the four
+The routed top of run R36, 2,879.04 x 1,935.36 um: the four
 partitions along the north, the band with the top logic along the south and
 its two macros at the band's west end, the keep-out at the south-east
 corner.
@@ -19,13 +19,16 @@ corner.
 ## Status
 
 Release 1.1 (the commit tagged `v1.1`, release note in doc/) is the
-routed block of run R34, one `make signoff` from a clean checkout of commit
-74807e4 (53 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
+routed block of run R36, one `make signoff` from a clean checkout of commit
+d0af495 (104 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
 the partition and 30 for the top, with nothing on `signoff/pending`, and
-all seven of the project's own checks passing. The release bars (`signoff run --release`) pass for the partition on R34's
-build (30 checks); the top's release run on that build was cut off with
-the machine that held it. Release 1.0 is
-commit 594bc3c (tag `v1.0`), the block of run R19.
+all seven of the project's own checks passing. The release bars (`signoff
+run --release`) pass on the same build at both levels, with 30 checks for
+the partition and 31 for the top. R36 repeats the layout of R34 (commit
+74807e4) figure for figure: runs/signoff.csv, both pictures, the sign-off's
+item counts and the own checks' figures are the same. Between the two
+commits the scenario bench gained the func_nav run of `masked_dumps`.
+Release 1.0 is commit 594bc3c (tag `v1.0`), the block of run R19.
 
 Since 1.0 the nav leg of the core clock mux is an enable latch with an
 asynchronous clear and an AND with clk_nav, so the clk_osc to clk_nav
@@ -36,8 +39,8 @@ coarse search). R32, the first clean run of those changes (commit
 e2c1eed), also signed off at both levels and passed the release bars, but
 its incremental global routes after the repairs ended 2 tracks
 (partition) and 1 track (top) over the adjusted capacity. The partition's
-placement density of 0.56 (from 0.62) cleared both, and R34 is that
-layout. The records are runs/r31_signoff.rst for 1.1 (R31 to R34) and
+placement density of 0.56 (from 0.62) cleared both, and R34 and R36
+are that layout. The records are runs/r31_signoff.rst for 1.1 (R31 to R36) and
 runs/r22_signoff.rst, runs/r25_signoff.rst and runs/r29_signoff.rst for
 the layout work between the releases.
 
@@ -45,30 +48,30 @@ Both levels are routed to GDS from the committed files without
 `-allow_congestion`, and meet timing in every mode at the slow and fast
 corners, also in flat timing across the hierarchy. Global routing ends
 with no overflow at both levels, in the first route and after every
-repair (R34).
+repair (R36).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.419 ns, hold +0.067 ns, 12.4 mW | R34 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.400 ns, hold +0.109 ns, 65.4 mW | R34 |
-| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.362 ns, +0.940 ns | R34 `make flat-timing` (sign-off parasitics) |
-| hold, every mode, flat, slow and fast corners | 0 | +0.076 ns (fast, func_osc and func_nav) | R34 |
-| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.12 ns (func_osc), 3.10 ns (func_nav) | R34 clock table |
-| core_clk skew, top and partitions | 0.7 ns | 0.29 ns slow | R34 clock table |
-| tdc_clk skew at the FIFOs | 0.5 ns | 0.042 ns slow, 0.034 ns fast | R34 clock table |
-| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.047 ns slow, 0.031 ns fast | R34 clock table |
-| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R34 |
-| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R34 `make check-floorplan` |
-| partition utilization | 52% | 52.8% routed | R34 `make check-utilization` |
-| top channels | 25 um | 24.96 um | R34 layout |
-| global Activ density (AFil.g) | at least 35% | 36.87% (Activ and its fill over the die in the GDS); the deck's AFil.g passes | R34 sign-off drc |
-| global-route overflow, both levels | 0 | 0, first route and after the repairs | R34 flow logs |
-| static IR drop, partition / top | 1.0% / 1.5% | 0.076% / 0.079% | R34 sign-off |
-| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R34 sign-off bench (workload run) |
-| cells as placed, fill and decap excluded | about 77,000 | 81,301 (4 x 14,760 + 22,261) | R34 |
-| scan chains, at most 800 flops | 800 | partition 683 to 773, top 717 (21 chains) | R34 `make scan-sim` |
-| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.272 / low 4.062 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R34 `make switch-sim` |
-| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.7 ps | R34 `make handoff` |
+| partition sign-off, three modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS: setup +0.419 ns, hold +0.067 ns, 12.4 mW | R36 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.400 ns, hold +0.109 ns, 65.4 mW | R36 |
+| setup, flat across the hierarchy, slow corner | 8.333 ns (func_osc), 9.775 ns (func_nav) | +0.362 ns, +0.940 ns | R36 `make flat-timing` (sign-off parasitics) |
+| hold, every mode, flat, slow and fast corners | 0 | +0.076 ns (fast, func_osc and func_nav) | R36 |
+| core_clk insertion from the source pins, slow corner | 5.1 ns | 3.12 ns (func_osc), 3.10 ns (func_nav) | R36 clock table |
+| core_clk skew, top and partitions | 0.7 ns | 0.29 ns slow | R36 clock table |
+| tdc_clk skew at the FIFOs | 0.5 ns | 0.042 ns slow, 0.034 ns fast | R36 clock table |
+| scan_clk between a partition's two clock pins, scan_shift (plan) | 0.35 ns | 0.047 ns slow, 0.031 ns fast | R36 clock table |
+| die area, partition / top | 1,060,000 / 5,600,000 um2 | 1,036,567 / 5,571,979 um2 | R36 |
+| top outline | about 1.5 times as wide as tall | 2,879.04 x 1,935.36 um, 1.488 | R36 `make check-floorplan` |
+| partition utilization | 52% | 52.8% routed | R36 `make check-utilization` |
+| top channels | 25 um | 24.96 um | R36 layout |
+| global Activ density (AFil.g) | at least 35% | 36.87% (Activ and its fill over the die in the GDS); the deck's AFil.g passes | R34 sign-off drc; R36, the same layout, passes AFil.g again |
+| global-route overflow, both levels | 0 | 0, first route and after the repairs | R36 flow logs |
+| static IR drop, partition / top | 1.0% / 1.5% | 0.076% / 0.079% | R36 sign-off |
+| throughput, detections per 1,000 busy cycles | 1,000 | 1,000 | R36 sign-off bench (workload run) |
+| cells as placed, fill and decap excluded | about 77,000 | 81,301 (4 x 14,760 + 22,261) | R36 |
+| scan chains, at most 800 flops | 800 | partition 683 to 773, top 717 (21 chains) | R36 `make scan-sim` |
+| shortest core_clk pulse over five switches, at the mux output | half a clk_osc period, 4.167 ns | 4.167 ns at zero delay; high 4.272 / low 4.062 ns slow, 4.210 / 4.124 ns fast with routed delays, five switches in every run | R36 `make switch-sim` |
+| hand-off views read back, timing within 10 ps of the sign-off | 10 ps | every view read back, largest difference 3.7 ps | R36 `make handoff` |
 
 The worst flat setup path in func_osc is inside a partition, from the tag
 FIFO's entry time to the phase mapper's late flag (+0.362 ns), and in
@@ -80,7 +83,7 @@ The slow-corner low pulse of 4.062 ns is the clk_osc path's own duty-cycle
 distortion at the mux output (its rise and fall delays differ by 0.105 ns
 on every cycle, switching or not); the check allows that difference and no
 more. Every figure names its run; the records in `runs/` give the report
-lines, and `doc/` holds the clock table and the switch simulation of R34.
+lines, and `doc/` holds the clock table and the switch simulation of R36.
 
 ## Open items
 
@@ -131,7 +134,7 @@ lines, and `doc/` holds the clock table and the switch simulation of R34.
   simulator.
 - The sign-off's rtl check proves all but 20 of the top's compare points
   (`u_search.row_sum` bits) and 73 of the partition's (`u_mapper.s2_product`
-  bits, also in R30), which rest on 20,000 random cycles (R34).
+  bits, also in R30), which rest on 20,000 random cycles (R36).
 
 ## Building and testing
 
@@ -159,7 +162,7 @@ Other targets:
 |---|---|
 | `make route-quad route-top` | synthesis to routed database at both levels |
 | `make gds-quad gds-top images` | GDS and pictures |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R34; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command at both levels, the pictures and the project's own checks (runs R19 to R36; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make activ-fill-selftest` | the Activ fill's grid guard on a small layout of its own (in `make ci`) |
 | `make flat-timing clock-table check-utilization check-floorplan` | the project's own checks of the routed levels |
 | `make scan-sim xprop-sim switch-sim` | netlist simulations: scan shift, four-state reset, clock switching |
