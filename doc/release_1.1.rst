@@ -4,8 +4,9 @@ Selkirk-CTR release 1.1
 Release 1.1 hands ``ctr_top`` to chip integration with the top signed off.
 The block is the photon-counting code-tracking receiver on IHP SG13G2 at
 120 MHz, four hardened ``ctr_quad`` partitions and a top on one layout in
-three modes (func_osc, func_nav, scan_shift). Release 1.1 is the commit
-tagged ``v1.1``. Its layout inputs and benches are those of commit d0af495,
+three modes (func_osc, func_nav, scan_shift). Release 1.1 is commit
+25ffd99, tagged ``v1.1``, a tag that a fresh clone of main may not carry.
+Its layout inputs and benches are those of commit d0af495,
 from which run R36 built and signed off the block. The commits between them
 add documents, records, the sign-off excerpts and the hand-off read-back of
 R36, and nothing that the layout or the sign-off's function checks read.

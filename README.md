@@ -18,7 +18,7 @@ corner.
 
 ## Status
 
-Release 1.1 (the commit tagged `v1.1`, release note in doc/) is the
+Release 1.1 (commit 25ffd99, tagged `v1.1`, release note in doc/) is the
 routed block of run R36, one `make signoff` from a clean checkout of commit
 d0af495 (104 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
 the partition and 30 for the top, with nothing on `signoff/pending`, and
