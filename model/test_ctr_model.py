@@ -12,6 +12,7 @@ from ctr_model import (  # noqa: E402
     R_SEARCH_SPAN, Q_QSTATUS, Q_SNAP_COUNT,
 )
 from ctr_stimulus import xorshift32  # noqa: E402
+from gen_cases import SAME_RESULT  # noqa: E402
 
 
 def test_bin_of_a_tag():
@@ -241,3 +242,12 @@ def test_tdc_reset_ends_the_markers():
     timeline.tdc_reset(100)
     timeline.advance_to(400)
     assert model.quads[0].popped == 7
+
+
+# the bench reads the committed expectations, which the generator compares only when it runs
+@pytest.mark.parametrize("pair", SAME_RESULT)
+def test_committed_cases_of_both_clocks_expect_one_result(pair):
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for name in ("telem.hex", "search.hex"):
+        first, second = ((cases / case / name).read_text() for case in pair)
+        assert first and first == second, f"{name} of {pair[0]} and {pair[1]}"
