@@ -232,9 +232,9 @@ control bench was run in the event simulation with the cells' timing.
      - Scenario bench runs ``silent_masked``, ``masked_dumps`` and
        ``masked_dumps_nav`` (a quadrant masked across two dumps with
        traffic and unmasked in mid-window, in func_osc and in func_nav,
-       with one model result); the partition bench's ``markers`` run (frozen falls
-       with the first tag after a FIFO clear and does not rise again while
-       binning).
+       with one model result); the partition bench's ``markers`` run
+       (frozen falls with the first tag after a FIFO clear and does not
+       rise again while binning).
    * - R23
      - A mask write that takes effect at once acts in core time: an unmask
        18.5 us after a stream starts lands after the stream in func_osc and

@@ -5,8 +5,8 @@ Selkirk-CTR integration notes
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
 implementation plan. The figures below come from run R36 (commit d0af495).
-Release 1.1 is the block of run R36, whose layout is that of R34. Release 1.0 is the block of run R19,
-whose figures are in its release note.
+Release 1.1 is the block of run R36, whose layout is that of R34. Release
+1.0 is the block of run R19, whose figures are in its release note.
 
 Outline
 -------

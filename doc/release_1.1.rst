@@ -6,10 +6,10 @@ The block is the photon-counting code-tracking receiver on IHP SG13G2 at
 120 MHz, four hardened ``ctr_quad`` partitions and a top on one layout in
 three modes (func_osc, func_nav, scan_shift). Release 1.1 is commit
 25ffd99, tagged ``v1.1``, a tag that a fresh clone of main may not carry.
-Its layout inputs and benches are those of commit d0af495,
-from which run R36 built and signed off the block. The commits between them
-add documents, records, the sign-off excerpts and the hand-off read-back of
-R36, and nothing that the layout or the sign-off's function checks read.
+Its layout inputs and benches are those of commit d0af495, from which run
+R36 built and signed off the block. The commits between them add documents,
+records, the sign-off excerpts and the hand-off read-back of R36, and
+nothing that the layout or the sign-off's function checks read.
 
 Sign-off
 --------
@@ -24,7 +24,10 @@ ctr_quad   SIGNOFF PASS, 29 checks (setup +0.419 ns, hold +0.067 ns)
 ctr_top    SIGNOFF PASS, 30 checks (setup +0.400 ns, hold +0.109 ns)
 =========  =================================================================
 
-Nothing is on the pending list. The project's own checks (flat timing,
+No sign-off item is on the pending list, which lists two misses of the
+project's own (the control bench's ``nav_loss`` run in the event
+simulation, and the placed-cell count; see Known limitations). The
+project's own checks (flat timing,
 clock table, utilization, floorplan, scan shift, four-state reset and
 clock-switch simulations) all pass in the same run. Flat timing across the
 hierarchy reads setup +0.362 ns (func_osc) and +0.940 ns (func_nav) at the
@@ -53,9 +56,9 @@ Views
 -----
 
 ``make handoff`` builds the views from the R36 database into
-``build/handoff/`` and reads each back. All steps passed in 98 s, and the read-back's output is
-kept with the run records of R36. It is the same as R34's, line for line,
-but for the time taken.
+``build/handoff/`` and reads each back. All steps passed in 98 s, and the
+read-back's output is kept with the run records of R36. It is the same as
+R34's, line for line, but for the time taken.
 
 ========================================  ===============================================
 view                                      read-back

@@ -21,8 +21,11 @@ corner.
 Release 1.1 (commit 25ffd99, tagged `v1.1`, release note in doc/) is the
 routed block of run R36, one `make signoff` from a clean checkout of commit
 d0af495 (104 min), which gave **SIGNOFF PASS at both levels**: 29 checks for
-the partition and 30 for the top, with nothing on `signoff/pending`, and
-all seven of the project's own checks passing. The release bars (`signoff
+the partition and 30 for the top, with no sign-off item on
+`signoff/pending`, and all seven of the project's own checks passing. The
+pending list holds two misses of the project's own, the event-simulation
+run of design review R26 and the placed-cell count, which the sign-off does
+not read. The release bars (`signoff
 run --release`) pass on the same build at both levels, with 30 checks for
 the partition and 31 for the top. R36 repeats the layout of R34 (commit
 74807e4) figure for figure: runs/signoff.csv, both pictures, the sign-off's
