@@ -11,7 +11,8 @@ talks to the host over two 32-bit packet ports.
 Every result that this document defines is keyed to tag time, never to a
 core cycle, so the same tags and commands give the same telemetry, snapshots
 and dumps whatever clock drives the core. The exceptions are stated where
-they occur (drop counts during a reset, telemetry lost to back-pressure).
+they occur (drop counts during a reset, telemetry lost to back-pressure,
+tags from before E1 that a quadrant held frozen for a stream pops late).
 
 Numbers are unsigned unless stated. ``x[a:b]`` is a bit field, bit 0 the
 least significant. "Mod 2^n" arithmetic wraps.
@@ -117,6 +118,16 @@ or marker at the FIFO output whose time *t* satisfies ``(t - T) mod 2^32 <
 4. SNAP_COUNT increments and ``stat_flags`` bit 0 toggles.
 
 The activating entry and all later entries are mapped with the new epoch.
+
+A broadcast that reaches a quadrant whose pending epoch has not been
+activated replaces that epoch. This happens only in a masked quadrant,
+since the NCO waits for every unmasked quadrant's activation. In release
+1.2 a new epoch without flags carries the FREEZE and THAW flags of the
+epoch that it replaces, and THAW wins where both are set, as on one epoch.
+A new epoch with flags of its own keeps them, so that binning ends as it
+would after activating the epochs one after another: the FREEZE of a
+second dump is not lost behind the THAW of the first. In release 1.1 the
+flags of the replaced epoch are lost.
 Entries that arrive while no epoch is current are counted in PROCESSED (tags
 only) and NOEPOCH, and are neither lag-counted nor binned.
 
@@ -156,7 +167,9 @@ mapped while TRACK is 1 and binning is on adds one to its bin. A bin at
 never carries into the other bin of the word. Detections while binning is
 off are counted in UNBINNED. Binning is on after reset (see Resets for the
 memory clear) and off from the activation of a FREEZE epoch to the
-activation of the next THAW epoch.
+activation of the next THAW epoch. In release 1.2 it is also off in a
+quadrant held frozen for a stream, from the top's decision to start the
+stream to the next THAW activation (see Dump and coarse search).
 
 Hits on one word in consecutive or nearby cycles are counted exactly: the
 result of any sequence of detections equals the result of processing them
@@ -178,17 +191,36 @@ request is refused, with an ERROR packet, when any of these holds:
 
 An accepted dump sets FREEZE on epoch E1 and THAW on epoch E2 in the
 broadcast. The dump's mask is the quadrant mask in force at epoch E1 (see
-Delay-lock loop and NCO). Once every quadrant, masked or not, reports
-``frozen``, the top reads word 0 to 1023 from all four quadrants in one
-aligned stream (one word a cycle), and each quadrant writes zero to each
-word as it streams it. A quadrant reports ``frozen`` once it has activated
-a FREEZE epoch, and also while it has popped no tag since its FIFO
-pointers were last cleared (by ``rst_n``, CORE_RESET or TDC_RESET) and its
-FIFO's read side is empty: nothing of it is then in flight, and without
-tags it would never reach E1. A quadrant that has not frozen is never
-cleared, since it may still be binning detections from before the window.
-Two
-consecutive words (2r and 2r+1) from the four quadrants give four summed
+Delay-lock loop and NCO). The top starts the stream once every quadrant,
+masked or not, reports ``frozen`` and, in release 1.2, at least one
+quadrant has activated E1 since E1 was broadcast. It then reads words 0 to
+1023 from all four quadrants in one aligned stream (one word a cycle), and
+each quadrant writes zero to each word as it streams it. A quadrant reports
+``frozen`` once it has activated a FREEZE epoch, and also while it has
+popped no tag since its FIFO pointers were last cleared (by ``rst_n``,
+CORE_RESET or TDC_RESET) and its FIFO's read side is empty: nothing of it
+is then in flight, and without tags it would never reach E1. A quadrant
+that has not frozen is never cleared, since it may still be binning
+detections from before the window.
+
+The condition on E1 stops a TDC_RESET sent between the broadcast of E1 and
+its time from starting the stream before the window opens. Every FIFO is
+then empty and every quadrant idle and frozen, while the tags that follow
+are from before E1 and are binned into this dump. With every quadrant dark
+the dump waits, and STATUS bit 4 (dump pending) stays set.
+
+In release 1.2 a quadrant that reports ``frozen`` when the top decides to
+start the stream keeps reporting it, and answers every read, from that
+decision to the read of word 1023, even if its first tag after a FIFO clear
+arrives meanwhile. Such a quadrant bins nothing that it pops from the
+decision on until its next THAW activation. Its pops are counted in
+UNBINNED, and the FREEZE epoch keeps binning off once it is activated. The
+latency from the decision to the first read is given under Partition
+interface. Release 1.1 starts the stream on ``frozen`` alone, and a quadrant
+idle at the decision stops answering reads when its first tag arrives (see
+Requests that meet).
+
+Two consecutive words (2r and 2r+1) from the four quadrants give four summed
 bins, written as row r of the summed-histogram memory: bin ``4r+i`` in
 bits ``16i+15:16i``. A summed bin saturates at 65,535 and then sets the
 dump's SATURATED flag. The words of a quadrant masked at E1 are streamed
@@ -206,7 +238,9 @@ tie) in a SEARCH_RESULT packet. Each offset takes 513 cycles, so a full
 span of 2,048 takes about 8.7 ms at 120 MHz. The SATURATED flag of the
 result packet is the OR of the summed-bin saturation and the HIST_OVERFLOW,
 since the previous dump, of every quadrant unmasked at E1; the dump clears
-those quadrant flags.
+those quadrant flags. A quadrant masked at E1 keeps its HIST_OVERFLOW.
+Release 1.1 as built also clears it in a masked quadrant at the end of the
+stream, a fault that release 1.2 corrects.
 
 Delay-lock loop and NCO
 -----------------------
@@ -503,38 +537,70 @@ Further rules
 - FREEZE and THAW on one epoch: THAW wins. UNBINNED counts every tag mapped
   while binning is off, whatever TRACK is.
 - A dump clears HIST_OVERFLOW of the quadrants unmasked at its epoch E1
-  only.
+  only (release 1.1 as built clears it in every quadrant).
 - Register reads and writes on the partition interface are answered exactly
   4 core cycles after the request.
 
 Requests that meet
 ------------------
 
-=================================================  ====================================
-case                                               outcome
-=================================================  ====================================
-two tags of one quadrant on one histogram word,    every increment counted (forwarding)
-any distance
-epoch broadcast while one is pending               cannot happen: epoch k+1 waits for
-                                                   every quadrant's activation of k
-host CODE write while TRACK is 1                   refused, ERROR 2, CODE_REFUSED
-host register read and DLL snapshot read on the    DLL first; the host read waits
-configuration bus in one cycle
-DUMP while a dump or its search is in progress     refused, ERROR 3
-FOLD or SUM access while a dump or search runs     refused, ERROR 4
-CLOCK_SELECT while a switch or its 4 us hold-off   held in order, then executed
-runs
-CORE_RESET or TDC_RESET while a sequence runs      cannot happen: ingress is not ready
-clk_nav lost while selected                        fallback to clk_osc, NAV_LOST
-telemetry with no room in the egress FIFO          discarded, TELEM_LOST
-tag on a full FIFO, during a reset sequence        dropped, DROPPED
-freeze epoch reached while TRACK is 0              window still opens; nothing binned
-CTRL mask write while a dump is pending or         acts from the next epoch; the dump
-streams                                            keeps the mask of its epoch E1
-first tag after a FIFO clear reaching a quadrant   not supported: that quadrant's
-while the stream reads it                          later words are neither read nor
-                                                   cleared (about 8.5 us window)
-=================================================  ====================================
+Release 1.2 changes the outcome of some cases. Where it does, the table names
+both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two tags of one quadrant on one histogram word, any distance
+     - every increment counted (forwarding)
+   * - epoch broadcast while one is pending, in an unmasked quadrant
+     - cannot happen: epoch k+1 waits for every unmasked quadrant's
+       activation of k
+   * - epoch broadcast while one is pending, in a masked quadrant
+     - the new epoch replaces the pending one. 1.2: a new epoch without
+       flags carries the FREEZE and THAW flags of the replaced epoch, THAW
+       winning, and one with flags keeps its own. 1.1: the replaced epoch's
+       flags are lost
+   * - host CODE write while TRACK is 1
+     - refused, ERROR 2, CODE_REFUSED
+   * - host register read and DLL snapshot read on the configuration bus in
+       one cycle
+     - DLL first; the host read waits
+   * - DUMP while a dump or its search is in progress
+     - refused, ERROR 3
+   * - FOLD or SUM access while a dump or search runs
+     - refused, ERROR 4
+   * - CLOCK_SELECT while a switch or its 4 us hold-off runs
+     - held in order, then executed
+   * - CORE_RESET or TDC_RESET while a sequence runs
+     - cannot happen: ingress is not ready
+   * - clk_nav lost while selected
+     - fallback to clk_osc, NAV_LOST
+   * - telemetry with no room in the egress FIFO
+     - discarded, TELEM_LOST
+   * - tag on a full FIFO, during a reset sequence
+     - dropped, DROPPED
+   * - freeze epoch reached while TRACK is 0
+     - window still opens; nothing binned
+   * - CTRL mask write while a dump is pending or streams
+     - acts from the next epoch; the dump keeps the mask of its epoch E1
+   * - first tag after a FIFO clear reaching a quadrant while the stream
+       reads it
+     - 1.2: the quadrant stays frozen, every word is read and cleared, and
+       nothing it pops is binned until its next THAW activation. 1.1: not
+       supported, the quadrant's later words are neither read nor cleared
+       (about 8.5 us window)
+   * - TDC_RESET between the broadcast of E1 and its time
+     - 1.2: the stream waits until a quadrant activates E1. 1.1: the stream
+       can start before the window opens, and the tags from before E1 that
+       follow are not binned
+   * - every quadrant dark through a dump
+     - 1.2: the dump waits with STATUS bit 4 (dump pending) set. 1.1: the
+       stream starts at once
+   * - HIST_OVERFLOW set in a quadrant masked at E1
+     - 1.2: kept. 1.1: cleared at the end of the stream
 
 Partition interface
 -------------------
@@ -571,6 +637,25 @@ tdc_por_n                 DROPPED
 
 After core_rst_n rises the quadrant writes zero to all 1,024 histogram words
 (``stat_flags[4]`` high meanwhile); the top holds tags off until then.
+
+The top decides to start a stream at a core_clk edge at which every
+``stat_flags[1]`` is high. In release 1.2 it presents the read of word 0 in
+the cycle right after that edge and words 1 to 1023 in the 1,023 cycles that
+follow, with no gap. A quadrant that sees a read in the cycle after an edge
+at which its ``stat_flags[1]`` was high holds the flag high for as long as
+reads follow each other cycle by cycle and for one cycle after the last,
+answers every one of those reads, and bins nothing from that read on until
+its next THAW activation. The quadrant sees the decision only through the
+read of word 0, so the top must present that read in the cycle right after
+the edge. ``stat_flags[1]`` then follows ``dump_read`` through logic, with
+no register between the two pins. In release 1.1 the read of word 0 comes
+one cycle later, and ``stat_flags[1]`` follows the FIFO and the binning
+state alone.
+
+``stat_flags[5]`` falls two edges after a change of epoch_toggle and rises at
+the activation of the pending epoch. The top takes a quadrant as having
+activated E1 when it sees the flag high from the third edge after the
+broadcast of E1 on, since a high seen earlier can come from an older epoch.
 
 Throughput
 ----------
