@@ -412,3 +412,71 @@ built, the scan input of the earlier tree's test clock mux takes one delay
 cell (sg13g2_dlygate4sd1_1, about 0.2 ns) at a time, each kept only while
 it narrows the gap between the mean arrivals at the two pins, and none once
 they are within 50 ps.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the partition and the top as an ECO on the routed
+databases of release 1.1 (interface specification, sections Activation,
+Dump and coarse search and Partition interface). The project's RTL and
+layout scripts stay those of release 1.1, so ``make`` still rebuilds its
+databases. The patches in eco/ (``rtl.patch``, ``model.patch``,
+``tests.patch``) are applied in that order to a copy of the project under
+``build/eco/src``, whose RTL is synthesized with the synthesis script and
+constraints of release 1.1.
+
+Each level then takes the patch in stages, with a database after each
+(``eco_layout.mk``):
+
+================  ==========================================================
+stage             action
+================  ==========================================================
+patch analysis    the registers and output ports whose function differs
+                  between the two synthesized netlists, and the new
+                  netlist's logic in front of them, cut at every net that
+                  equals a net of the routed database
+eco_1_patch       the new cells and connections in the routed database, the
+                  new registers on the nearest leaf of their clock tree and
+                  in the nearest scan chain, and the cells left without
+                  loads removed
+eco_2_place       the new cells in free sites beside their fan-in, every
+                  start cell held in place
+eco_3_grt         repair of the new cells alone, then the touched nets
+                  routed again globally, with no overflow
+5_route           detailed routing of the touched nets
+6_final           antenna repair, filler, metal fill, checks, final DEF and
+                  netlist
+================  ==========================================================
+
+The top's stages read the partition's new views. The GDS, the partition's
+views and the pictures come from the same rules as for release 1.1.
+
+The ECO's sign-off configurations (``signoff/ctr_quad_eco.toml``,
+``signoff/ctr_top_eco.toml``) include the locked limits of their level and
+compare the final layout with the routed layout of release 1.1: ports,
+pins and their order, the outline, the clock tree (the new registers are
+its only exceptions) and placement (no start cell moved; the cells that the
+patch leaves without loads are its only removals). Their goals bound the
+cells added and the nets routed again.
+
+The goals are bounded from the patch before any layout runs
+(``build/eco/LEVEL/patch_summary.txt``, written by the patch analysis).
+Cells added: the patch's cells, plus a margin for the repeaters, hold and
+antenna cells that the routed database may need, one for each patch cell
+and two for each new register (its clock leaf and its scan path), plus one
+for every ten new nets. Release 1.1's layout added 0.35 such cells for each
+synthesized logic cell in the partition and 0.41 in the top, so one a cell
+leaves room. Nets routed again: the patch's new nets, the existing nets
+whose pins change, and twice the cell margin, since the detailed router
+moves about one neighbour for each net that it routes again and each cell
+of the margin splits or joins a net.
+
+=====================================  ===========  ===========
+bound                                  partition    top
+=====================================  ===========  ===========
+cells of the patch                     30           101
+cells added, at most                   67           225
+existing nets whose pins change        81           165
+nets routed again, at most             296          780
+start cells moved                      0            0
+=====================================  ===========  ===========
