@@ -1,6 +1,6 @@
 diff -ruN a/model/ctr_model.py b/model/ctr_model.py
---- a/model/ctr_model.py	2026-12-25 05:02:02.594037031 +0000
-+++ b/model/ctr_model.py	2026-12-25 05:02:02.597948487 +0000
+--- a/model/ctr_model.py	2026-12-25 05:24:44.861989361 +0000
++++ b/model/ctr_model.py	2026-12-25 05:19:39.633261180 +0000
 @@ -6,7 +6,7 @@
  rather than pick one.
  """
@@ -49,24 +49,23 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
      def qstatus(self):
          return (int(self.hist_overflow) | int(self.epoch_late) << 1
                  | int(self.code_refused) << 2 | int(self.frozen) << 3
-@@ -249,7 +263,16 @@
+@@ -249,7 +263,15 @@
      def broadcast(self, epoch, cycle=None):
          if self.pending is not None and cycle is not None:
              self.overwritten = cycle
 +        # interface specification, Activation: flags carried over (1.2)
 +        freeze = epoch.number if epoch.flags & FREEZE else None
-+        if self.pending is not None:
++        if self.pending is not None and not epoch.flags & (FREEZE | THAW):
 +            carried = self.pending.flags & (FREEZE | THAW)
-+            if carried & ~epoch.flags:
++            if carried:
 +                epoch = replace(epoch, flags=epoch.flags | carried)
-+            if freeze is None:
-+                freeze = self.pending_freeze
++            freeze = self.pending_freeze
          self.pending = epoch
 +        self.pending_freeze = freeze
  
      def pop(self, t, marker):
          """One FIFO entry in tag time; returns True on an epoch activation."""
-@@ -260,6 +283,8 @@
+@@ -260,6 +282,8 @@
          if not marker:
              self.processed += 1
              self.seen_tag = True
@@ -75,7 +74,7 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
              self.silent = False
              self.count(t)
          if self.frozen != frozen:
-@@ -275,9 +300,12 @@
+@@ -275,9 +299,12 @@
              self.pending = None
              if self.current.flags & FREEZE:
                  self.binning = False
@@ -89,7 +88,7 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
              self.snap_count += 1
              activated = True
          return activated
-@@ -625,13 +653,18 @@
+@@ -625,13 +652,18 @@
                  raise ModelError(f"quadrant {q} entry at {t:#010x} comes just after a broadcast "
                                   f"overwrote its pending epoch, which it may have activated first")
              quad.overwritten = None
@@ -113,7 +112,7 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
              self.after_activation()
  
      def wait_set(self, number):
-@@ -649,18 +682,29 @@
+@@ -649,18 +681,29 @@
          self.check_stream()
  
      def check_stream(self):
@@ -149,7 +148,7 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
                  raise ModelError(f"quadrant {quad.index} is frozen by epoch {quad.freeze_number}, "
                                   f"not by E1 {e1}")
          self.stream_dump()
-@@ -673,8 +717,15 @@
+@@ -673,8 +716,15 @@
              if q in unmasked:
                  for b in range(BINS):
                      summed[b] += quad.hist[b]
@@ -166,8 +165,8 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
              if summed[b] > BIN_MAX:
                  summed[b] = BIN_MAX
 diff -ruN a/model/test_ctr_model.py b/model/test_ctr_model.py
---- a/model/test_ctr_model.py	2026-12-25 05:02:02.609036538 +0000
-+++ b/model/test_ctr_model.py	2026-12-25 05:02:02.614380663 +0000
+--- a/model/test_ctr_model.py	2026-12-25 05:24:44.862245793 +0000
++++ b/model/test_ctr_model.py	2026-12-25 05:19:54.535418400 +0000
 @@ -6,10 +6,10 @@
  sys.path.insert(0, str(Path(__file__).resolve().parent))
  
@@ -183,7 +182,7 @@ diff -ruN a/model/test_ctr_model.py b/model/test_ctr_model.py
  )
  from ctr_stimulus import xorshift32  # noqa: E402
  from gen_cases import SAME_RESULT  # noqa: E402
-@@ -219,9 +219,84 @@
+@@ -219,9 +219,96 @@
      # quadrant 3 has popped no tag, so it is frozen without reaching E1, and it is unmasked at E1
      assert model.search_results[0][3] == 1 + 2 + 3 + 4
      assert model.quads[3].hist[7] == 0
@@ -205,12 +204,24 @@ diff -ruN a/model/test_ctr_model.py b/model/test_ctr_model.py
 +    assert quad.pending.flags == FREEZE
 +    quad.pop(0x2000, True)
 +    assert (quad.binning, quad.freeze_number) == (False, 1)
-+    # a freeze and a thaw carried together: the thaw wins, as on one epoch
-+    quad.broadcast(Epoch(3, 0x3000, 0, 0, THAW), 0)
-+    quad.broadcast(Epoch(4, 0x4000, 0, 0, FREEZE), 0)
++    # a new epoch with flags keeps its own, so the last flag wins
++    quad.broadcast(Epoch(3, 0x3000, 0, 0, FREEZE), 0)
++    quad.broadcast(Epoch(4, 0x4000, 0, 0, THAW), 0)
 +    quad.broadcast(Epoch(5, 0x5000, 0, 0), 0)
-+    assert quad.pending.flags == FREEZE | THAW
++    assert quad.pending.flags == THAW
 +    quad.pop(0x5000, True)
++    assert quad.binning
++    quad.broadcast(Epoch(6, 0x6000, 0, 0, THAW), 0)
++    quad.broadcast(Epoch(7, 0x7000, 0, 0, FREEZE), 0)
++    quad.broadcast(Epoch(8, 0x8000, 0, 0), 0)
++    assert quad.pending.flags == FREEZE
++    quad.pop(0x8000, True)
++    assert (quad.binning, quad.freeze_number) == (False, 7)
++    # a freeze and a thaw carried together: the thaw wins, as on one epoch
++    quad.broadcast(Epoch(9, 0x9000, 0, 0, FREEZE | THAW), 0)
++    quad.broadcast(Epoch(10, 0xA000, 0, 0), 0)
++    assert quad.pending.flags == FREEZE | THAW
++    quad.pop(0xA000, True)
 +    assert quad.binning
 +
 +
@@ -248,7 +259,7 @@ diff -ruN a/model/test_ctr_model.py b/model/test_ctr_model.py
 +    for k in range(4):
 +        pop_markers(model, range(3), k)
 +    assert model.search_results and quad.held
-+    # masked and dark, so epoch 4, the thaw, replaced E1 and epoch 3 and carries both flags
++    # masked and dark, so epoch 4, the thaw, replaced E1 and epoch 3 and keeps its own flag
 +    model.pop(3, epoch_time(3) + 300 * 256, False)
 +    assert quad.noepoch == 1 and not quad.binning
 +    model.pop(3, epoch_time(4), False)
