@@ -1218,7 +1218,10 @@ class Patch:
         for entry in self.added.values():
             x, y = self.positions[entry["name"]]
             master = entry.get("scan_master", entry["master"])
-            out.append(f"cell {entry['name']} {master} {x} {y}")
+            # a bracket in a cell's name is escaped in the database, as for the
+            # registers that the netlist reader named, or the SPEF names it apart
+            name = entry["name"].replace("[", "\\[").replace("]", "\\]")
+            out.append(f"cell {name} {master} {x} {y}")
         for name, master, _, (x, y) in self.extra_cells:
             out.append(f"cell {name} {master} {round(x)} {round(y)}")
         out.append("")
