@@ -6,11 +6,16 @@ writing it, each working concrete cases through it. Every fault they could
 show is listed here with its fix and the test or run that covers it. A
 second reading added cases R14 to R18, and a reading of the reshaped
 outline and the fifth top scan chain added R19 and R20. The amendments for
-the clk_nav stop path and for masks in dumps added R21 to R25. Every test
+the clk_nav stop path and for masks in dumps added R21 to R25, and the
+release 1.2 ECO for a quadrant's first tag during the stream added R27 to
+R30, and its implementation R31. Every test
 and run named in the last column passes as of run R36 (runs/), on the RTL
 and on the routed netlists where the column names a netlist simulation,
 except R26, which stays open. R26 was found after the amendments, when the
-control bench was run in the event simulation with the cells' timing.
+control bench was run in the event simulation with the cells' timing. The
+tests of R27 to R31 are those of release 1.2, which pass on its patched RTL
+in the sign-off of run R37 and fail on the RTL of release 1.1
+(runs/r37_eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +283,76 @@ control bench was run in the event simulation with the cells' timing.
        handshake reset: passes in the two-state simulation, fails in the
        event simulation with the cells' timing (core_clk high phase of
        0.000 ns).
+   * - R27
+     - A masked quadrant dark since a TDC reset holds the dump's FREEZE
+       epoch E1 pending. The NCO does not wait for a masked quadrant, so
+       about 100 core cycles after the stream starts it broadcasts E1 + 1,
+       which replaces the pending E1 and its FREEZE flag. The quadrant's
+       first tag, at word 500, meets no FREEZE epoch and bins inside the
+       window.
+     - serious
+     - A broadcast that replaces a pending epoch never activated carries
+       its FREEZE and THAW flags, THAW winning. A quadrant held frozen for
+       the stream bins nothing until its next THAW activation (interface
+       specification, sections Activation and Dump and coarse search).
+     - Scenario bench runs ``idle_replaced`` and ``idle_replaced_nav``
+       (masked dark quadrants whose first tags come after the epochs that
+       follow E1 and E2 replaced their pending ones), ``idle_mid`` and
+       ``idle_last`` with their func_nav runs; each fails on release 1.1.
+   * - R28
+     - A TDC reset sent about 9 us before E1's time clears every FIFO.
+       Every quadrant is then idle and so frozen, and the stream starts
+       before the window opens, while the tags that follow, from before E1,
+       go unbinned (about 850 a quadrant at full rate).
+     - serious
+     - The stream starts only once every quadrant is frozen and at least
+       one has activated E1 since its broadcast. With every quadrant dark
+       the dump waits and STATUS shows it pending.
+     - Scenario bench runs ``reset_window`` and ``reset_window_nav`` (a
+       TDC reset between the broadcast of E1 and its time, every quadrant
+       dark for 900 cycles after it); fail on release 1.1.
+   * - R29
+     - The top samples the frozen flags at one edge and the quadrant first
+       sees the stream's read two edges later. A quadrant whose read side
+       turns occupied in between reads frozen low at the first read, so a
+       hold that starts there never starts, and words 0 to about 8 are
+       neither read nor cleared.
+     - serious
+     - The top presents the read of word 0 in the cycle right after its
+       decision, and a quadrant that reported frozen at the decision holds
+       it from there to the read of word 1023 (interface specification,
+       section Partition interface). The new registers are clock-tree
+       exceptions of the ECO's frozen table.
+     - Scenario bench runs ``idle_read`` and ``idle_read_nav`` (the first
+       tag at the stream's first read, a masked and an unmasked quadrant);
+       the partition bench's ``markers`` run, which watches frozen from the
+       decision through the stream; both fail on release 1.1.
+   * - R30
+     - A quadrant overflows a bin and is then masked. The stream reads it,
+       and the read of word 1023 clears HIST_OVERFLOW, which the
+       specification and the model keep in a quadrant masked at E1, so
+       QSTATUS bit 0 reads 0 where the model gives 1. Release 1.1 has the
+       same fault.
+     - minor
+     - The end of the stream no longer clears HIST_OVERFLOW. The top's
+       clear write with the dump's mask still clears the unmasked
+       quadrants.
+     - Scenario bench runs ``masked_overflow`` and
+       ``masked_overflow_nav`` (QSTATUS bit 0 read after the dump); fail on
+       release 1.1.
+   * - R31
+     - The ECO's first rule carried the replaced epoch's flags into the new
+       one with THAW winning. A masked quadrant dark since a TDC reset then
+       merges the first dump's FREEZE and THAW and the second dump's FREEZE
+       into one pending epoch with both flags. Its first tag before the
+       second decision turns binning on and frozen off for good, so the
+       second dump never starts. A tag during that stream turns binning on
+       while the stream clears the words.
+     - serious
+     - A new epoch with flags of its own keeps them, and one without flags
+       carries those of the epoch it replaces, which leaves binning as
+       activating the epochs one after another would (interface
+       specification, section Activation).
+     - Scenario bench runs ``thaw_carried`` and ``thaw_carried_nav``
+       (a masked quadrant dark across the first dump's THAW and the second
+       dump's E1); the model's unit test of the three orders of flags.

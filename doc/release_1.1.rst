@@ -118,6 +118,12 @@ Known limitations
 - A quadrant whose first tag after a FIFO clear arrives during a dump's
   stream is not supported (interface specification, section Requests that
   meet).
+- The end of a dump's stream clears HIST_OVERFLOW in every quadrant, also
+  in one masked at the dump's E1, where the specification keeps it. This
+  fault of release 1.1 as released was found while release 1.2 was
+  planned (design review R30) and is corrected there; the scenario pair
+  ``masked_overflow`` of release 1.2 fails on release 1.1 (QSTATUS bit 0
+  reads 0 where the model gives 1).
 - The partition is signed off without the density rules, since its
   TopMetal2 belongs to the top. The density rules run at the top.
 - The top's DRC runs the kit's main rules only, as the sign-off command
