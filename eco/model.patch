@@ -1,6 +1,6 @@
 diff -ruN a/model/ctr_model.py b/model/ctr_model.py
---- a/model/ctr_model.py	2026-12-25 05:24:44.861989361 +0000
-+++ b/model/ctr_model.py	2026-12-25 05:19:39.633261180 +0000
+--- a/model/ctr_model.py	2026-12-25 05:59:06.820750468 +0000
++++ b/model/ctr_model.py	2026-12-25 05:59:06.822799494 +0000
 @@ -6,7 +6,7 @@
  rather than pick one.
  """
@@ -41,8 +41,8 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
 +    def frozen_known(self):
 +        """False once a quadrant held for a stream pops a tag before it activates a FREEZE or THAW.
 +
-+        The stream keeps such a quadrant frozen to its last read, which the model
-+        cannot place in tag time, and nothing defines the flag after it.
++        The stream keeps such a quadrant frozen until the cycle after its last
++        read, which the model cannot place in tag time.
 +        """
 +        return not (self.held and not self.silent)
 +
@@ -165,8 +165,8 @@ diff -ruN a/model/ctr_model.py b/model/ctr_model.py
              if summed[b] > BIN_MAX:
                  summed[b] = BIN_MAX
 diff -ruN a/model/test_ctr_model.py b/model/test_ctr_model.py
---- a/model/test_ctr_model.py	2026-12-25 05:24:44.862245793 +0000
-+++ b/model/test_ctr_model.py	2026-12-25 05:19:54.535418400 +0000
+--- a/model/test_ctr_model.py	2026-12-25 05:59:06.830293956 +0000
++++ b/model/test_ctr_model.py	2026-12-25 05:59:06.832491826 +0000
 @@ -6,10 +6,10 @@
  sys.path.insert(0, str(Path(__file__).resolve().parent))
  
