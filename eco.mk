@@ -78,10 +78,14 @@ eco-signoff-top: eco-top eco-src
 
 # the own checks on the ECO layout, with the patched scenario bench
 ECO_LEVELS = QUAD_DIR=$(ECO_QUAD_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_DIR)/checks \
-  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) NETSIM_DIR=$(ECO_DIR)/netsim SCENARIO_TB=$(ECO_SRC)/tb/ctr_top_tb.sv
+  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) NETSIM_DIR=$(ECO_DIR)/netsim SCENARIO_TB=$(ECO_SRC)/tb/ctr_top_tb.sv \
+  ECO_QUAD_START=$(QUAD_DIR) ECO_TOP_START=$(TOP_DIR)
 # Named as the ECO's levels, the Makefile's own stages would claim the ECO's
-# databases too, so the checks and the hand-off take them as they are.
-ECO_KEEP = $(foreach d,$(ECO_QUAD_DIR) $(ECO_TOP_DIR),-o $(d)/6_final.odb -o $(d)/5_route.odb)
+# databases too, and the ECO's start would follow them, so the checks and
+# the hand-off keep the start at release 1.1 and take the databases as they
+# are.
+ECO_KEEP = $(foreach d,$(ECO_QUAD_DIR) $(ECO_TOP_DIR),$(foreach f,patch.txt 2_floorplan.odb 3_pdn.odb 4_place.odb \
+  5_cts.odb 5_grt.odb 5_route.odb 6_final.odb,-o $(d)/$(f)))
 ECO_OWN_CHECKS := flat-timing clock-table eco-check-utilization eco-check-floorplan scan-sim xprop-sim switch-sim
 
 # The ECO keeps the floorplan of release 1.1, so its checks read the final

@@ -4,9 +4,26 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. The figures below come from run R36 (commit d0af495).
-Release 1.1 is the block of run R36, whose layout is that of R34. Release
-1.0 is the block of run R19, whose figures are in its release note.
+implementation plan. Release 1.2 is the block of run R37 (commit eb4b2ea),
+an ECO on the routed databases of release 1.1, the block of run R36
+(commit d0af495), whose layout is that of R34. The figures below come from
+R37 where the ECO changed them and from R36 otherwise. Release 1.0 is the
+block of run R19, whose figures are in its release note.
+
+What release 1.2 changes for the chip top
+-----------------------------------------
+
+The pins, their order and shapes, the outline, the keep-out, the supply
+pins and the constraints of all three modes are those of release 1.1. The
+block's GDS, netlists, SPEF, SDF and timing views change: each partition
+gains 52 cells and loses 21, the top gains 109 and loses
+64, and no other cell moves. Partition chain 1 and top chain 20
+are two and six flops longer (section Scan). The dump of a quadrant whose
+first tag arrives during the stream now reads and clears every word, and
+HIST_OVERFLOW stays set in a quadrant masked at a dump's E1 (interface
+specification, section Dump and coarse search). ``make eco-handoff``
+builds the views of release 1.2 into ``build/eco/handoff/`` and reads them
+back, as ``make handoff`` does for release 1.1.
 
 Outline
 -------
@@ -243,14 +260,16 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R36's scan chain
-reports, and the partition's apply to all four copies.
+A chain holds at most 800 flops. The lengths are those of R37's scan chain
+reports, and the partition's apply to all four copies. Release 1.2 put its
+new registers into partition chain 1 and top chain 20, beside the flops
+nearest to them.
 
 ===========================  =======================  =================  ============  ============
 chains                       where                    tree               flops         lockups
 ===========================  =======================  =================  ============  ============
 0, 4, 8, 12                  chain 0 of u_quad0 to 3  tdc_clk            683           0
-1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           773           0
+1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           775           0
 2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           773           0
 3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           772           0
 16                           top                      clk_nav, clk_osc   717           1
@@ -258,7 +277,7 @@ chains                       where                    tree               flops  
                                                       core_clk
 18                           top                      core_clk           717           0
 19                           top                      core_clk           717           0
-20                           top                      core_clk           717           0
+20                           top                      core_clk           723           0
 ===========================  =======================  =================  ============  ============
 
 Only the shift is a timed mode. A capture cycle (``test_mode`` high,

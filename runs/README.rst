@@ -467,3 +467,15 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,760 / 22,261
      - `R36 <r31_signoff.rst>`_
+   * - R37
+     - eb4b2ea
+     - quad, top (ECO)
+     - release 1.2: the ECO on R36's databases, rebuilt from the committed scripts (final DEFs equal R36's); ``ctr_quad_eco`` SIGNOFF PASS (30), ``ctr_top_eco`` SIGNOFF PASS (31)
+     - +0.210 / +0.230 (sign-off)
+     - 0
+     - +0.067 / +0.103 (sign-off)
+     - 0
+     - 0
+     - 14,791 / 22,307
+     - `R37 <r37_eco.rst>`_
+

@@ -99,7 +99,8 @@ def prepare(args):
     # the report must judge this layout and these partition views
     for path in args.same:
         suffix = "/".join(os.path.normpath(path).split(os.sep)[-2:])
-        key = signed_input(report, suffix)
+        # an ECO's report also lists its start layout, which ends alike
+        key = os.path.normpath(path) if os.path.normpath(path) in report.get("inputs", {}) else signed_input(report, suffix)
         if key is None:
             faults.append(f"not comparable: the sign-off report lists no input ending in {suffix}")
         elif report["inputs"][key] != sha256(path):
