@@ -9,8 +9,8 @@ to R31). The change is an ECO on the routed databases of release 1.1
 those of 1.1, so ``make`` still rebuilds its databases, and the patches in
 eco/ change a copy of the RTL, the model and the tests, which the ECO
 stages patch into the routed partition and top (implementation plan,
-section Release 1.2 ECO). Release 1.2 is the commit tagged ``v1.2``, a
-tag that a fresh clone of main may not carry. Run R37 built the
+section Release 1.2 ECO). Release 1.2 is commit fe4fa41, tagged ``v1.2``,
+a tag that a fresh clone of main may not carry. Run R37 built the
 ECO and signed it off: the partition at commit 4cbe5fe and the top at
 commit 0085908, after a fix of the top's new register names. The
 partition's layout, RTL copy and bench inputs are the same at both commits

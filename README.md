@@ -18,7 +18,7 @@ corner.
 
 ## Status
 
-Release 1.2 (tagged `v1.2`, release note in doc/) is
+Release 1.2 (commit fe4fa41, tagged `v1.2`, release note in doc/) is
 an ECO on the routed databases of release 1.1 for a quadrant's first tag
 during the dump stream, with three faults found with it (design review R27
 to R31). The project's RTL and layout scripts are those of release 1.1, so
