@@ -61,7 +61,7 @@ $(eval $(call eco_synth,ctr_top,$(ECO_TOP_DIR),ctr_quad))
 
 eco-synth: $(ECO_QUAD_DIR)/synth.v $(ECO_TOP_DIR)/synth.v
 
--include eco_layout.mk
+include eco_layout.mk
 
 # sign-off of the ECO at both levels, each into a folder named by its level,
 # where the top's run and the own checks look for the partition's
