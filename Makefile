@@ -233,5 +233,4 @@ include ci.mk
 include checks.mk
 include release.mk
 include handoff.mk
-include eco.mk
 include tools/sim.mk

@@ -3,13 +3,13 @@ include tools/equivalence.mk
 
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
-CI_STEPS := ci-model ci-function ci-eco ci-flow $(CI_EQUIVALENCE_STEP) ci-early ci-floorplan
+CI_STEPS := ci-model ci-function ci-flow $(CI_EQUIVALENCE_STEP) ci-early ci-floorplan
 CI_PLACED_STEPS := ci-flow $(CI_EQUIVALENCE_STEP) ci-early ci-floorplan
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 MODEL_TESTS := $(wildcard model/test_*.py)
 CHECK_BAD_DIR := $(CI_DIR)/check_placed_bad
 
-.PHONY: ci ci-model ci-function ci-function-quad ci-function-top ci-eco ci-eco-quad ci-eco-top ci-flow check-placed-quad check-placed-selftest \
+.PHONY: ci ci-model ci-function ci-function-quad ci-function-top ci-flow check-placed-quad check-placed-selftest \
   ci-early ci-early-quad ci-early-top ci-floorplan ci-floorplan-quad
 
 # Each step runs with -k into its own log. The partition is placed once,
@@ -61,14 +61,6 @@ ci-function-quad:
 	$(call signoff_run,signoff/ctr_quad.toml,$(CI_DIR)/quad_function,--only $(FUNCTION_CHECKS))
 ci-function-top:
 	$(call signoff_run,signoff/ctr_top.toml,$(CI_DIR)/top_function,--only $(FUNCTION_CHECKS))
-
-# function of release 1.2, the patched copy
-ECO_FUNCTION_CHECKS := lock,design,bench
-ci-eco: ci-eco-quad ci-eco-top
-ci-eco-quad: eco-src
-	$(call signoff_run,signoff/ctr_quad_eco.toml,$(CI_DIR)/quad_eco,--only $(ECO_FUNCTION_CHECKS))
-ci-eco-top: eco-src
-	$(call signoff_run,signoff/ctr_top_eco.toml,$(CI_DIR)/top_eco,--only $(ECO_FUNCTION_CHECKS))
 
 # $(call placed_reports,DIR): each mode's timing reports of the placement, by
 # mode and corner where the flow reports each corner

@@ -70,16 +70,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dump_osc",
-      "+test=dump_nav",
+      "+test=dump_osc,dump_nav",
       "+test=hits",
-      "+test=silent",
-      "+test=switch",
+      "+test=silent,switch",
       "+test=saturate",
       "+test=dump_chain",
-      "+test=silent_masked",
-      "+test=masked_dumps,masked_dumps_nav",
-      "+test=unmask_osc,unmask_nav",
+      "+test=silent_masked,masked_dumps,masked_dumps_nav",
+      "+test=unmask_osc,unmask_nav,masked_overflow,masked_overflow_nav",
+      "+test=idle_read,idle_read_nav,idle_mid,idle_mid_nav",
+      "+test=idle_last,idle_last_nav,idle_replaced,idle_replaced_nav",
+      "+test=thaw_carried,thaw_carried_nav,reset_window,reset_window_nav",
       "+test=hits +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"

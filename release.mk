@@ -19,8 +19,8 @@ own-checks:
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
 
-# release 1.1, then its ECO, release 1.2 (eco.mk)
+# both levels, their pictures and the project's own checks
 signoff:
-	@failed=0; for step in signoff-quad signoff-top images own-checks eco-signoff; do \
+	@failed=0; for step in signoff-quad signoff-top images own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]

@@ -6,7 +6,7 @@ Where the block may legally take either order, the model raises ModelError
 rather than pick one.
 """
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 import heapq
 
 MASK32 = (1 << 32) - 1
@@ -25,8 +25,10 @@ CYCLE_MASK = (1 << 24) - 1
 # completes it, so a quadrant whose next entry comes within this many tdc
 # cycles of an overwritten pending epoch may have activated it first.
 OVERWRITE_GUARD = 256
-# a dump stream lasts 1,024 core cycles, at most about 1,000 tdc cycles on clk_nav
-STREAM_GUARD = 1200
+# A quadrant's first tag after a FIFO clear within this many tdc cycles of the
+# stream's start may reach the core before or after the top decides, and the
+# two orders bin it differently.
+DECISION_GUARD = 64
 
 FREEZE = 1
 THAW = 2
@@ -226,6 +228,9 @@ class Quadrant:
         self.code_refused = False
         self.seen_tag = False
         self.freeze_number = None
+        self.pending_freeze = None
+        self.held = False
+        self.first_tag_time = None
         self.overwritten = None
         self.frozen_time = None
         self.silent = True
@@ -241,6 +246,15 @@ class Quadrant:
         """Binning stopped by a FREEZE epoch, or no tag popped since the FIFO was cleared."""
         return not self.binning or self.silent
 
+    @property
+    def frozen_known(self):
+        """False once a quadrant held for a stream pops a tag before it activates a FREEZE or THAW.
+
+        The stream keeps such a quadrant frozen until the cycle after its last
+        read, which the model cannot place in tag time.
+        """
+        return not (self.held and not self.silent)
+
     def qstatus(self):
         return (int(self.hist_overflow) | int(self.epoch_late) << 1
                 | int(self.code_refused) << 2 | int(self.frozen) << 3
@@ -249,7 +263,15 @@ class Quadrant:
     def broadcast(self, epoch, cycle=None):
         if self.pending is not None and cycle is not None:
             self.overwritten = cycle
+        # interface specification, Activation: flags carried over (1.2)
+        freeze = epoch.number if epoch.flags & FREEZE else None
+        if self.pending is not None and not epoch.flags & (FREEZE | THAW):
+            carried = self.pending.flags & (FREEZE | THAW)
+            if carried:
+                epoch = replace(epoch, flags=epoch.flags | carried)
+            freeze = self.pending_freeze
         self.pending = epoch
+        self.pending_freeze = freeze
 
     def pop(self, t, marker):
         """One FIFO entry in tag time; returns True on an epoch activation."""
@@ -260,6 +282,8 @@ class Quadrant:
         if not marker:
             self.processed += 1
             self.seen_tag = True
+            if self.silent:
+                self.first_tag_time = t
             self.silent = False
             self.count(t)
         if self.frozen != frozen:
@@ -275,9 +299,12 @@ class Quadrant:
             self.pending = None
             if self.current.flags & FREEZE:
                 self.binning = False
-                self.freeze_number = self.current.number
+                self.freeze_number = self.pending_freeze
             if self.current.flags & THAW:
                 self.binning = True
+            # interface specification, Histogram: a held quadrant bins again at THAW (1.2)
+            if self.current.flags:
+                self.held = False
             self.snap_count += 1
             activated = True
         return activated
@@ -625,13 +652,18 @@ class CtrModel:
                 raise ModelError(f"quadrant {q} entry at {t:#010x} comes just after a broadcast "
                                  f"overwrote its pending epoch, which it may have activated first")
             quad.overwritten = None
+        # interface specification, Dump and coarse search: no binning in a held quadrant (1.2)
         stream = self.dump.get("stream_time") if self.dump is not None else None
-        if (quad.silent and not marker and stream is not None
-                and ((cycle - (stream >> 8)) & CYCLE_MASK) < STREAM_GUARD):
-            raise ModelError(f"quadrant {q} ends its frozen state with a tag at {t:#010x} "
-                             f"while the dump stream may still read it")
+        near = (quad.held and quad.silent and not marker and stream is not None
+                and ((cycle - (stream >> 8)) & CYCLE_MASK) < DECISION_GUARD)
         self.now = t
-        if quad.pop(t, marker):
+        activated = quad.pop(t, marker)
+        if near and quad.held and quad.current is not None:
+            raise ModelError(f"quadrant {q} pops its first tag at {t:#010x} just after the stream "
+                             f"started, and it would be binned had it come first")
+        if activated:
+            if self.dump is not None and quad.current.number == self.dump["e1"]:
+                self.dump["e1_activated"] = True
             self.after_activation()
 
     def wait_set(self, number):
@@ -649,18 +681,29 @@ class CtrModel:
         self.check_stream()
 
     def check_stream(self):
-        """The stream starts once E1 is broadcast and every quadrant, masked or not, is frozen."""
+        """The stream starts once a quadrant has activated E1 and every quadrant, masked or not,
+        is frozen."""
         if self.dump is None or self.dump["streamed"]:
             return
-        if not all(quad.frozen for quad in self.quads):
+        # interface specification, Dump and coarse search: stream start on E1 (1.2)
+        if not self.dump.get("e1_activated"):
             return
-        # a quadrant with no tag since its FIFO was cleared is frozen before E1
-        # exists, but the stream still waits for the broadcast that carries the freeze
         e1 = self.dump["e1"]
-        if e1 not in self.epochs:
+        for quad in self.quads:
+            if not quad.frozen_known:
+                raise ModelError(f"quadrant {quad.index} is held for the last stream and has "
+                                 f"popped a tag, so its frozen state is unknown")
+        waiting = [quad for quad in self.quads if not quad.frozen]
+        if waiting:
+            recent = [quad for quad in waiting if quad.first_tag_time is not None
+                      and ((self.now - quad.first_tag_time) & MASK32) >> 8 < DECISION_GUARD]
+            if len(recent) == len(waiting):
+                raise ModelError(f"quadrant {recent[0].index} popped its first tag at "
+                                 f"{recent[0].first_tag_time:#010x}, just before the stream "
+                                 f"could start without it")
             return
         for quad in self.quads:
-            if not quad.binning and quad.freeze_number != e1:
+            if not quad.binning and not quad.silent and quad.freeze_number != e1:
                 raise ModelError(f"quadrant {quad.index} is frozen by epoch {quad.freeze_number}, "
                                  f"not by E1 {e1}")
         self.stream_dump()
@@ -673,8 +716,15 @@ class CtrModel:
             if q in unmasked:
                 for b in range(BINS):
                     summed[b] += quad.hist[b]
+                # interface specification, Dump and coarse search: HIST_OVERFLOW cleared
+                # here only, so a quadrant masked at E1 keeps it (1.2)
                 quad.hist_overflow = False
             quad.hist = [0] * BINS
+            # interface specification, Dump and coarse search: no binning in a held quadrant (1.2)
+            if quad.binning:
+                quad.binning = False
+                quad.held = True
+                quad.freeze_number = self.dump["e1"]
         for b in range(BINS):
             if summed[b] > BIN_MAX:
                 summed[b] = BIN_MAX

@@ -135,7 +135,24 @@ class Case:
         self.op(OP_RESET)
         self.model.power_on_reset()
 
+    def check_thaw_broadcast(self, what):
+        """The block refuses DUMP and FOLD and SUM accesses until the dump's thaw epoch is
+        broadcast, which may come after the search has ended."""
+        dump = self.model.dump
+        if dump is None or self.model.dump_busy:
+            return
+        e2 = dump["e2"]
+        if e2 not in self.model.epochs or self.broadcast_cycle(e2) + 16 > self.earliest:
+            raise ModelError(f"{self.name}: {what} before the thaw epoch {e2} may be broadcast")
+
+    def broadcast_cycle(self, number):
+        """Tag cycle in which the model broadcast an epoch of the present run, from epoch 1."""
+        times = self.model.broadcast_times
+        return self.cycle_of(times[len(times) - 1 - (self.model.last.number - number)])
+
     def write(self, address, data):
+        if R_FOLD <= address < R_SUM + 1024:
+            self.check_thaw_broadcast(f"access to {address:#06x}")
         if address == R_CTRL and (data >> 4) & 0xF != self.model.mask and self.tags_started:
             if not self.anchored:
                 raise ModelError(f"{self.name}: a mask write must follow a wait for a tag cycle")
@@ -158,6 +175,9 @@ class Case:
             if cycle is not None and cycle <= latest + 16:
                 raise ModelError(f"{self.name}: quadrant {q} may end its frozen state in "
                                  f"cycle {cycle}, while QSTATUS is read")
+        if not quad.frozen_known:
+            raise ModelError(f"{self.name}: quadrant {q} is held for a stream after its first "
+                             f"tag, so its frozen state is unknown while QSTATUS is read")
 
     def earliest_search_end(self):
         """First tag cycle in which the block may have ended the dump's stream and search."""
@@ -178,6 +198,8 @@ class Case:
                                  f"within {what}")
 
     def read(self, address, kind=READ_EXACT, aux=0):
+        if R_FOLD <= address < R_SUM + 1024:
+            self.check_thaw_broadcast(f"access to {address:#06x}")
         q = (address >> 12) - 1
         if 0 <= q < 4 and address & 0xFFF == Q_QSTATUS:
             self.check_frozen_read(q)
@@ -233,6 +255,7 @@ class Case:
         self.raw([header(CLOCK_SELECT, 0, int(nav))])
 
     def dump(self, e1, e2):
+        self.check_thaw_broadcast("DUMP")
         packets = self.model.request_dump(e1, e2)
         self.raw([header(DUMP, 2), e1, e2], [p[1] for p in packets])
         return not packets
@@ -784,9 +807,11 @@ def silent_masked(code_words):
 
     With no tag since its FIFO was cleared the quadrant reports frozen, so
     the first dump streams and clears its words without adding them, and its
-    counts from before the TDC reset are gone by the second dump. Its last
-    tag falls 112 cycles before epoch 2, so that the seventh idle marker
-    activates epoch 2 in the cycle in which the others do.
+    counts from before the TDC reset are gone by the second dump. Held for
+    that stream, it bins nothing from its first tag, in cycle 10,000, to
+    epoch 10, which carries the first dump's THAW. Its last tag falls 112
+    cycles before epoch 2, so that the seventh idle marker activates epoch 2
+    in the cycle in which the others do.
     """
     origin = 0x7FFC0000
     stim = Stimulus(origin, 0x51EC0000, 0x3C0000, [0x11, 0x22, 0x33, 0x44], CODE)
@@ -927,6 +952,291 @@ def unmask_nav(code_words):
     return unmask_stream("unmask_nav", True, code_words)
 
 
+LONG_PERIOD = 1 << 19
+LONG_EPOCH = LONG_PERIOD >> 8
+
+
+def long_epoch(k):
+    """Tag cycle of epoch k when epochs are 2,048 cycles apart from cycle 64."""
+    return 64 + k * LONG_EPOCH
+
+
+def long_case(name, nav, seeds, segments, code_words):
+    origin = 0x5B000000
+    true_rate = 0xC00000
+    stim = Stimulus(origin, 0x1C6A0000, true_rate, seeds, CODE)
+    stim.segments += segments
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16,
+           "period_reg": LONG_PERIOD}
+    setup(case, cfg, nav)
+    return case
+
+
+def idle_stream(name, nav, first, rows, code_words):
+    """Quadrants 1 to 3 go dark at a TDC reset before E1 is broadcast and pop their first
+    tags `first[q]` cycles after E1. Quadrants 1 and 2 are masked, quadrant 3 joins the
+    mask at epoch 3.
+
+    Epoch 5 waits for quadrant 3's first tag, so the others still have E1
+    pending when theirs come, and quadrant 0 alone activates E1 before the
+    stream. A second dump with every quadrant unmasked reads what the first
+    stream left in them.
+    """
+    e1 = 4
+    dark, back = 5200, 5400
+    end = long_epoch(10)
+    segments = [Segment(0, 0, dark - 60, 256, BIASED), Segment(0, back, end - back, 256, BIASED)]
+    for q in (1, 2, 3):
+        start = long_epoch(e1) + first[q]
+        segments.append(Segment(q, 0, dark - 60, 256, UNIFORM))
+        segments.append(Segment(q, start, end - start, 256, BIASED))
+    case = long_case(name, nav, [0x1D1E, 0x2D2E, 0x3D3E, 0x4D4E], segments, code_words)
+    case.load_fold(FOLD, 700, 2)
+    case.ctrl(True, True, 0x1)
+    case.wait_resp()
+    case.start_tags()
+
+    case.wait_cycle(3000)
+    case.ctrl(True, True, 0x9)
+    assert case.dump(e1, e1 + 2)
+    case.wait_cycle(dark)
+    case.raw([header(TDC_RESET, 0)])
+    case.wait_search(1)
+    case.wait_cycle(long_epoch(e1 + 1) + 1500)
+    case.ctrl(True, True, 0xF)
+    case.read_sum_rows(sorted(set(rows) | set(busiest_rows(case, 2))))
+
+    second = case.model.last.number + 2
+    assert case.dump(second, second + 1)
+    case.wait_search(2)
+    case.read_sum_rows(sorted(set(rows) | set(busiest_rows(case, 2))))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(3,))
+    return case
+
+
+# First tags in cycles after E1, and the summed rows that the stream reads around them.
+# In idle_read quadrant 1's first tag pops with the read of word 0 on clk_osc; on clk_nav
+# it comes before the decision and puts it off, and quadrant 2's pops with that read. In
+# idle_last quadrant 1's pops at word 1023 on clk_osc, quadrants 2 and 3 at words 1022
+# and 1023 on clk_nav.
+IDLE_READ = {1: 8, 2: 18, 3: 20}, range(0, 12)
+IDLE_MID = {1: 440, 2: 500, 3: 502}, range(200, 260, 3)
+IDLE_LAST = {1: 860, 2: 1009, 3: 1010}, range(490, 512, 2)
+
+
+def idle_read(code_words):
+    return idle_stream("idle_read", False, *IDLE_READ, code_words)
+
+
+def idle_read_nav(code_words):
+    return idle_stream("idle_read_nav", True, *IDLE_READ, code_words)
+
+
+def idle_mid(code_words):
+    return idle_stream("idle_mid", False, *IDLE_MID, code_words)
+
+
+def idle_mid_nav(code_words):
+    return idle_stream("idle_mid_nav", True, *IDLE_MID, code_words)
+
+
+def idle_last(code_words):
+    return idle_stream("idle_last", False, *IDLE_LAST, code_words)
+
+
+def idle_last_nav(code_words):
+    return idle_stream("idle_last_nav", True, *IDLE_LAST, code_words)
+
+
+def idle_replaced_stream(name, nav, code_words):
+    """Masked quadrants 1 and 3 stay dark from a TDC reset until their pending epoch has
+    been replaced: quadrant 1's first tag comes after epoch 5 replaced E1, quadrant 3's
+    after epoch 7 replaced E2.
+
+    Held since the stream, quadrant 1 bins from E2 on and quadrant 3 from
+    epoch 7, which carries E2's THAW. Both are unmasked for the second dump,
+    which sums what they binned.
+    """
+    e1 = 4
+    dark, back = 5200, 5400
+    end = long_epoch(11)
+    first = {1: long_epoch(e1) + 1300, 3: long_epoch(e1 + 2) + 600}
+    segments = []
+    for q in (0, 2):
+        segments.append(Segment(q, 0, dark - 60, 256, BIASED))
+        segments.append(Segment(q, back, end - back, 256, BIASED))
+    for q in (1, 3):
+        segments.append(Segment(q, 0, dark - 60, 256, UNIFORM))
+        segments.append(Segment(q, first[q], end - first[q], 256, BIASED))
+    case = long_case(name, nav, [0x5E5E, 0x6E6E, 0x7E7E, 0x8E8E], segments, code_words)
+    case.load_fold(FOLD, 300, 2)
+    case.ctrl(True, True, 0x5)
+    case.wait_resp()
+    case.start_tags()
+
+    assert case.dump(e1, e1 + 2)
+    case.wait_cycle(dark)
+    case.raw([header(TDC_RESET, 0)])
+    case.wait_search(1)
+    case.wait_cycle(long_epoch(e1 + 1) + 1600)
+    case.read_sum_rows(busiest_rows(case, 4))
+
+    case.wait_cycle(long_epoch(e1 + 2) + 1200)
+    case.ctrl(True, True, 0xF)
+    second = case.model.last.number + 2
+    assert case.dump(second, second + 1)
+    case.wait_search(2)
+    case.read_sum_rows(busiest_rows(case, 8))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(1,))
+    return case
+
+
+def idle_replaced(code_words):
+    return idle_replaced_stream("idle_replaced", False, code_words)
+
+
+def idle_replaced_nav(code_words):
+    return idle_replaced_stream("idle_replaced_nav", True, code_words)
+
+
+def thaw_carried_stream(name, nav, code_words):
+    """Masked quadrant 3 stays dark from a TDC reset before the first dump until after the
+    second dump's E1, so that E1 replaces a pending epoch that carries the first dump's
+    THAW. E1 keeps its own FREEZE and hands it on to epoch 9. Its first tag comes before
+    epoch 9, so its tags inside the second dump's window are not binned, and it bins
+    again from the second dump's THAW."""
+    e1 = 4
+    dark, back = 5200, 5400
+    end = long_epoch(11)
+    first = long_epoch(8) + 600
+    segments = []
+    for q in (0, 1, 2):
+        segments.append(Segment(q, 0, dark - 60, 256, BIASED))
+        segments.append(Segment(q, back, end - back, 256, BIASED))
+    segments.append(Segment(3, 0, dark - 60, 256, UNIFORM))
+    segments.append(Segment(3, first, end - first, 256, BIASED))
+    case = long_case(name, nav, [0x7A7A, 0x7B7B, 0x7C7C, 0x7D7D], segments, code_words)
+    case.load_fold(FOLD, 900, 2)
+    case.ctrl(True, True, 0x7)
+    case.wait_resp()
+    case.start_tags()
+
+    assert case.dump(e1, e1 + 2)
+    case.wait_cycle(dark)
+    case.raw([header(TDC_RESET, 0)])
+    case.wait_search(1)
+    case.wait_cycle(long_epoch(e1 + 1) + 1600)
+    second = case.model.last.number + 2
+    assert case.dump(second, second + 2)
+    case.wait_search(2)
+    case.wait_cycle(long_epoch(second + 1) + 1600)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0x7)
+    case.final_reads(full_lags=(3,))
+    return case
+
+
+def thaw_carried(code_words):
+    return thaw_carried_stream("thaw_carried", False, code_words)
+
+
+def thaw_carried_nav(code_words):
+    return thaw_carried_stream("thaw_carried_nav", True, code_words)
+
+
+def reset_window_stream(name, nav, code_words):
+    """A TDC reset lands between the broadcast of E1 and its time, with every quadrant dark
+    for 900 cycles after it. The dump waits for E1, and the tags before E1 that follow
+    the reset are binned into it."""
+    e1 = 4
+    dark, back = long_epoch(e1 - 1) + 200, long_epoch(e1) - 950
+    end = long_epoch(8)
+    segments = []
+    for q in range(4):
+        segments.append(Segment(q, 0, dark - 60, 256, BIASED))
+        segments.append(Segment(q, back, end - back, 256, BIASED))
+    case = long_case(name, nav, [0x9F9F, 0xAFAF, 0xBFBF, 0xCFCF], segments, code_words)
+    case.load_fold(FOLD, 1500, 2)
+    case.ctrl(True, True, 0xF)
+    case.wait_resp()
+    case.start_tags()
+
+    case.wait_cycle(3000)
+    assert case.dump(e1, e1 + 1)
+    case.wait_cycle(dark)
+    case.raw([header(TDC_RESET, 0)])
+    # dump pending while every quadrant is dark, and again with the tags back before E1
+    case.wait_cycle(dark + 400)
+    case.read(R_STATUS)
+    case.wait_cycle(back + 400)
+    case.read(R_STATUS)
+    case.wait_search(1)
+    case.read_sum_rows(busiest_rows(case, 8))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(2,))
+    return case
+
+
+def reset_window(code_words):
+    return reset_window_stream("reset_window", False, code_words)
+
+
+def reset_window_nav(code_words):
+    return reset_window_stream("reset_window_nav", True, code_words)
+
+
+def masked_overflow_stream(name, nav, code_words, crossing=65600, tail=72):
+    """Masked quadrant 1 alone drives bin 1234 past 65,535 and keeps HIST_OVERFLOW through
+    a dump that leaves it out. The last tags of all four quadrants lie a multiple of 16
+    cycles apart, so that their idle markers reach each epoch in one cycle."""
+    origin = 0x00000000
+    time0 = 16 * 256
+    base_bin = 1234
+    solo_end = 16 + crossing + tail
+    e1 = -(-((solo_end + 128) * 256 - time0) // LONG_PERIOD)
+
+    stim = Stimulus(origin, 0, 0, [0x11, 0x12, 0x13, 0x14], CODE)
+    stim.segments.append(Segment(1, 0, solo_end, 256, UNIFORM))
+    for q in (0, 2, 3):
+        stim.segments.append(Segment(q, 0, 40, 256, UNIFORM))
+    case = Case(name, stim, 2500, code_words)
+    cfg = {"time0": origin + time0, "phase0": base_bin << 17,
+           "rate0": (1 << 32) // (256 * crossing), "gain": 0, "spacing": 1, "poisson_w": 0,
+           "period_reg": LONG_PERIOD}
+    setup(case, cfg, nav)
+    fold = [1 + (b % 5) for b in range(BINS)]
+    case.load_fold(fold, base_bin - 1, 2)
+    case.ctrl(True, False, 0xD)
+    case.wait_resp()
+    case.start_tags()
+
+    case.wait_cycle(solo_end - 2 * LONG_EPOCH)
+    assert case.dump(e1, e1 + 2)
+    case.wait_cycle(solo_end + 64)
+    case.read(quad(1, Q_QSTATUS))
+    case.wait_search(1)
+    case.wait_cycle(case.epoch_cycle(e1 + 1) + 1600)
+    for q in range(4):
+        case.read(quad(q, Q_QSTATUS))
+    case.read_sum_rows([base_bin >> 2])
+    case.stop_after(False, 0xD, e1 + 2)
+    case.final_reads()
+    assert case.model.quads[1].hist_overflow
+    return case
+
+
+def masked_overflow(code_words):
+    return masked_overflow_stream("masked_overflow", False, code_words)
+
+
+def masked_overflow_nav(code_words):
+    return masked_overflow_stream("masked_overflow_nav", True, code_words)
+
+
 def busiest_rows(case, count):
     summed = case.model.dump["summed"]
     weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
@@ -934,9 +1244,16 @@ def busiest_rows(case, count):
 
 
 BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_chain,
-            silent_masked, masked_dumps, masked_dumps_nav, unmask_osc, unmask_nav]
+            silent_masked, masked_dumps, masked_dumps_nav, unmask_osc, unmask_nav,
+            idle_read, idle_read_nav, idle_mid, idle_mid_nav, idle_last, idle_last_nav,
+            idle_replaced, idle_replaced_nav, thaw_carried, thaw_carried_nav, reset_window,
+            reset_window_nav, masked_overflow, masked_overflow_nav]
 # cases that differ only in the core clock, so the model must give them one result
-SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav")]
+SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"),
+               ("idle_read", "idle_read_nav"), ("idle_mid", "idle_mid_nav"),
+               ("idle_last", "idle_last_nav"), ("idle_replaced", "idle_replaced_nav"),
+               ("thaw_carried", "thaw_carried_nav"), ("reset_window", "reset_window_nav"),
+               ("masked_overflow", "masked_overflow_nav")]
 
 
 def main():

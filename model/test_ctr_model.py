@@ -6,10 +6,10 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ctr_model import (  # noqa: E402
-    MASK32, BINS, BIN_MAX, LAG_COUNT, CtrModel, Epoch, Quadrant, ModelError, Timeline,
-    discriminator, loop_terms, map_phase, search, first_mismatch, header, TELEMETRY, R_CTRL,
-    R_EPOCH_PERIOD, R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN, R_POISSON_W, R_FOLD,
-    R_SEARCH_SPAN, Q_QSTATUS, Q_SNAP_COUNT,
+    MASK32, BINS, BIN_MAX, LAG_COUNT, FREEZE, THAW, CtrModel, Epoch, Quadrant, ModelError,
+    Timeline, discriminator, loop_terms, map_phase, search, first_mismatch, header, TELEMETRY,
+    R_CTRL, R_EPOCH_PERIOD, R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN, R_POISSON_W, R_FOLD,
+    R_SEARCH_SPAN, R_STATUS, Q_QSTATUS, Q_SNAP_COUNT, Q_UNBINNED,
 )
 from ctr_stimulus import xorshift32  # noqa: E402
 from gen_cases import SAME_RESULT  # noqa: E402
@@ -219,9 +219,96 @@ def test_silent_quadrant_joins_the_stream():
     # quadrant 3 has popped no tag, so it is frozen without reaching E1, and it is unmasked at E1
     assert model.search_results[0][3] == 1 + 2 + 3 + 4
     assert model.quads[3].hist[7] == 0
-    # its first tag may meet the stream, which reads it as frozen
+    # held from the decision on; epoch 3 replaced E1 in it and carries its freeze
+    quad = model.quads[3]
+    model.pop(3, epoch_time(2) + 300 * 256, False)
+    assert quad.held and not quad.binning and quad.noepoch == 1
+    model.pop(3, epoch_time(3), True)
+    assert not quad.held and not quad.binning and quad.freeze_number == 2
+
+
+def test_replaced_epoch_carries_its_flags():
+    quad = Quadrant(0)
+    quad.broadcast(Epoch(0, 0, 0, 0))
+    quad.pop(0, True)
+    quad.broadcast(Epoch(1, 0x1000, 0, 0, FREEZE), 0)
+    quad.broadcast(Epoch(2, 0x2000, 0, 0), 0)
+    assert quad.pending.flags == FREEZE
+    quad.pop(0x2000, True)
+    assert (quad.binning, quad.freeze_number) == (False, 1)
+    # a new epoch with flags keeps its own, so the last flag wins
+    quad.broadcast(Epoch(3, 0x3000, 0, 0, FREEZE), 0)
+    quad.broadcast(Epoch(4, 0x4000, 0, 0, THAW), 0)
+    quad.broadcast(Epoch(5, 0x5000, 0, 0), 0)
+    assert quad.pending.flags == THAW
+    quad.pop(0x5000, True)
+    assert quad.binning
+    quad.broadcast(Epoch(6, 0x6000, 0, 0, THAW), 0)
+    quad.broadcast(Epoch(7, 0x7000, 0, 0, FREEZE), 0)
+    quad.broadcast(Epoch(8, 0x8000, 0, 0), 0)
+    assert quad.pending.flags == FREEZE
+    quad.pop(0x8000, True)
+    assert (quad.binning, quad.freeze_number) == (False, 7)
+    # a freeze and a thaw carried together: the thaw wins, as on one epoch
+    quad.broadcast(Epoch(9, 0x9000, 0, 0, FREEZE | THAW), 0)
+    quad.broadcast(Epoch(10, 0xA000, 0, 0), 0)
+    assert quad.pending.flags == FREEZE | THAW
+    quad.pop(0xA000, True)
+    assert quad.binning
+
+
+def test_stream_waits_for_an_activation_of_e1():
+    model = running_model(0xF)
+    write_fold(model, 0x01010101)
+    assert model.request_dump(2, 4) == []
+    for q in range(4):
+        model.pop(q, epoch_time(0), False)
+        model.quads[q].hist[9] = q + 1
+    pop_markers(model, range(4), 1)
+    model.pop(0, epoch_time(1) + 0x200, True)
+    assert model.last.number == 2
+    # a TDC reset after the broadcast of E1 leaves every quadrant frozen and dark
+    model.tdc_reset(epoch_time(1) + 0x400)
+    assert not model.search_results
+    assert model.reg_read(R_STATUS)[-1][2] == 0x10
+    # the tags that follow are still binned into this dump
+    for q in range(4):
+        model.quads[q].track = True
+        model.quads[q].code = [0] * 512
+        model.pop(q, epoch_time(1) + 0x20000, False)
+    pop_markers(model, range(4), 2)
+    assert model.search_results[0][3] == 1 + 2 + 3 + 4 + 4
+    assert model.reg_read(R_STATUS)[-1][2] == 0x08
+
+
+def test_held_quadrant_bins_nothing_until_thaw():
+    model = running_model(0x7)
+    write_fold(model, 0x01010101)
+    quad = model.quads[3]
+    quad.track = True
+    quad.code = [0] * 512
+    assert model.request_dump(2, 4) == []
+    for k in range(4):
+        pop_markers(model, range(3), k)
+    assert model.search_results and quad.held
+    # masked and dark, so epoch 4, the thaw, replaced E1 and epoch 3 and keeps its own flag
+    model.pop(3, epoch_time(3) + 300 * 256, False)
+    assert quad.noepoch == 1 and not quad.binning
+    model.pop(3, epoch_time(4), False)
+    assert quad.binning and not quad.held and quad.current.number == 4
+    assert model.reg_read(0x4000 | Q_UNBINNED)[-1][2] == 0
+
+
+def test_first_tag_just_before_the_decision_is_ambiguous():
+    model = running_model(0x7)
+    write_fold(model, 0x01010101)
+    assert model.request_dump(2, 4) == []
+    pop_markers(model, range(3), 0)
+    pop_markers(model, range(3), 1)
+    # quadrant 3 ends its idle frozen state 10 cycles before the others reach E1
+    model.pop(3, epoch_time(2) - 10 * 256, False)
     with pytest.raises(ModelError):
-        model.pop(3, epoch_time(2) + 100 * 256, False)
+        pop_markers(model, range(3), 2)
 
 
 def test_broadcast_reaches_the_quadrants_after_the_tag_cycle():

@@ -82,6 +82,7 @@ module ctr_quad #(
   logic        map_activate;
   logic        map_bin;
   logic [14:0] map_half_chip;
+  logic        hold_start;
 
   quad_mapper u_mapper (
     .core_clk      (core_clk),
@@ -92,6 +93,7 @@ module ctr_quad #(
     .epoch_phase   (epoch_phase),
     .epoch_rate    (epoch_rate),
     .epoch_flags   (epoch_flags),
+    .hold_start    (hold_start),
     .pending_empty (pending_empty),
     .entry_valid   (entry_valid),
     .entry_marker  (entry_marker),
@@ -166,7 +168,6 @@ module ctr_quad #(
   // histogram
   logic frozen;
   logic overflow;
-  logic dump_done;
   logic clear_busy;
 
   quad_hist u_hist (
@@ -180,7 +181,6 @@ module ctr_quad #(
     .dump_addr  (dump_addr),
     .dump_data  (dump_data),
     .overflow   (overflow),
-    .dump_done  (dump_done),
     .clear_busy (clear_busy)
   );
 
@@ -215,12 +215,13 @@ module ctr_quad #(
     .snapshot_taken (window_activate),
     .snapshot_bin   (window_bin),
     .overflow       (overflow),
-    .dump_done      (dump_done),
     .clear_busy     (clear_busy),
     .pending_empty  (pending_empty),
     .dropped_gray   (dropped_gray),
     .snapshots      (snapshots),
+    .dump_read      (dump_read),
     .frozen         (frozen),
+    .hold_start     (hold_start),
     .stat_tag_time  (stat_tag_time),
     .stat_flags     (stat_flags)
   );

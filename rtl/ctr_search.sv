@@ -18,6 +18,7 @@ module ctr_search (
   input  logic [3:0]       quadrant_mask,
   input  logic [3:0]       frozen,
   input  logic [3:0]       overflow,
+  input  logic [3:0]       pending_empty,
   output logic             dump_read,
   output logic [9:0]       dump_addr,
   input  logic [3:0][31:0] dump_data,
@@ -69,6 +70,8 @@ module ctr_search (
 
   search_state_t             state;
   logic                      freeze_sent;
+  logic [1:0]                freeze_age;
+  logic [3:0]                e1_activated;
   logic [3:0]                dump_mask;
   logic [10:0]               stream_count;
   logic [3:0]                drain_count;
@@ -151,7 +154,7 @@ module ctr_search (
   assign search_busy  = (state == SEARCH_CORRELATE) | (state == SEARCH_FLUSH) | (state == SEARCH_RESULT);
   assign span         = ((search_span == '0) || (search_span > SPAN_FULL)) ? SPAN_FULL : search_span;
   // every quadrant is frozen before the stream, so that a masked one is cleared too
-  assign start_ready  = freeze_sent & (&frozen);
+  assign start_ready  = freeze_sent & (&frozen) & (|e1_activated);
 
   assign bus_mask  = dump_mask;
   assign bus_addr  = QSTATUS_CLEAR;
@@ -166,6 +169,8 @@ module ctr_search (
       freeze_epoch   <= '0;
       thaw_epoch     <= '0;
       freeze_sent    <= 1'b0;
+      freeze_age     <= '0;
+      e1_activated   <= '0;
       dump_mask      <= '0;
       stream_count   <= '0;
       drain_count    <= '0;
@@ -187,6 +192,14 @@ module ctr_search (
         freeze_armed <= 1'b0;
         freeze_sent  <= 1'b1;
         dump_mask    <= quadrant_mask;
+        freeze_age   <= '0;
+        e1_activated <= '0;
+      end else if (freeze_age != 2'd2) begin
+        // a quadrant registers the toggle an edge after the broadcast and loads the
+        // epoch an edge later, so its pending flag is E1's only from the third edge
+        freeze_age <= freeze_age + 2'd1;
+      end else begin
+        e1_activated <= e1_activated | pending_empty;
       end
       if (broadcast && broadcast_flags[1] && thaw_armed) begin
         thaw_armed <= 1'b0;
@@ -211,7 +224,10 @@ module ctr_search (
           if (start_ready) begin
             saturated    <= |(overflow & dump_mask);
             bus_request  <= 1'b1;
-            stream_count <= '0;
+            // a quadrant sees the decision only by this read of word 0 in the next cycle
+            dump_read    <= 1'b1;
+            dump_addr    <= '0;
+            stream_count <= 11'd1;
             state        <= SEARCH_STREAM;
           end
         end

@@ -367,6 +367,8 @@ module ctr_top (
                        stat_flags[1][1], stat_flags[0][1]}),
     .overflow        ({stat_flags[3][2], stat_flags[2][2],
                        stat_flags[1][2], stat_flags[0][2]}),
+    .pending_empty   ({stat_flags[3][5], stat_flags[2][5],
+                       stat_flags[1][5], stat_flags[0][5]}),
     .dump_read       (dump_read),
     .dump_addr       (dump_addr),
     .dump_data       (dump_data),

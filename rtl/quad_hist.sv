@@ -12,7 +12,6 @@ module quad_hist (
   output logic [31:0] dump_data,
 
   output logic        overflow,
-  output logic        dump_done,
   output logic        clear_busy
 );
 
@@ -179,7 +178,6 @@ module quad_hist (
   assign incremented = s7_half ? {target_next, word[BIN_BITS-1:0]} : {word[WORD_BITS-1:BIN_BITS], target_next};
 
   assign overflow = s7_increment && target_full;
-  assign dump_done = s7_dump && (s7_address == LAST_WORD);
   assign dump_data = word;
 
   // memory clear after reset

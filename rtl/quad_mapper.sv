@@ -8,6 +8,7 @@ module quad_mapper (
   input  logic [31:0] epoch_phase,
   input  logic [23:0] epoch_rate,
   input  logic [1:0]  epoch_flags,
+  input  logic        hold_start,
   output logic        pending_empty,
 
   input  logic        entry_valid,
@@ -72,6 +73,7 @@ module quad_mapper (
   logic [PHASE_BITS-1:0] pending_phase;
   logic [RATE_BITS-1:0]  pending_rate;
   logic [1:0]            pending_flags;
+  logic [1:0]            carried_flags;
 
   // the gate also opens during reset, so that a reset held from power-up
   // reaches the bank in simulation too
@@ -92,7 +94,7 @@ module quad_mapper (
       pending_time <= time_in;
       pending_phase <= phase_in;
       pending_rate <= rate_in;
-      pending_flags <= flags_in;
+      pending_flags <= (flags_in != 2'b00) ? flags_in : carried_flags;
     end
   end
 
@@ -103,6 +105,11 @@ module quad_mapper (
 
   assign pending_diff = entry_time - pending_time;
   assign activate = entry_valid && !pending_empty && !pending_diff[TIME_BITS-1];
+
+  // An epoch replaced before its activation hands its FREEZE and THAW to a
+  // new one without flags. A new one with flags keeps its own, which leaves
+  // binning as activating both in turn would.
+  assign carried_flags = (pending_empty || activate) ? 2'b00 : pending_flags;
 
   // current epoch
   logic                  current_clk;
@@ -139,6 +146,8 @@ module quad_mapper (
     if (activate && pending_flags[THAW]) begin
       binning_next = 1'b1;
     end else if (activate && pending_flags[FREEZE]) begin
+      binning_next = 1'b0;
+    end else if (hold_start) begin
       binning_next = 1'b0;
     end
   end

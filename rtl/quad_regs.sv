@@ -31,13 +31,14 @@ module quad_regs #(
   input  logic                    snapshot_taken,
   input  logic                    snapshot_bin,
   input  logic                    overflow,
-  input  logic                    dump_done,
   input  logic                    clear_busy,
   input  logic                    pending_empty,
   input  logic [31:0]             dropped_gray,
   input  logic [LAG_COUNT*20-1:0] snapshots,
+  input  logic                    dump_read,
 
   output logic                    frozen,
+  output logic                    hold_start,
   output logic [31:0]             stat_tag_time,
   output logic [7:0]              stat_flags
 );
@@ -175,7 +176,7 @@ module quad_regs #(
       // sticky flags, a set wins over a clear in the same cycle
       if (overflow) begin
         hist_overflow <= 1'b1;
-      end else if ((clear_write && request_data[0]) || dump_done) begin
+      end else if (clear_write && request_data[0]) begin
         hist_overflow <= 1'b0;
       end
       if (late_tag) begin
@@ -207,9 +208,31 @@ module quad_regs #(
     end
   end
 
+  logic frozen_idle_or_off;
+  logic frozen_seen;
+  logic read_hold;
+  logic dump_held;
+
   // the popped entry stands between the FIFO and the flag for one cycle,
   // so that frozen does not rise for a cycle after the first tag's pop
-  assign frozen = binning_off || (!tag_since_clear && !fifo_occupied && !(entry_valid && !entry_marker));
+  assign frozen_idle_or_off = binning_off || (!tag_since_clear && !fifo_occupied && !(entry_valid && !entry_marker));
+
+  // The top reads word 0 in the cycle after the edge at which it saw frozen,
+  // so a read that follows a frozen cycle holds frozen for as long as the
+  // reads follow each other, even if a tag arrives meanwhile.
+  assign read_hold = dump_read && frozen_seen;
+  assign hold_start = read_hold;
+  assign frozen = frozen_idle_or_off || dump_held || read_hold;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frozen_seen <= 1'b0;
+      dump_held <= 1'b0;
+    end else begin
+      frozen_seen <= frozen;
+      dump_held <= (dump_held || read_hold) && dump_read;
+    end
+  end
 
   assign stat_tag_time = last_time;
   assign stat_flags = {2'b00, pending_empty, clear_busy, seen_tag, hist_overflow, frozen, snapshot_toggle};

@@ -242,6 +242,8 @@ module ctr_quad_tb;
   logic [31:0] m_last_time  = 32'd0;
   logic [31:0] m_tags_since_por = 32'd0;
   bit          m_tag_popped     = 1'b0;
+  logic [10:0] m_tag_bin        = 11'd0;
+  bit          m_tag_mapped     = 1'b0;
 
   // what the specification leaves open is tracked and left unchecked until it is known again
   bit m_last_known     = 1'b0;
@@ -251,6 +253,7 @@ module ctr_quad_tb;
   bit m_unbinned_unknown = 1'b0;
   bit m_seen_known     = 1'b0;
   bit m_toggle_ref     = 1'b0;
+  bit m_frozen_unknown = 1'b0;
 
   // tdc side: idle markers and the fifo fill while the core clock is stopped
   bit          m_seen        = 1'b0;
@@ -348,6 +351,7 @@ module ctr_quad_tb;
     m_pend_valid = 1'b0;
     if (m_pend_flags == FREEZE) m_binning = 1'b0;
     if (m_pend_flags == THAW) m_binning = 1'b1;
+    if (m_pend_flags != 2'b00) m_frozen_unknown = 1'b0;
     m_snap_count++;
   endfunction
 
@@ -382,6 +386,8 @@ module ctr_quad_tb;
     hc = half_chip(t, m_cur_time, m_cur_phase, m_cur_rate);
     bin = hc[10:0];
     binned = 1'b0;
+    m_tag_bin = bin;
+    m_tag_mapped = m_track;
     if (!m_binning) begin
       m_unbinned++;
       if (!m_track) m_unbinned_unknown = 1'b1;
@@ -736,8 +742,8 @@ module ctr_quad_tb;
         entry.address = dump_addr;
         entry.expected = hist_word(int'(dump_addr));
         dump_queue.push_back(entry);
-        // a dump clears HIST_OVERFLOW, and nothing is binned while frozen
-        m_overflow = 1'b0;
+        // nothing is binned while frozen. HIST_OVERFLOW stays: the partition can't tell
+        // whether it is masked at E1, so the top clears the flag with a register write.
         m_bin[2 * int'(dump_addr)] = 16'd0;
         m_bin[2 * int'(dump_addr) + 1] = 16'd0;
       end
@@ -943,6 +949,7 @@ module ctr_quad_tb;
 
   // an idle quadrant reads frozen, which the bench can only tell with the fifo at rest
   function automatic bit frozen_known();
+    if (m_frozen_unknown) return 1'b0;
     return !m_binning || m_tag_popped || drained;
   endfunction
 
@@ -1564,6 +1571,106 @@ module ctr_quad_tb;
     quiet_check(where);
   endtask
 
+  // tdc reset with both fifo clears, as the top's TDC_RESET sequence gives them
+  task automatic tdc_fifo_clear();
+    settle();
+    tdc_resume();
+    req_tdc_rst_n = 1'b0;
+    req_fifo_clear_tdc = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE);
+    fifo_clear_core = 1'b1;
+    m_seen_known = 1'b0;
+    repeat (16) @(posedge core_clk);
+    #(DRIVE);
+    fifo_clear_core = 1'b0;
+    req_tdc_rst_n = 1'b1;
+    req_fifo_clear_tdc = 1'b0;
+  endtask
+
+  // The top of release 1.2 reads word 0 in the cycle after the edge at which it saw
+  // frozen, then one word a cycle. The first tag after a fifo clear goes in `lead` core
+  // edges before that edge, and counts as held until the bench knows whether a stream
+  // started; pop is the edge of its pop, counted from that edge.
+  task automatic stream_meets_first_tag(int lead, output bit decided, output int pop);
+    script_item_t items[$];
+    logic [31:0] tag;
+    int low;
+    bit kept;
+    string where;
+    where = $sformatf("stream decided %0d core edges after the first tag", lead + 1);
+    tdc_fifo_clear();
+    tdc_edges(40);
+    settle();
+    if (!m_binning || m_tag_popped) fail($sformatf("bench: %s: quadrant not idle with binning on", where));
+    if (stat_flags[1] !== 1'b1) fail($sformatf("%s: idle, stat_flags[1] frozen = %b, expected 1", where, stat_flags[1]));
+    m_binning = 1'b0;
+    items.push_back(tag_item(8'(random32())));
+    for (int i = 0; i < 40; i++) items.push_back(idle_item());
+    decided = 1'b0;
+    pop = -99;
+    low = 0;
+    kept = 1'b0;
+    fork
+      run_script(items);
+      begin
+        wait (m_tag_popped);
+        tag = m_last_time;
+        repeat (lead + 1) @(posedge core_clk);
+        decided = stat_flags[1] === 1'b1;
+        if (stat_tag_time === tag) pop = -2;
+        #(DRIVE);
+        dump_read = decided;
+        dump_addr = 10'd0;
+        // frozen through the cycle after the read of word 1023, then the tag ends it
+        for (int edge_index = 1; edge_index <= (decided ? 1026 : 12); edge_index++) begin
+          @(posedge core_clk);
+          if (decided && edge_index <= 1025 && stat_flags[1] !== 1'b1 && low == 0) low = edge_index;
+          if (decided && edge_index == 1026 && pop != -99 && stat_flags[1] !== 1'b0) kept = 1'b1;
+          if (pop == -99 && stat_tag_time === tag) pop = edge_index - 2;
+          #(DRIVE);
+          if (decided && edge_index < 1024) dump_addr = 10'(edge_index);
+          else dump_read = 1'b0;
+        end
+        dump_addr = 10'(random32());
+      end
+    join
+    repeat (6) @(posedge core_clk);
+    if (decided) begin
+      progress($sformatf("%s: held, tag popped at edge %0d of the stream", where, pop));
+      // the scoreboard's frozen follows binning, which the hold keeps off until the thaw
+      m_frozen_unknown = 1'b1;
+      if (low != 0) fail($sformatf("%s: stat_flags[1] low in cycle %0d of the stream, tag popped at edge %0d",
+                                   where, low, pop));
+      if (kept) fail($sformatf("%s: stat_flags[1] still high two cycles after the last read", where));
+      quiet_check($sformatf("%s, held", where));
+      broadcast_ahead(between(60, 300), THAW);
+      wait_activation($sformatf("%s, thaw", where));
+    end else begin
+      progress($sformatf("%s: frozen low at the decision, tag popped at edge %0d", where, pop));
+      m_binning = 1'b1;
+      m_unbinned--;
+      if (m_tag_mapped) begin
+        if (m_bin[m_tag_bin] == 16'hFFFF) m_overflow = 1'b1;
+        else m_bin[m_tag_bin] = m_bin[m_tag_bin] + 16'd1;
+      end
+    end
+    quiet_check(where);
+  endtask
+
+  // decisions from before the idle quadrant's first tag pops to after, so that one meets it
+  task automatic streams_meet_first_tag();
+    bit decided;
+    int pop;
+    bit met;
+    met = 1'b0;
+    for (int lead = 0; lead < 8; lead++) begin
+      stream_meets_first_tag(lead, decided, pop);
+      if (decided && (pop == 0 || pop == 1)) met = 1'b1;
+    end
+    if (!met) fail("bench: no stream decision met the first tag's pop");
+  endtask
+
   task automatic run_markers();
     script_item_t items[$];
     power_on("markers");
@@ -1628,19 +1735,7 @@ module ctr_quad_tb;
     quiet_check("markers against a full fifo");
 
     // no markers after a tdc reset until the first tag
-    settle();
-    tdc_resume();
-    req_tdc_rst_n = 1'b0;
-    req_fifo_clear_tdc = 1'b1;
-    @(posedge core_clk);
-    #(DRIVE);
-    fifo_clear_core = 1'b1;
-    m_seen_known = 1'b0;
-    repeat (16) @(posedge core_clk);
-    #(DRIVE);
-    fifo_clear_core = 1'b0;
-    req_tdc_rst_n = 1'b1;
-    req_fifo_clear_tdc = 1'b0;
+    tdc_fifo_clear();
     tdc_edges(60);
     quiet_check("60 idle cycles after a tdc reset");
     items.delete();
@@ -1649,6 +1744,7 @@ module ctr_quad_tb;
     run_script(items);
     quiet_check("120 idle cycles after a tdc reset");
     first_tag_unfreezes("markers after the first tag");
+    streams_meet_first_tag();
 
     set_traffic(1024, 1);
     tags_on = 1'b1;

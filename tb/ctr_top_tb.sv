@@ -749,7 +749,8 @@ module ctr_top_tb;
   // a shorter file leaves the previous case's words behind, so clear first
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/";
+    folder = {folder, test_name, "/"};
     for (int i = 0; i < SCRIPT_WORDS; i++) script_mem[i] = 'x;
     for (int i = 0; i < TAG_WORDS; i++) tag_mem[i] = 'x;
     for (int i = 0; i < 512; i++) code_mem[i] = 'x;
