@@ -27,10 +27,13 @@ module ctr_top_tb;
   localparam int OP_END          = 'h10;
   localparam int OP_BACKPRESSURE = 'h11;
   localparam int OP_DUMP_STORM   = 'h12;
+  localparam int OP_LOOSE        = 'h13;
 
   localparam int READ_EXACT     = 0;
   localparam int READ_LAST_TIME = 1;
   localparam int READ_CAPTURE   = 2;
+  localparam int READ_SAME      = 3;
+  localparam int READ_MORE      = 4;
 
   localparam logic [7:0] TYPE_REG_WRITE     = 8'h01;
   localparam logic [7:0] TYPE_REG_READ      = 8'h02;
@@ -281,6 +284,8 @@ module ctr_top_tb;
   logic [31:0] slot [64];
 
   int          telem_count, telem_received, search_count, search_received;
+  logic [7:0]  telem_loose;
+  logic [3:0]  search_loose;
   longint      telem_last;
   bit          in_packet;
   logic [31:0] rx_header;
@@ -341,6 +346,14 @@ module ctr_top_tb;
                          rx_payload[1], queue_data[i]));
       READ_CAPTURE:
         slot[queue_aux[i]] = rx_payload[1];
+      READ_SAME:
+        if (rx_payload[1] !== slot[queue_aux[i]])
+          fail($sformatf("read %04h = %08h, expected it unchanged from %08h",
+                         queue_address[i][15:0], rx_payload[1], slot[queue_aux[i]]));
+      READ_MORE:
+        if ($isunknown(rx_payload[1]) || $signed(rx_payload[1] - slot[queue_aux[i]]) <= 0)
+          fail($sformatf("read %04h = %08h, expected it above %08h", queue_address[i][15:0],
+                         rx_payload[1], slot[queue_aux[i]]));
       default:
         fail("bad read kind in script");
     endcase
@@ -355,7 +368,7 @@ module ctr_top_tb;
     base = 1 + 9 * telem_received;
     if (rx_header !== telem_mem[base]) fail($sformatf("TELEMETRY header %08h", rx_header));
     for (int w = 0; w < 8; w++)
-      if (rx_payload[w] !== telem_mem[base + 1 + w])
+      if (!telem_loose[w] && rx_payload[w] !== telem_mem[base + 1 + w])
         fail($sformatf("TELEMETRY for epoch %0d word %0d = %08h, expected %08h",
                        telem_mem[base + 1], w, rx_payload[w], telem_mem[base + 1 + w]));
     $display("%0.3f us: telemetry epoch %0d D %0d rate %06h", now_us(), rx_payload[0],
@@ -373,7 +386,7 @@ module ctr_top_tb;
     base = 1 + 5 * search_received;
     if (rx_header !== search_mem[base]) fail($sformatf("SEARCH_RESULT header %08h", rx_header));
     for (int w = 0; w < 4; w++)
-      if (rx_payload[w] !== search_mem[base + 1 + w])
+      if (!search_loose[w] && rx_payload[w] !== search_mem[base + 1 + w])
         fail($sformatf("SEARCH_RESULT word %0d = %08h, expected %08h", w, rx_payload[w],
                        search_mem[base + 1 + w]));
     $display("%0.3f us: search result E1 %0d offset %0d C %0h%08h", now_us(), rx_payload[0],
@@ -698,6 +711,12 @@ module ctr_top_tb;
           dump_storm(script_mem[pc + 1], script_mem[pc + 2], int'(script_mem[pc + 3]));
           pc += 4;
         end
+        // words that core timing decides, left to the case's own property reads
+        OP_LOOSE: begin
+          telem_loose = script_mem[pc + 1][7:0];
+          search_loose = script_mem[pc + 2][3:0];
+          pc += 3;
+        end
         OP_END: begin
           done = 1'b1;
         end
@@ -737,6 +756,8 @@ module ctr_top_tb;
     queue_tail = 0;
     telem_received = 0;
     search_received = 0;
+    telem_loose = '0;
+    search_loose = '0;
     telem_last = -1;
     in_packet = 1'b0;
     rx_length = 0;
