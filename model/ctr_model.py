@@ -197,6 +197,7 @@ class Epoch:
     rate: int
     flags: int = 0
     mask: int = 0xF
+    period: int = PERIOD_MIN
 
 
 @dataclass
@@ -224,6 +225,7 @@ class Quadrant:
         self.popped = 0
         self.last_time = 0
         self.hist_overflow = False
+        self.bin_overflow = False
         self.epoch_late = False
         self.code_refused = False
         self.seen_tag = False
@@ -330,6 +332,7 @@ class Quadrant:
                 b = hc % BINS
                 if self.hist[b] == BIN_MAX:
                     self.hist_overflow = True
+                    self.bin_overflow = True
                 else:
                     self.hist[b] += 1
 
@@ -394,6 +397,9 @@ class CtrModel:
         self.telemetry = []
         self.search_results = []
         self.broadcast_times = []
+        # set where the bench checks only what core timing cannot move, so the guards
+        # against a first tag that races the stream's decision are off
+        self.loose = False
         self.reset_core()
 
     # resets
@@ -427,6 +433,8 @@ class CtrModel:
         self.now = None
         self.dump = None
         self.dump_busy = False
+        self.freeze_armed = None
+        self.thaw_armed = []
 
     # registers
 
@@ -560,12 +568,16 @@ class CtrModel:
         e1 &= MASK32
         e2 &= MASK32
         last = self.last.number if self.last else 0
+        # interface specification, Dump and coarse search: no E1 up to an armed E2 (1.3)
         refused = (self.dump_busy or e1 <= last or e2 <= e1
-                   or (e2 - e1) * self.period < WINDOW_MIN)
+                   or (e2 - e1) * self.period < WINDOW_MIN
+                   or any(e1 <= thaw for thaw in self.thaw_armed))
         if refused:
             return [[header(ERROR, 1), ERR_DUMP_REFUSED]]
         self.dump = {"e1": e1, "e2": e2, "streamed": False}
         self.dump_busy = True
+        self.freeze_armed = e1
+        self.thaw_armed.append(e2)
         self.check_stream()
         return []
 
@@ -588,20 +600,25 @@ class CtrModel:
         self.running = True
         self.epochs = {}
         epoch = Epoch(0, self.time0, self.phase0, self.rate0 & 0xFFFFFF,
-                      self.flags_for(0), self.mask)
+                      self.flags_for(0), self.mask, self.period)
         self.broadcast(epoch, deferred=False)
 
     def flags_for(self, number):
+        """FREEZE and THAW stay armed until an epoch of their number is broadcast, also
+        across a stop and restart of the NCO."""
         flags = 0
-        if self.dump is not None:
-            if number == self.dump["e1"]:
-                flags |= FREEZE
-            if number == self.dump["e2"]:
-                flags |= THAW
+        if number == self.freeze_armed:
+            flags |= FREEZE
+        if number in self.thaw_armed:
+            flags |= THAW
         return flags
 
     def broadcast(self, epoch, deferred=True):
         """An epoch computed on an activation reaches the quadrants after that tag cycle."""
+        if epoch.flags & FREEZE:
+            self.freeze_armed = None
+        if epoch.flags & THAW:
+            self.thaw_armed.remove(epoch.number)
         self.last = epoch
         self.epochs[epoch.number] = epoch
         if not deferred:
@@ -620,11 +637,12 @@ class CtrModel:
 
     def next_epoch(self):
         k = self.last.number
-        p = self.period
+        # interface specification, Delay-lock loop and NCO: P as at the broadcast of epoch k (1.3)
+        p = self.last.period
         if k == 0:
             epoch = Epoch(1, (self.last.time + p) & MASK32,
                           (self.last.phase + rate_advance(self.last.rate, p)) & MASK32,
-                          self.last.rate, self.flags_for(1), self.mask)
+                          self.last.rate, self.flags_for(1), self.mask, self.period)
             self.broadcast(epoch)
             return
         sums = [sum(self.quads[q].snapshot[j] for q in self.unmasked_at(k - 1))
@@ -635,7 +653,7 @@ class CtrModel:
         r = self.last.rate
         epoch = Epoch(k + 1, (self.last.time + p) & MASK32,
                       (self.last.phase + rate_advance(r, p) + a) & MASK32,
-                      clamp(r + b, 0, RATE_MAX), self.flags_for(k + 1), self.mask)
+                      clamp(r + b, 0, RATE_MAX), self.flags_for(k + 1), self.mask, self.period)
         self.broadcast(epoch)
         self.telemetry.append([header(TELEMETRY, 8), epoch.number & MASK32, early, late,
                                floor, d & MASK32, epoch.rate, epoch.phase, epoch.time])
@@ -658,7 +676,7 @@ class CtrModel:
                 and ((cycle - (stream >> 8)) & CYCLE_MASK) < DECISION_GUARD)
         self.now = t
         activated = quad.pop(t, marker)
-        if near and quad.held and quad.current is not None:
+        if near and quad.held and quad.current is not None and not self.loose:
             raise ModelError(f"quadrant {q} pops its first tag at {t:#010x} just after the stream "
                              f"started, and it would be binned had it come first")
         if activated:
@@ -697,7 +715,7 @@ class CtrModel:
         if waiting:
             recent = [quad for quad in waiting if quad.first_tag_time is not None
                       and ((self.now - quad.first_tag_time) & MASK32) >> 8 < DECISION_GUARD]
-            if len(recent) == len(waiting):
+            if len(recent) == len(waiting) and not self.loose:
                 raise ModelError(f"quadrant {recent[0].index} popped its first tag at "
                                  f"{recent[0].first_tag_time:#010x}, just before the stream "
                                  f"could start without it")
@@ -710,7 +728,8 @@ class CtrModel:
 
     def stream_dump(self):
         unmasked = self.unmasked_at(self.dump["e1"])
-        saturated = any(self.quads[q].hist_overflow for q in unmasked)
+        # interface specification, Partition interface: bin overflows, not HIST_OVERFLOW (1.3)
+        saturated = any(self.quads[q].bin_overflow for q in unmasked)
         summed = [0] * BINS
         for q, quad in enumerate(self.quads):
             if q in unmasked:
@@ -720,6 +739,7 @@ class CtrModel:
                 # here only, so a quadrant masked at E1 keeps it (1.2)
                 quad.hist_overflow = False
             quad.hist = [0] * BINS
+            quad.bin_overflow = False
             # interface specification, Dump and coarse search: no binning in a held quadrant (1.2)
             if quad.binning:
                 quad.binning = False

@@ -42,11 +42,14 @@ OP_FIGURE = 0x0F
 OP_END = 0x10
 OP_BACKPRESSURE = 0x11
 OP_DUMP_STORM = 0x12
+OP_LOOSE = 0x13
 
 # read checks
 READ_EXACT = 0
 READ_LAST_TIME = 1
 READ_CAPTURE = 2
+READ_SAME = 3
+READ_MORE = 4
 
 ALL_QUADS = 0xF000
 PERIOD = 1 << 18
@@ -115,7 +118,8 @@ class Case:
         self.debt = 0
         self.anchored = False
         self.tags_started = False
-        self.mask_writes = []
+        self.epoch_writes = []
+        self.dumps = []
         self.earliest = 0
 
     def op(self, *words):
@@ -135,15 +139,22 @@ class Case:
         self.op(OP_RESET)
         self.model.power_on_reset()
 
-    def check_thaw_broadcast(self, what):
-        """The block refuses DUMP and FOLD and SUM accesses until the dump's thaw epoch is
-        broadcast, which may come after the search has ended."""
-        dump = self.model.dump
-        if dump is None or self.model.dump_busy:
-            return
-        e2 = dump["e2"]
-        if e2 not in self.model.epochs or self.broadcast_cycle(e2) + 16 > self.earliest:
-            raise ModelError(f"{self.name}: {what} before the thaw epoch {e2} may be broadcast")
+    def check_armed_thaw(self, e1):
+        """A DUMP whose E1 is not later than an armed E2 is refused until that E2 is
+        broadcast, so the host must not send one near that broadcast."""
+        latest = self.timeline.cycle + self.debt + HOST_CYCLES
+        for dump in self.dumps:
+            e2 = dump["e2"]
+            if e1 > e2 or not self.model.running:
+                continue
+            if e2 in self.model.thaw_armed:
+                cycle = self.epoch_cycle(e2 - 1)
+                if cycle <= latest + MASK_BEFORE:
+                    raise ModelError(f"{self.name}: DUMP {e1} may meet the broadcast of "
+                                     f"the thaw epoch {e2}")
+            elif e2 in self.model.epochs and self.broadcast_cycle(e2) + MASK_AFTER > self.earliest:
+                raise ModelError(f"{self.name}: DUMP {e1} may come before the thaw epoch "
+                                 f"{e2} is broadcast")
 
     def broadcast_cycle(self, number):
         """Tag cycle in which the model broadcast an epoch of the present run, from epoch 1."""
@@ -151,13 +162,15 @@ class Case:
         return self.cycle_of(times[len(times) - 1 - (self.model.last.number - number)])
 
     def write(self, address, data):
-        if R_FOLD <= address < R_SUM + 1024:
-            self.check_thaw_broadcast(f"access to {address:#06x}")
-        if address == R_CTRL and (data >> 4) & 0xF != self.model.mask and self.tags_started:
+        # a mask or period write acts from the next broadcast, so it must keep clear of one
+        moves_epoch = ((address == R_CTRL and (data >> 4) & 0xF != self.model.mask)
+                       or (address == R_EPOCH_PERIOD and self.model.running))
+        if moves_epoch and self.tags_started:
             if not self.anchored:
-                raise ModelError(f"{self.name}: a mask write must follow a wait for a tag cycle")
+                raise ModelError(f"{self.name}: a mask or period write must follow a wait "
+                                 f"for a tag cycle")
             cycle = self.timeline.cycle
-            self.mask_writes.append((cycle, cycle + self.debt + HOST_CYCLES))
+            self.epoch_writes.append((cycle, cycle + self.debt + HOST_CYCLES))
         self.expect_errors(self.model.reg_write(address, data))
         self.host(OP_WRITE, address, data)
 
@@ -198,8 +211,6 @@ class Case:
                                  f"within {what}")
 
     def read(self, address, kind=READ_EXACT, aux=0):
-        if R_FOLD <= address < R_SUM + 1024:
-            self.check_thaw_broadcast(f"access to {address:#06x}")
         q = (address >> 12) - 1
         if 0 <= q < 4 and address & 0xFFF == Q_QSTATUS:
             self.check_frozen_read(q)
@@ -255,10 +266,17 @@ class Case:
         self.raw([header(CLOCK_SELECT, 0, int(nav))])
 
     def dump(self, e1, e2):
-        self.check_thaw_broadcast("DUMP")
+        self.check_armed_thaw(e1)
         packets = self.model.request_dump(e1, e2)
+        if not packets:
+            self.dumps.append(self.model.dump)
         self.raw([header(DUMP, 2), e1, e2], [p[1] for p in packets])
         return not packets
+
+    def loose(self, telemetry_words, search_words):
+        """Result words that core timing decides are left unchecked."""
+        self.model.loose = True
+        self.op(OP_LOOSE, sum(1 << w for w in telemetry_words), sum(1 << w for w in search_words))
 
     def dump_storm(self, count, lead=600):
         """DUMPs sent back to back from late in search `count` to just past its end.
@@ -277,8 +295,10 @@ class Case:
         self.timeline.advance_to(stream + 2 * 1024 + 513 * span + 256)
         self.model.finish_search()
         e1 = self.model.last.number + 2
+        self.check_armed_thaw(e1)
         if self.model.request_dump(e1, e1 + 2):
             raise ModelError(f"{self.name}: the dump after search {count} is refused")
+        self.dumps.append(self.model.dump)
         self.op(OP_DUMP_STORM, e1, e1 + 2, count)
         self.debt = LATENCY_CYCLES
         self.anchored = False
@@ -411,16 +431,16 @@ class Case:
             self.read(quad(q, Q_POPPED), READ_CAPTURE, slot_base + 4 * q)
             self.read(quad(q, Q_OCCUPIED), READ_CAPTURE, slot_base + 4 * q + 1)
 
-    def check_mask_writes(self):
+    def check_epoch_writes(self):
         broadcasts = [self.cycle_of(t) for t in self.model.broadcast_times if t is not None]
-        for low, high in self.mask_writes:
+        for low, high in self.epoch_writes:
             for cycle in broadcasts:
                 if low - MASK_AFTER <= cycle <= high + MASK_BEFORE:
-                    raise ModelError(f"{self.name}: a mask write in cycles {low} to {high} "
-                                     f"lies near the broadcast triggered in cycle {cycle}")
+                    raise ModelError(f"{self.name}: a mask or period write in cycles {low} to "
+                                     f"{high} lies near the broadcast triggered in cycle {cycle}")
 
     def end(self):
-        self.check_mask_writes()
+        self.check_epoch_writes()
         self.wait_resp()
         self.op(OP_BACKPRESSURE, 0)
         self.op(OP_END)
@@ -1256,9 +1276,15 @@ SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"
                ("masked_overflow", "masked_overflow_nav")]
 
 
-def main():
+def main(names):
+    """Writes every case, or only the named ones."""
     cases = {}
+    unknown = set(names) - {build.__name__ for build in BUILDERS}
+    if unknown:
+        raise SystemExit(f"unknown cases: {', '.join(sorted(unknown))}")
     for build in BUILDERS:
+        if names and build.__name__ not in names:
+            continue
         case = generate(build)
         cases[case.name] = case
         print(f"{case.name}: {len(case.script)} script words, "
@@ -1266,10 +1292,12 @@ def main():
               f"{len(case.model.search_results)} search results, "
               f"tags {[len(t) for t in case.tags]}, last cycle {case.timeline.cycle}")
     for first, second in SAME_RESULT:
+        if first not in cases or second not in cases:
+            continue
         a, b = cases[first].model, cases[second].model
         if a.telemetry != b.telemetry or a.search_results != b.search_results:
             raise ModelError(f"{first} and {second} have different model results")
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

@@ -9,7 +9,8 @@ from ctr_model import (  # noqa: E402
     MASK32, BINS, BIN_MAX, LAG_COUNT, FREEZE, THAW, CtrModel, Epoch, Quadrant, ModelError,
     Timeline, discriminator, loop_terms, map_phase, search, first_mismatch, header, TELEMETRY,
     R_CTRL, R_EPOCH_PERIOD, R_EPOCH_TIME0, R_PHASE0, R_RATE0, R_DLL_GAIN, R_POISSON_W, R_FOLD,
-    R_SEARCH_SPAN, R_STATUS, Q_QSTATUS, Q_SNAP_COUNT, Q_UNBINNED,
+    R_SEARCH_SPAN, R_STATUS, R_SUM, Q_QSTATUS, Q_QSTATUS_CLEAR, Q_SNAP_COUNT, Q_UNBINNED,
+    ERROR, rate_advance,
 )
 from ctr_stimulus import xorshift32  # noqa: E402
 from gen_cases import SAME_RESULT  # noqa: E402
@@ -338,3 +339,91 @@ def test_committed_cases_of_both_clocks_expect_one_result(pair):
     for name in ("telem.hex", "search.hex"):
         first, second = ((cases / case / name).read_text() for case in pair)
         assert first and first == second, f"{name} of {pair[0]} and {pair[1]}"
+
+
+# release 1.3: period writes, armed thaws, bin overflows
+
+def test_period_write_acts_from_the_next_broadcast():
+    model = running_model(0xF)
+    model.reg_write(R_RATE0, 0x62F4B3)
+    model.reg_write(R_CTRL, 0xF0)
+    model.reg_write(R_CTRL, 0xF1)
+    pop_markers(model, range(4), 0)
+    pop_markers(model, range(4), 1)
+    assert model.last.number == 2
+    # written inside epoch 1: epoch 3 still steps by the period of epoch 2's broadcast
+    model.reg_write(R_EPOCH_PERIOD, 0x0C61C9)
+    pop_markers(model, range(4), 2)
+    third = model.last
+    assert third.time == epoch_time(3)
+    assert third.phase == 3 * rate_advance(0x62F4B3, PERIOD)
+    for q in range(4):
+        model.pop(q, third.time, True)
+    fourth = model.last
+    assert fourth.time == third.time + 0x0C61C9
+    assert fourth.phase == third.phase + rate_advance(0x62F4B3, 0x0C61C9)
+
+
+def test_dump_up_to_an_armed_thaw_is_refused():
+    model = running_model(0xF)
+    write_fold(model, 0x01010101)
+    assert model.request_dump(2, 6) == []
+    for k in range(3):
+        pop_markers(model, range(4), k)
+    assert model.search_results
+    model.finish_search()
+    assert model.reg_read(R_STATUS)[-1][2] == 0
+    # the search has ended while epoch 6 still carries the thaw
+    assert model.request_dump(6, 8) == [[header(ERROR, 1), 3]]
+    assert model.request_dump(7, 9) == []
+    assert model.flags_for(6) == THAW and model.flags_for(7) == FREEZE
+
+
+def test_thaw_goes_out_after_a_restart():
+    model = running_model(0xF)
+    write_fold(model, 0x01010101)
+    assert model.request_dump(2, 9) == []
+    for k in range(3):
+        pop_markers(model, range(4), k)
+    model.finish_search()
+    model.reg_write(R_CTRL, 0xF0)
+    pop_markers(model, range(4), 3)
+    assert model.reg_read(R_SUM)[-1][2] == 0 and model.reg_read(R_STATUS)[-1][2] == 0
+    assert model.request_dump(10, 12) == []
+    # the new numbering starts at 0 and still reaches the thaw at 9
+    model.reg_write(R_EPOCH_TIME0, epoch_time(4))
+    model.reg_write(R_CTRL, 0xF1)
+    for k in range(4, 13):
+        pop_markers(model, range(4), k)
+    assert model.last.number == 9 and model.last.flags == THAW
+    assert model.thaw_armed == [12]
+
+
+def test_saturated_follows_bin_overflows():
+    model = running_model(0xD)
+    write_fold(model, 0x01010101)
+    for q in (0, 1):
+        quad = model.quads[q]
+        quad.track = True
+        quad.code = [0] * 512
+        quad.current = Epoch(0, 0, 5 << 17, 0)
+        quad.hist[5] = BIN_MAX
+        quad.count(0)
+    model.reg_write(0x1000 | Q_QSTATUS_CLEAR, 1)
+    assert model.reg_read(0x1000 | Q_QSTATUS)[-1][2] & 1 == 0
+    assert model.request_dump(2, 4) == []
+    for k in range(3):
+        pop_markers(model, range(4), k)
+    # quadrant 0's overflow counts although the host cleared its HIST_OVERFLOW
+    assert model.search_results[0][4] >> 31 == 1
+    model.finish_search()
+    assert model.reg_read(0x2000 | Q_QSTATUS)[-1][2] & 1
+    model.reg_write(R_CTRL, 0xF1)
+    for k in range(3, 5):
+        pop_markers(model, range(4), k)
+    assert model.request_dump(6, 8) == []
+    for k in range(5, 7):
+        pop_markers(model, range(4), k)
+    # quadrant 1 is unmasked now, but its overflow went with the first stream
+    assert model.search_results[1][4] >> 31 == 0
+    assert model.reg_read(0x2000 | Q_QSTATUS)[-1][2] & 1 == 0
