@@ -1257,6 +1257,39 @@ def masked_overflow_nav(code_words):
     return masked_overflow_stream("masked_overflow_nav", True, code_words)
 
 
+def period_write_stream(name, nav, code_words):
+    """EPOCH_PERIOD changes 600 cycles after the broadcast of epoch 3, so epoch 4 still steps
+    T and phi by the old period and epoch 5 steps both by the new one."""
+    origin = 0x4E000000
+    true_rate = 0x62F4B3
+    stim = Stimulus(origin, 0x2B400000, true_rate, [0x3A3A, 0x4B4B, 0x5C5C, 0x6D6D], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 18000, 160, BIASED))
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256),
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16,
+           "period_reg": 0x80000}
+    setup(case, cfg, nav)
+    case.ctrl(True, False, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(3)
+    case.wait_cycle(case.epoch_cycle(2) + 600)
+    case.write(R_EPOCH_PERIOD, 0x0C61C9)
+    case.read(R_EPOCH_PERIOD)
+    case.stop_after(False, 0xF, 6)
+    case.final_reads()
+    return case
+
+
+def period_write(code_words):
+    return period_write_stream("period_write", False, code_words)
+
+
+def period_write_nav(code_words):
+    return period_write_stream("period_write_nav", True, code_words)
+
+
 def busiest_rows(case, count):
     summed = case.model.dump["summed"]
     weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
@@ -1267,13 +1300,13 @@ BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_c
             silent_masked, masked_dumps, masked_dumps_nav, unmask_osc, unmask_nav,
             idle_read, idle_read_nav, idle_mid, idle_mid_nav, idle_last, idle_last_nav,
             idle_replaced, idle_replaced_nav, thaw_carried, thaw_carried_nav, reset_window,
-            reset_window_nav, masked_overflow, masked_overflow_nav]
+            reset_window_nav, masked_overflow, masked_overflow_nav, period_write, period_write_nav]
 # cases that differ only in the core clock, so the model must give them one result
 SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"),
                ("idle_read", "idle_read_nav"), ("idle_mid", "idle_mid_nav"),
                ("idle_last", "idle_last_nav"), ("idle_replaced", "idle_replaced_nav"),
                ("thaw_carried", "thaw_carried_nav"), ("reset_window", "reset_window_nav"),
-               ("masked_overflow", "masked_overflow_nav")]
+               ("masked_overflow", "masked_overflow_nav"), ("period_write", "period_write_nav")]
 
 
 def main(names):
