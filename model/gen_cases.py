@@ -1290,6 +1290,105 @@ def period_write_nav(code_words):
     return period_write_stream("period_write_nav", True, code_words)
 
 
+LAG_BIN = 490 * 4 + 1
+
+
+def lag_properties(case, first_slot=0):
+    """Every tag maps into one row, so a stream that reads each word as it stands leaves every
+    other summed word at 0. Epochs past E2 bin every tag, so UNBINNED stops rising while
+    PROCESSED goes on."""
+    row = LAG_BIN >> 2
+    for q in range(4):
+        case.read(quad(q, Q_UNBINNED), READ_CAPTURE, first_slot + q)
+        case.read(quad(q, Q_PROCESSED), READ_CAPTURE, first_slot + 4 + q)
+    case.wait_cycle(case.timeline.cycle + case.debt + 3000)
+    for q in range(4):
+        case.read(quad(q, Q_UNBINNED), READ_SAME, first_slot + q)
+        case.read(quad(q, Q_PROCESSED), READ_MORE, first_slot + 4 + q)
+    for word in range(BINS // 2):
+        if word >> 1 == row:
+            case.read(R_SUM + word, READ_CAPTURE, first_slot + 8)
+        else:
+            case.read(R_SUM + word)
+
+
+def lag_case(name, nav, seeds, segments, time0, code_words):
+    origin = 0x20000000
+    stim = Stimulus(origin, 0, 0, seeds, CODE)
+    stim.segments += segments
+    case = Case(name, stim, 2000, code_words)
+    cfg = {"time0": (origin + time0) & MASK32, "phase0": LAG_BIN << 17, "rate0": 0, "gain": 0,
+           "spacing": 1, "poisson_w": 0}
+    setup(case, cfg, nav)
+    fold = [1 + (b % 5) for b in range(BINS)]
+    case.load_fold(fold, 2047, 3)
+    # lag sums and the stream's timing follow core cycles while the epochs catch up
+    case.loose((1, 2, 3, 4), (2,))
+    return case
+
+
+def thaw_lag_stream(name, nav, code_words):
+    """Epochs start 1 ms behind the tags and catch up one every few core cycles, so a
+    dump's E2 comes due while its stream still reads. Which tags before E2 go unbinned
+    depends on core timing, so the case checks properties, not counts."""
+    segments = [Segment(q, 0, 32000, 128, UNIFORM) for q in range(4)]
+    case = lag_case(name, nav, [0x1B1B, 0x2C2C, 0x3D3D, 0x4E4E], segments, -100000 * 256,
+                    code_words)
+    case.ctrl(True, False, 0xF)
+    case.wait_resp()
+    assert case.dump(20, 22)
+    case.start_tags()
+    case.wait_search(1)
+    case.wait_cycle(case.timeline.cycle + 15000)
+    lag_properties(case)
+    case.stop_after(False, 0xF)
+    return case
+
+
+def thaw_lag(code_words):
+    return thaw_lag_stream("thaw_lag", False, code_words)
+
+
+def thaw_lag_nav(code_words):
+    return thaw_lag_stream("thaw_lag_nav", True, code_words)
+
+
+def thaw_dark_stream(name, nav, code_words):
+    """Epochs lead the tags by 30 us until a TDC reset just after a DUMP leaves every
+    quadrant dark for 200 us. When the tags return the epochs catch up past E1 and E2
+    within a stream. Properties only, as in thaw_lag."""
+    dark = 3000 + 2 * 1024 + 360
+    back = dark + 20000
+    segments = []
+    for q in range(4):
+        segments.append(Segment(q, 0, dark - 60, 128, UNIFORM))
+        segments.append(Segment(q, back, 30000, 128, UNIFORM))
+    case = lag_case(name, nav, [0x5F5F, 0x6A6A, 0x7B7B, 0x8C8C], segments, 3000 * 256,
+                    code_words)
+    case.ctrl(True, False, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(3)
+    case.wait_cycle(dark - 60)
+    last = case.model.last.number
+    assert case.dump(last + 2, last + 4)
+    case.wait_cycle(dark)
+    case.raw([header(TDC_RESET, 0)])
+    case.wait_search(1)
+    case.wait_cycle(case.timeline.cycle + 15000)
+    lag_properties(case)
+    case.stop_after(False, 0xF)
+    return case
+
+
+def thaw_dark(code_words):
+    return thaw_dark_stream("thaw_dark", False, code_words)
+
+
+def thaw_dark_nav(code_words):
+    return thaw_dark_stream("thaw_dark_nav", True, code_words)
+
+
 def busiest_rows(case, count):
     summed = case.model.dump["summed"]
     weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
@@ -1300,13 +1399,15 @@ BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_c
             silent_masked, masked_dumps, masked_dumps_nav, unmask_osc, unmask_nav,
             idle_read, idle_read_nav, idle_mid, idle_mid_nav, idle_last, idle_last_nav,
             idle_replaced, idle_replaced_nav, thaw_carried, thaw_carried_nav, reset_window,
-            reset_window_nav, masked_overflow, masked_overflow_nav, period_write, period_write_nav]
+            reset_window_nav, masked_overflow, masked_overflow_nav, period_write, period_write_nav,
+            thaw_lag, thaw_lag_nav, thaw_dark, thaw_dark_nav]
 # cases that differ only in the core clock, so the model must give them one result
 SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"),
                ("idle_read", "idle_read_nav"), ("idle_mid", "idle_mid_nav"),
                ("idle_last", "idle_last_nav"), ("idle_replaced", "idle_replaced_nav"),
                ("thaw_carried", "thaw_carried_nav"), ("reset_window", "reset_window_nav"),
-               ("masked_overflow", "masked_overflow_nav"), ("period_write", "period_write_nav")]
+               ("masked_overflow", "masked_overflow_nav"), ("period_write", "period_write_nav"),
+               ("thaw_lag", "thaw_lag_nav"), ("thaw_dark", "thaw_dark_nav")]
 
 
 def main(names):
