@@ -1389,6 +1389,107 @@ def thaw_dark_nav(code_words):
     return thaw_dark_stream("thaw_dark_nav", True, code_words)
 
 
+def dump_after_search_stream(name, nav, code_words):
+    """The search ends with E2 still more than two epochs away. A DUMP whose E1 is E2 is
+    refused while E2 is armed; one from E2 + 1 is accepted, and E2 still thaws."""
+    origin = 0x61000000
+    true_rate = 0x5A0000
+    stim = Stimulus(origin, 0x13570000, true_rate, [0x9A9A, 0xABAB, 0xBCBC, 0xCDCD], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 17000, 160, BIASED))
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16}
+    setup(case, cfg, nav)
+    case.load_fold(FOLD, 400, 1)
+    case.ctrl(True, True, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+    first = case.model.last.number + 2
+    thaw = first + 5
+    assert case.dump(first, thaw)
+    case.wait_search(1)
+    case.read(R_STATUS)
+    case.read_sum_rows(busiest_rows(case, 2))
+    case.read(R_FOLD + 9)
+    case.write(R_FOLD + 9, fold_words(FOLD)[9])
+    assert not case.dump(thaw, thaw + 2), "E1 up to an armed E2 must be refused"
+    assert case.dump(thaw + 1, thaw + 3)
+    case.read(R_STATUS)
+    case.wait_search(2)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(0,))
+    return case
+
+
+def dump_after_search(code_words):
+    return dump_after_search_stream("dump_after_search", False, code_words)
+
+
+def dump_after_search_nav(code_words):
+    return dump_after_search_stream("dump_after_search_nav", True, code_words)
+
+
+def restart_thaw_stream(name, nav, code_words):
+    """CTRL.RUN falls after the search and before E2. The dump has ended, so SUM, FOLD and a
+    new DUMP are served, and after the restart the epoch numbered E2 thaws."""
+    origin = 0x33000000
+    true_rate = 0x4C0000
+    stim = Stimulus(origin, 0x0F0F0000, true_rate, [0x1E1E, 0x2F2F, 0x3030, 0x4141], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 40000, 128, BIASED))
+    case = long_case_at(name, nav, stim, code_words)
+    case.write(R_SEARCH_SPAN, 1)
+    case.ctrl(True, True, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+    first = case.model.last.number + 2
+    thaw = first + 7
+    assert case.dump(first, thaw)
+    case.wait_search(1)
+    case.wait_cycle(case.epoch_cycle(first + 2) + 500)
+    case.ctrl(False, True, 0xF)
+    case.wait_cycle(case.timeline.cycle + 5000)
+    case.read(R_STATUS)
+    case.read_sum_rows(busiest_rows(case, 2))
+    case.read(R_FOLD + 17)
+    assert case.dump(thaw + 1, thaw + 3)
+    case.read(R_STATUS)
+
+    # restart with epochs of 2^18 from a time ahead of the tags
+    start = case.timeline.cycle + case.debt + 1000
+    case.write(R_EPOCH_PERIOD, PERIOD)
+    case.write(R_EPOCH_TIME0, case.stimulus.origin + start * 256)
+    case.write(R_PHASE0, stim.phase_at(start * 256))
+    case.ctrl(True, True, 0xF)
+    case.wait_search(2)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(0,))
+    return case
+
+
+def long_case_at(name, nav, stim, code_words):
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": stim.origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
+           "rate0": stim.true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16,
+           "period_reg": LONG_PERIOD}
+    setup(case, cfg, nav)
+    case.load_fold(FOLD, 1100, 1)
+    return case
+
+
+def restart_thaw(code_words):
+    return restart_thaw_stream("restart_thaw", False, code_words)
+
+
+def restart_thaw_nav(code_words):
+    return restart_thaw_stream("restart_thaw_nav", True, code_words)
+
+
 def busiest_rows(case, count):
     summed = case.model.dump["summed"]
     weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
@@ -1400,14 +1501,16 @@ BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_c
             idle_read, idle_read_nav, idle_mid, idle_mid_nav, idle_last, idle_last_nav,
             idle_replaced, idle_replaced_nav, thaw_carried, thaw_carried_nav, reset_window,
             reset_window_nav, masked_overflow, masked_overflow_nav, period_write, period_write_nav,
-            thaw_lag, thaw_lag_nav, thaw_dark, thaw_dark_nav]
+            thaw_lag, thaw_lag_nav, thaw_dark, thaw_dark_nav, dump_after_search,
+            dump_after_search_nav, restart_thaw, restart_thaw_nav]
 # cases that differ only in the core clock, so the model must give them one result
 SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"),
                ("idle_read", "idle_read_nav"), ("idle_mid", "idle_mid_nav"),
                ("idle_last", "idle_last_nav"), ("idle_replaced", "idle_replaced_nav"),
                ("thaw_carried", "thaw_carried_nav"), ("reset_window", "reset_window_nav"),
                ("masked_overflow", "masked_overflow_nav"), ("period_write", "period_write_nav"),
-               ("thaw_lag", "thaw_lag_nav"), ("thaw_dark", "thaw_dark_nav")]
+               ("thaw_lag", "thaw_lag_nav"), ("thaw_dark", "thaw_dark_nav"),
+               ("restart_thaw", "restart_thaw_nav")]
 
 
 def main(names):
