@@ -1490,6 +1490,66 @@ def restart_thaw_nav(code_words):
     return restart_thaw_stream("restart_thaw_nav", True, code_words)
 
 
+def overflow_flags_stream(name, nav, code_words, crossing=65600, tail=72):
+    """Quadrants 0 and 1 fill bin 1234 past 65,535 with quadrant 1 masked. The host clears
+    quadrant 0's HIST_OVERFLOW, yet its overflow makes the first result SATURATED. Quadrant 1
+    keeps its HIST_OVERFLOW through that stream, which clears its overflow, so the second
+    dump, with every quadrant unmasked and no new overflow, is not SATURATED."""
+    origin = 0x00000000
+    time0 = 16 * 256
+    base_bin = 1234
+    solo_end = 16 + crossing + tail
+    stim = Stimulus(origin, 0, 0, [0x21, 0x22, 0x23, 0x24], CODE)
+    for q in (0, 1):
+        stim.segments.append(Segment(q, 0, solo_end, 256, UNIFORM))
+    # the others' first tags come before epoch 0, so that they bin nothing until the second dump
+    for q in (2, 3):
+        stim.segments.append(Segment(q, 0, 12, 256, UNIFORM))
+    shared_start = solo_end + 6 * LONG_EPOCH
+    for q in range(4):
+        stim.segments.append(Segment(q, shared_start, 3000, 64, UNIFORM))
+    case = Case(name, stim, 2500, code_words)
+    cfg = {"time0": origin + time0, "phase0": base_bin << 17, "rate0": 0, "gain": 0,
+           "spacing": 1, "poisson_w": 0, "period_reg": LONG_PERIOD}
+    setup(case, cfg, nav)
+    fold = [1 + (b % 5) for b in range(BINS)]
+    case.load_fold(fold, base_bin - 1, 2)
+    case.ctrl(True, False, 0xD)
+    case.wait_resp()
+    case.start_tags()
+
+    case.wait_cycle(solo_end + 64)
+    case.read(quad(0, Q_QSTATUS))
+    case.read(quad(1, Q_QSTATUS))
+    case.write(quad(0, Q_QSTATUS_CLEAR), 1)
+    case.read(quad(0, Q_QSTATUS))
+    first = case.model.last.number + 2
+    assert case.dump(first, first + 2)
+    case.wait_search(1)
+    case.wait_cycle(case.epoch_cycle(first + 2) + 600)
+    for q in range(4):
+        case.read(quad(q, Q_QSTATUS))
+    case.read_sum_rows([base_bin >> 2])
+    case.ctrl(True, False, 0xF)
+    case.wait_cycle(shared_start + 3000 + 64)
+    second = case.model.last.number + 2
+    assert case.dump(second, second + 2)
+    case.wait_search(2)
+    case.wait_cycle(case.epoch_cycle(second + 2) + 600)
+    case.read_sum_rows([base_bin >> 2])
+    case.stop_after(False, 0xF, second + 3)
+    case.final_reads()
+    return case
+
+
+def overflow_flags(code_words):
+    return overflow_flags_stream("overflow_flags", False, code_words)
+
+
+def overflow_flags_nav(code_words):
+    return overflow_flags_stream("overflow_flags_nav", True, code_words)
+
+
 def busiest_rows(case, count):
     summed = case.model.dump["summed"]
     weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
@@ -1502,7 +1562,8 @@ BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_c
             idle_replaced, idle_replaced_nav, thaw_carried, thaw_carried_nav, reset_window,
             reset_window_nav, masked_overflow, masked_overflow_nav, period_write, period_write_nav,
             thaw_lag, thaw_lag_nav, thaw_dark, thaw_dark_nav, dump_after_search,
-            dump_after_search_nav, restart_thaw, restart_thaw_nav]
+            dump_after_search_nav, restart_thaw, restart_thaw_nav, overflow_flags,
+            overflow_flags_nav]
 # cases that differ only in the core clock, so the model must give them one result
 SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"),
                ("idle_read", "idle_read_nav"), ("idle_mid", "idle_mid_nav"),
