@@ -27,6 +27,7 @@ module ctr_clkrst (
   input  logic select_target,
   output logic sequence_busy,
   output logic select_pending,
+  input  logic command_idle,
 
   input  logic nav_lost_clear,
   output logic status_nav_selected,
@@ -35,10 +36,11 @@ module ctr_clkrst (
 );
 
   localparam int HOLD_CYCLES    = 64;
-  localparam int RESET_CYCLES   = 16;
+  localparam int HOLD_LIMIT     = 4096;
+  localparam int RESET_CYCLES   = 64;
   localparam int CLEAR_CYCLES   = 1536;
   localparam int HOLDOFF_CYCLES = 480;
-  localparam int PHASE_WIDTH    = $clog2(CLEAR_CYCLES);
+  localparam int PHASE_WIDTH    = $clog2(HOLD_LIMIT);
   localparam int HOLDOFF_WIDTH  = $clog2(HOLDOFF_CYCLES + 1);
 
   typedef enum logic [1:0] {
@@ -76,6 +78,8 @@ module ctr_clkrst (
   logic                     clear_seen;
   logic                     clear_last;
   logic                     busy_status;
+  logic                     core_idle;
+  logic                     drained;
 
   // clock roots, scan_clk on every tree in scan shift
   ctr_test_clock_mux u_osc_test_mux (
@@ -164,20 +168,32 @@ module ctr_clkrst (
   assign core_rst_n = core_soft_rst_n & core_por_n;
   assign tdc_rst_n = tdc_soft_rst_n & tdc_por_n;
 
+  // A core reset holds until the commands ahead of it are answered, at least
+  // HOLD_CYCLES so that the idle flag has seen the last of them, and at most
+  // HOLD_LIMIT, which only back-pressured responses reach.
+  ctr_sync u_command_idle_sync (
+    .clk   (osc_clk),
+    .rst_n (osc_rst_n),
+    .d     (command_idle),
+    .q     (core_idle)
+  );
+
+  assign drained = core_idle & (phase_count <= PHASE_WIDTH'(HOLD_LIMIT - HOLD_CYCLES));
+
   // reset sequence
   always_comb begin
     phase_next       = phase;
     phase_count_next = phase_count;
     core_kind_next   = core_kind;
     tdc_kind_next    = tdc_kind;
-    if (phase_count != '0) begin
+    if ((phase_count != '0) && !((phase == PHASE_HOLD) && core_kind && drained)) begin
       phase_count_next = phase_count - PHASE_WIDTH'(1);
     end else begin
       unique case (phase)
         PHASE_IDLE: begin
           if (core_reset_request || tdc_reset_request) begin
             phase_next       = PHASE_HOLD;
-            phase_count_next = PHASE_WIDTH'(HOLD_CYCLES - 1);
+            phase_count_next = core_reset_request ? PHASE_WIDTH'(HOLD_LIMIT - 1) : PHASE_WIDTH'(HOLD_CYCLES - 1);
             core_kind_next   = core_reset_request;
             tdc_kind_next    = tdc_reset_request;
           end

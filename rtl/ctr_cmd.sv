@@ -7,6 +7,7 @@ module ctr_cmd #(
   input  logic                 scan_en,
 
   output logic                 rx_read,
+  output logic                 command_idle,
   input  logic                 rx_empty,
   input  logic [32:0]          rx_data,
   output logic                 tx_write,
@@ -65,6 +66,8 @@ module ctr_cmd #(
   output logic [31:0]          dump_first,
   output logic [31:0]          dump_last,
   input  logic                 dump_pending,
+  input  logic                 thaw_armed,
+  input  logic [31:0]          thaw_epoch,
   input  logic                 search_busy,
   output logic                 memory_request,
   output logic                 memory_write,
@@ -210,6 +213,7 @@ module ctr_cmd #(
   assign dump_distance = data_word - address_word;
   assign dump_refusal  = memory_locked |
                          (committed & (address_word <= committed_number)) |
+                         (thaw_armed & (address_word <= thaw_epoch)) |
                          dump_distance[31] | (dump_distance == '0) |
                          ((dump_distance == 32'd1) & (epoch_period < PERIOD_SHORT));
 
@@ -370,6 +374,15 @@ module ctr_cmd #(
           state <= CMD_HEADER;
         end
       endcase
+    end
+  end
+
+  // a CORE_RESET's hold waits for this, so that the commands ahead of it are answered
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      command_idle <= 1'b0;
+    end else begin
+      command_idle <= (state == CMD_HEADER) & rx_empty;
     end
   end
 

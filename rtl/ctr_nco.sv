@@ -16,6 +16,9 @@ module ctr_nco (
   input  logic        thaw_armed,
   input  logic [31:0] freeze_epoch,
   input  logic [31:0] thaw_epoch,
+  input  logic        late_thaw_armed,
+  input  logic [31:0] late_thaw_epoch,
+  input  logic        thaw_hold,
 
   output logic        dll_start,
   input  logic        dll_busy,
@@ -30,7 +33,7 @@ module ctr_nco (
   output logic [1:0]  epoch_flags,
   output logic [31:0] epoch_number,
   output logic        broadcast,
-  output logic [1:0]  broadcast_flags,
+  output logic [2:0]  broadcast_flags,
   output logic [31:0] committed_number,
   output logic        committed,
   output logic [3:0]  snapshot_mask,
@@ -72,6 +75,9 @@ module ctr_nco (
   logic                     load;
   logic                     epoch_clk;
   logic [1:0]               next_flags;
+  logic                     thaw_next;
+  logic                     late_thaw_next;
+  logic [23:0]              step_period;
   logic                     broadcast_seen;
   logic [3:0]               epoch_mask;
 
@@ -105,13 +111,14 @@ module ctr_nco (
       time_advanced  <= '0;
       phase_advanced <= '0;
     end else begin
-      time_advanced  <= epoch_time + 32'(epoch_period);
+      time_advanced  <= epoch_time + 32'(step_period);
       phase_advanced <= epoch_phase + product[46:15];
     end
   end
 
-  assign next_flags = {thaw_armed & (next_number == thaw_epoch),
-                       freeze_armed & (next_number == freeze_epoch)};
+  assign thaw_next      = thaw_armed & (next_number == thaw_epoch);
+  assign late_thaw_next = late_thaw_armed & (next_number == late_thaw_epoch);
+  assign next_flags     = {thaw_next | late_thaw_next, freeze_armed & (next_number == freeze_epoch)};
 
   // epoch k+1 from epoch k, the loop's corrections and r_k * P
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -129,6 +136,7 @@ module ctr_nco (
       load              <= 1'b0;
       broadcast_seen    <= 1'b0;
       telemetry_request <= 1'b0;
+      step_period       <= '0;
     end else begin
       dll_start <= 1'b0;
       load      <= 1'b0;
@@ -198,9 +206,11 @@ module ctr_nco (
           NCO_SEND: begin
             // telemetry is read from the broadcast registers, so they wait for
             // the previous packet. A dump being decided must see the number it may flag.
-            if (!broadcast_hold && !telemetry_request) begin
+            // The period taken here serves both sums of the next step.
+            if (!broadcast_hold && !telemetry_request && !(thaw_hold && next_flags[1])) begin
               load              <= 1'b1;
               telemetry_request <= with_telemetry;
+              step_period       <= epoch_period;
               product           <= {24'd0, epoch_period[23:1]};
               addend            <= epoch_period[0] ? next_rate : '0;
               step              <= 5'(RATE_WIDTH);
@@ -248,7 +258,7 @@ module ctr_nco (
   end
 
   assign broadcast        = load;
-  assign broadcast_flags  = next_flags;
+  assign broadcast_flags  = {late_thaw_next, thaw_next, next_flags[0]};
   assign committed_number = load ? next_number : epoch_number;
   assign committed        = load | broadcast_seen;
 

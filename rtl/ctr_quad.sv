@@ -81,6 +81,7 @@ module ctr_quad #(
   logic        map_tag;
   logic        map_activate;
   logic        map_bin;
+  logic        map_thawed;
   logic [14:0] map_half_chip;
   logic        hold_start;
 
@@ -105,6 +106,7 @@ module ctr_quad #(
     .map_tag       (map_tag),
     .map_activate  (map_activate),
     .map_bin       (map_bin),
+    .map_thawed    (map_thawed),
     .map_half_chip (map_half_chip)
   );
 
@@ -123,7 +125,7 @@ module ctr_quad #(
   logic [31:0]          code_rdata;
   logic                 window_count;
   logic                 window_activate;
-  logic                 window_bin;
+  logic                 window_thawed;
   logic                 window_odd;
   logic [LAG_COUNT/2:0] window_chips;
 
@@ -135,7 +137,7 @@ module ctr_quad #(
     .scan_en         (scan_en),
     .lookup          (lookup),
     .activate        (map_activate),
-    .bin             (map_bin),
+    .thawed          (map_thawed),
     .half_chip       (map_half_chip),
     .code_access     (code_access),
     .code_write      (code_write),
@@ -144,7 +146,7 @@ module ctr_quad #(
     .code_rdata      (code_rdata),
     .window_count    (window_count),
     .window_activate (window_activate),
-    .window_bin      (window_bin),
+    .window_thawed   (window_thawed),
     .window_odd      (window_odd),
     .window_chips    (window_chips)
   );
@@ -213,7 +215,7 @@ module ctr_quad #(
     .unbinned_tag   (unbinned_tag),
     .late_tag       (late_tag),
     .snapshot_taken (window_activate),
-    .snapshot_bin   (window_bin),
+    .snapshot_thawed (window_thawed),
     .overflow       (overflow),
     .clear_busy     (clear_busy),
     .pending_empty  (pending_empty),

@@ -10,10 +10,13 @@ module ctr_search (
   output logic             thaw_armed,
   output logic [31:0]      freeze_epoch,
   output logic [31:0]      thaw_epoch,
+  output logic             late_thaw_armed,
+  output logic [31:0]      late_thaw_epoch,
+  output logic             thaw_hold,
   output logic             dump_pending,
   output logic             search_busy,
   input  logic             broadcast,
-  input  logic [1:0]       broadcast_flags,
+  input  logic [2:0]       broadcast_flags,
 
   input  logic [3:0]       quadrant_mask,
   input  logic [3:0]       frozen,
@@ -149,8 +152,9 @@ module ctr_search (
   logic [10:0]               best_offset;
   logic                      best_valid;
 
-  assign dump_pending = (state == SEARCH_ARMED) | (state == SEARCH_STREAM) | (state == SEARCH_DRAIN) |
-                        thaw_armed;
+  assign dump_pending = (state == SEARCH_ARMED) | (state == SEARCH_STREAM) | (state == SEARCH_DRAIN);
+  // E2 waits for the end of the stream, so that no quadrant thaws while it is read
+  assign thaw_hold    = dump_pending & freeze_sent;
   assign search_busy  = (state == SEARCH_CORRELATE) | (state == SEARCH_FLUSH) | (state == SEARCH_RESULT);
   assign span         = ((search_span == '0) || (search_span > SPAN_FULL)) ? SPAN_FULL : search_span;
   // every quadrant is frozen before the stream, so that a masked one is cleared too
@@ -168,6 +172,8 @@ module ctr_search (
       thaw_armed     <= 1'b0;
       freeze_epoch   <= '0;
       thaw_epoch     <= '0;
+      late_thaw_armed <= 1'b0;
+      late_thaw_epoch <= '0;
       freeze_sent    <= 1'b0;
       freeze_age     <= '0;
       e1_activated   <= '0;
@@ -201,8 +207,11 @@ module ctr_search (
       end else begin
         e1_activated <= e1_activated | pending_empty;
       end
-      if (broadcast && broadcast_flags[1] && thaw_armed) begin
+      if (broadcast && broadcast_flags[1]) begin
         thaw_armed <= 1'b0;
+      end
+      if (broadcast && broadcast_flags[2]) begin
+        late_thaw_armed <= 1'b0;
       end
       if (captured_valid && ((total_low > BIN_MAXIMUM) || (total_high > BIN_MAXIMUM))) begin
         saturated <= 1'b1;
@@ -211,6 +220,9 @@ module ctr_search (
       unique case (state)
         SEARCH_IDLE: begin
           if (dump_start) begin
+            // the THAW of the dump before, if its E2 is still to come, is kept apart
+            late_thaw_armed <= thaw_armed && !(broadcast && broadcast_flags[1]);
+            late_thaw_epoch <= thaw_epoch;
             freeze_armed <= 1'b1;
             thaw_armed   <= 1'b1;
             freeze_epoch <= dump_first;

@@ -51,6 +51,7 @@ module ctr_top (
 
   logic                  rx_read;
   logic                  rx_empty;
+  logic                  command_idle;
   logic [32:0]           rx_data;
   logic                  tx_write;
   logic [32:0]           tx_data;
@@ -86,7 +87,7 @@ module ctr_top (
   logic [1:0]            epoch_flags;
   logic [31:0]           epoch_number;
   logic                  broadcast;
-  logic [1:0]            broadcast_flags;
+  logic [2:0]            broadcast_flags;
   logic [31:0]           committed_number;
   logic                  committed;
   logic                  dump_deciding;
@@ -116,6 +117,9 @@ module ctr_top (
   logic                  thaw_armed;
   logic [31:0]           freeze_epoch;
   logic [31:0]           thaw_epoch;
+  logic                  late_thaw_armed;
+  logic [31:0]           late_thaw_epoch;
+  logic                  thaw_hold;
   logic                  dump_pending;
   logic                  search_busy;
   logic                  dump_read;
@@ -163,6 +167,7 @@ module ctr_top (
     .select_target       (select_target),
     .sequence_busy       (sequence_busy),
     .select_pending      (select_pending),
+    .command_idle        (command_idle),
     .nav_lost_clear      (nav_lost_clear),
     .status_nav_selected (status_nav_selected),
     .status_switch_busy  (status_switch_busy),
@@ -215,6 +220,7 @@ module ctr_top (
     .core_por_n          (core_por_n),
     .scan_en             (scan_en),
     .rx_read             (rx_read),
+    .command_idle        (command_idle),
     .rx_empty            (rx_empty),
     .rx_data             (rx_data),
     .tx_write            (tx_write),
@@ -267,6 +273,8 @@ module ctr_top (
     .dump_first          (dump_first),
     .dump_last           (dump_last),
     .dump_pending        (dump_pending),
+    .thaw_armed          (thaw_armed),
+    .thaw_epoch          (thaw_epoch),
     .search_busy         (search_busy),
     .memory_request      (memory_request),
     .memory_write        (memory_write),
@@ -300,6 +308,9 @@ module ctr_top (
     .thaw_armed        (thaw_armed),
     .freeze_epoch      (freeze_epoch),
     .thaw_epoch        (thaw_epoch),
+    .late_thaw_armed   (late_thaw_armed),
+    .late_thaw_epoch   (late_thaw_epoch),
+    .thaw_hold         (thaw_hold),
     .dll_start         (dll_start),
     .dll_busy          (dll_busy),
     .dll_ready         (dll_ready),
@@ -358,6 +369,9 @@ module ctr_top (
     .thaw_armed      (thaw_armed),
     .freeze_epoch    (freeze_epoch),
     .thaw_epoch      (thaw_epoch),
+    .late_thaw_armed (late_thaw_armed),
+    .late_thaw_epoch (late_thaw_epoch),
+    .thaw_hold       (thaw_hold),
     .dump_pending    (dump_pending),
     .search_busy     (search_busy),
     .broadcast       (broadcast),
@@ -365,8 +379,8 @@ module ctr_top (
     .quadrant_mask   (quadrant_mask),
     .frozen          ({stat_flags[3][1], stat_flags[2][1],
                        stat_flags[1][1], stat_flags[0][1]}),
-    .overflow        ({stat_flags[3][2], stat_flags[2][2],
-                       stat_flags[1][2], stat_flags[0][2]}),
+    .overflow        ({stat_flags[3][6], stat_flags[2][6],
+                       stat_flags[1][6], stat_flags[0][6]}),
     .pending_empty   ({stat_flags[3][5], stat_flags[2][5],
                        stat_flags[1][5], stat_flags[0][5]}),
     .dump_read       (dump_read),

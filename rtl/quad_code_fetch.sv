@@ -7,7 +7,7 @@ module quad_code_fetch #(
 
   input  logic                   lookup,
   input  logic                   activate,
-  input  logic                   bin,
+  input  logic                   thawed,
   input  logic [14:0]            half_chip,
 
   input  logic                   code_access,
@@ -18,7 +18,7 @@ module quad_code_fetch #(
 
   output logic                   window_count,
   output logic                   window_activate,
-  output logic                   window_bin,
+  output logic                   window_thawed,
   output logic                   window_odd,
   output logic [LAG_COUNT/2:0]   window_chips
 );
@@ -76,7 +76,7 @@ module quad_code_fetch #(
   // cycle 6: macro read
   logic                   s6_count;
   logic                   s6_activate;
-  logic                   s6_bin;
+  logic                   s6_thawed;
   logic                   s6_odd;
   logic                   s6_first_odd;
   logic [OFFSET_BITS-1:0] s6_offset;
@@ -87,7 +87,7 @@ module quad_code_fetch #(
     if (!core_rst_n) begin
       s6_count <= 1'b0;
       s6_activate <= 1'b0;
-      s6_bin <= 1'b0;
+      s6_thawed <= 1'b0;
       s6_odd <= 1'b0;
       s6_first_odd <= 1'b0;
       s6_offset <= '0;
@@ -96,7 +96,7 @@ module quad_code_fetch #(
     end else begin
       s6_count <= lookup;
       s6_activate <= activate;
-      s6_bin <= bin;
+      s6_thawed <= thawed;
       s6_odd <= earliest[0];
       s6_first_odd <= first_word[0];
       s6_offset <= offset;
@@ -131,7 +131,7 @@ module quad_code_fetch #(
 
   logic                   s7_count;
   logic                   s7_activate;
-  logic                   s7_bin;
+  logic                   s7_thawed;
   logic                   s7_odd;
   logic                   s7_first_odd;
   logic [OFFSET_BITS-1:0] s7_offset;
@@ -141,7 +141,7 @@ module quad_code_fetch #(
     if (!core_rst_n) begin
       s7_count <= 1'b0;
       s7_activate <= 1'b0;
-      s7_bin <= 1'b0;
+      s7_thawed <= 1'b0;
       s7_odd <= 1'b0;
       s7_first_odd <= 1'b0;
       s7_offset <= '0;
@@ -149,7 +149,7 @@ module quad_code_fetch #(
     end else begin
       s7_count <= s6_count;
       s7_activate <= s6_activate;
-      s7_bin <= s6_bin;
+      s7_thawed <= s6_thawed;
       s7_odd <= s6_odd;
       s7_first_odd <= s6_first_odd;
       s7_offset <= s6_offset;
@@ -168,13 +168,13 @@ module quad_code_fetch #(
     if (!core_rst_n) begin
       window_count <= 1'b0;
       window_activate <= 1'b0;
-      window_bin <= 1'b0;
+      window_thawed <= 1'b0;
       window_odd <= 1'b0;
       window_chips <= '0;
     end else begin
       window_count <= s7_count;
       window_activate <= s7_activate;
-      window_bin <= s7_bin;
+      window_thawed <= s7_thawed;
       window_odd <= s7_odd;
       window_chips <= CHIPS'(window >> s7_offset);
     end

@@ -23,6 +23,7 @@ module quad_mapper (
   output logic        map_tag,
   output logic        map_activate,
   output logic        map_bin,
+  output logic        map_thawed,
   output logic [14:0] map_half_chip
 );
 
@@ -117,7 +118,10 @@ module quad_mapper (
   logic [TIME_BITS-1:0]  current_time;
   logic [PHASE_BITS-1:0] current_phase;
   logic [RATE_BITS-1:0]  current_rate;
-  logic                  binning;
+  logic                  thawed;
+  logic                  thawed_next;
+  logic                  held;
+  logic                  held_next;
   logic                  binning_next;
 
   ctr_clock_gate u_current_gate (
@@ -141,23 +145,33 @@ module quad_mapper (
 
   assign current_diff = entry_time - current_time;
 
+  // FREEZE and THAW set the binning state that frozen reports. A stream's
+  // hold stops binning on its own, until the next THAW activation.
   always_comb begin
-    binning_next = binning;
+    thawed_next = thawed;
+    held_next = held;
     if (activate && pending_flags[THAW]) begin
-      binning_next = 1'b1;
-    end else if (activate && pending_flags[FREEZE]) begin
-      binning_next = 1'b0;
-    end else if (hold_start) begin
-      binning_next = 1'b0;
+      thawed_next = 1'b1;
+      held_next = 1'b0;
+    end else begin
+      if (activate && pending_flags[FREEZE]) begin
+        thawed_next = 1'b0;
+      end
+      if (hold_start) begin
+        held_next = 1'b1;
+      end
     end
   end
+
+  assign binning_next = thawed_next && !held_next;
 
   // an arrival in the cycle of an activation stays pending
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pending_empty <= 1'b1;
       current_valid <= 1'b0;
-      binning <= 1'b1;
+      thawed <= 1'b1;
+      held <= 1'b0;
     end else begin
       if (epoch_arrived) begin
         pending_empty <= 1'b0;
@@ -167,7 +181,8 @@ module quad_mapper (
       if (activate) begin
         current_valid <= 1'b1;
       end
-      binning <= binning_next;
+      thawed <= thawed_next;
+      held <= held_next;
     end
   end
 
@@ -176,6 +191,7 @@ module quad_mapper (
   logic                  s1_tag;
   logic                  s1_activate;
   logic                  s1_bin;
+  logic                  s1_thawed;
   logic [DIFF_BITS-1:0]  s1_diff;
   logic [RATE_BITS-1:0]  s1_rate;
   logic [PHASE_BITS-1:0] s1_phase;
@@ -189,6 +205,7 @@ module quad_mapper (
       s1_tag <= 1'b0;
       s1_activate <= 1'b0;
       s1_bin <= 1'b0;
+      s1_thawed <= 1'b0;
       s1_diff <= '0;
       s1_rate <= '0;
       s1_phase <= '0;
@@ -200,6 +217,7 @@ module quad_mapper (
       s1_tag <= entry_valid && !entry_marker && mapped;
       s1_activate <= activate;
       s1_bin <= binning_next;
+      s1_thawed <= thawed_next;
       s1_diff <= diff[DIFF_BITS-1:0];
       s1_rate <= activate ? pending_rate : current_rate;
       s1_phase <= activate ? pending_phase : current_phase;
@@ -214,6 +232,7 @@ module quad_mapper (
   logic                          s2_tag;
   logic                          s2_activate;
   logic                          s2_bin;
+  logic                          s2_thawed;
   logic [PHASE_BITS-1:0]         s2_phase;
   logic [SLICE_PRODUCT_BITS-1:0] s2_product [3];
 
@@ -222,6 +241,7 @@ module quad_mapper (
       s2_tag <= 1'b0;
       s2_activate <= 1'b0;
       s2_bin <= 1'b0;
+      s2_thawed <= 1'b0;
       s2_phase <= '0;
       for (int slice = 0; slice < 3; slice++) begin
         s2_product[slice] <= '0;
@@ -230,6 +250,7 @@ module quad_mapper (
       s2_tag <= s1_tag;
       s2_activate <= s1_activate;
       s2_bin <= s1_bin;
+      s2_thawed <= s1_thawed;
       s2_phase <= s1_phase;
       for (int slice = 0; slice < 3; slice++) begin
         s2_product[slice] <= SLICE_PRODUCT_BITS'(s1_diff) * SLICE_PRODUCT_BITS'(s1_rate[slice*SLICE_BITS +: SLICE_BITS]);
@@ -241,6 +262,7 @@ module quad_mapper (
   logic                    s3_tag;
   logic                    s3_activate;
   logic                    s3_bin;
+  logic                    s3_thawed;
   logic [PHASE_BITS-1:0]   s3_phase;
   logic [PHASE_BITS-1:0]   s3_product;
   logic [PRODUCT_BITS-1:0] product;
@@ -254,12 +276,14 @@ module quad_mapper (
       s3_tag <= 1'b0;
       s3_activate <= 1'b0;
       s3_bin <= 1'b0;
+      s3_thawed <= 1'b0;
       s3_phase <= '0;
       s3_product <= '0;
     end else begin
       s3_tag <= s2_tag;
       s3_activate <= s2_activate;
       s3_bin <= s2_bin;
+      s3_thawed <= s2_thawed;
       s3_phase <= s2_phase;
       s3_product <= PHASE_BITS'(product >> PHASE_SHIFT);
     end
@@ -275,11 +299,13 @@ module quad_mapper (
       map_tag <= 1'b0;
       map_activate <= 1'b0;
       map_bin <= 1'b0;
+      map_thawed <= 1'b0;
       map_half_chip <= '0;
     end else begin
       map_tag <= s3_tag;
       map_activate <= s3_activate;
       map_bin <= s3_bin;
+      map_thawed <= s3_thawed;
       map_half_chip <= HALF_CHIP_BITS'(phase >> (PHASE_BITS - HALF_CHIP_BITS));
     end
   end

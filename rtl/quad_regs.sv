@@ -29,7 +29,7 @@ module quad_regs #(
   input  logic                    unbinned_tag,
   input  logic                    late_tag,
   input  logic                    snapshot_taken,
-  input  logic                    snapshot_bin,
+  input  logic                    snapshot_thawed,
   input  logic                    overflow,
   input  logic                    clear_busy,
   input  logic                    pending_empty,
@@ -106,6 +106,7 @@ module quad_regs #(
   logic [DATA_BITS-1:0] occupied_captured;
   logic [DATA_BITS-1:0] popped_entries;
   logic                 hist_overflow;
+  logic                 stream_overflow;
   logic                 epoch_late;
   logic                 code_refused;
   logic                 seen_tag;
@@ -132,6 +133,7 @@ module quad_regs #(
       occupied_captured <= '0;
       popped_entries <= '0;
       hist_overflow <= 1'b0;
+      stream_overflow <= 1'b0;
       epoch_late <= 1'b0;
       code_refused <= 1'b0;
       seen_tag <= 1'b0;
@@ -170,7 +172,7 @@ module quad_regs #(
       if (snapshot_taken) begin
         snap_count <= snap_count + 1'b1;
         snapshot_toggle <= !snapshot_toggle;
-        binning_off <= !snapshot_bin;
+        binning_off <= !snapshot_thawed;
       end
 
       // sticky flags, a set wins over a clear in the same cycle
@@ -178,6 +180,12 @@ module quad_regs #(
         hist_overflow <= 1'b1;
       end else if (clear_write && request_data[0]) begin
         hist_overflow <= 1'b0;
+      end
+      // the search's own record of overflows, which a stream clears
+      if (overflow) begin
+        stream_overflow <= 1'b1;
+      end else if (dump_read) begin
+        stream_overflow <= 1'b0;
       end
       if (late_tag) begin
         epoch_late <= 1'b1;
@@ -221,7 +229,7 @@ module quad_regs #(
   // so a read that follows a frozen cycle holds frozen for as long as the
   // reads follow each other, even if a tag arrives meanwhile.
   assign read_hold = dump_read && frozen_seen;
-  assign hold_start = read_hold;
+  assign hold_start = read_hold && !dump_held;
   assign frozen = frozen_idle_or_off || dump_held || read_hold;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -235,7 +243,7 @@ module quad_regs #(
   end
 
   assign stat_tag_time = last_time;
-  assign stat_flags = {2'b00, pending_empty, clear_busy, seen_tag, hist_overflow, frozen, snapshot_toggle};
+  assign stat_flags = {1'b0, stream_overflow, pending_empty, clear_busy, seen_tag, hist_overflow, frozen, snapshot_toggle};
 
   // dropped count back to binary
   logic [DATA_BITS-1:0] dropped;

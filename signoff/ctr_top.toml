@@ -70,7 +70,7 @@ plusargs = ["+test=regs", "+test=backpressure +seed=3", "+test=core_reset", "+te
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.busy_status", "u_clkrst.fifo_clear_osc", "u_clkrst.nav_lost", "u_clkrst.tag_hold_osc", "u_clkrst.u_clock_mux.nav_enable", "u_clkrst.u_clock_mux.nav_toggle", "u_clkrst.u_clock_mux.osc_enable", "u_clkrst.u_clock_mux.select_nav", "u_cmd.nav_lost_clear", "u_pkt_rx.u_fifo.read_gray", "u_pkt_rx.u_fifo.write_gray", "u_pkt_tx.u_fifo.read_gray", "u_pkt_tx.u_fifo.write_gray"]
+from = ["u_clkrst.busy_status", "u_clkrst.fifo_clear_osc", "u_clkrst.nav_lost", "u_clkrst.tag_hold_osc", "u_clkrst.u_clock_mux.nav_enable", "u_clkrst.u_clock_mux.nav_toggle", "u_clkrst.u_clock_mux.osc_enable", "u_clkrst.u_clock_mux.select_nav", "u_cmd.command_idle", "u_cmd.nav_lost_clear", "u_pkt_rx.u_fifo.read_gray", "u_pkt_rx.u_fifo.write_gray", "u_pkt_tx.u_fifo.read_gray", "u_pkt_tx.u_fifo.write_gray"]
 reason = "levels, toggles and Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
 
 [[crossing]]
