@@ -221,9 +221,9 @@ matched routes. The owner of the TDC is asked to confirm this reading of
 means a window in which the tags are stable, the capture edge and the input
 delays change.
 
-The TDC must keep tdc_clk running while ``rst_n`` is low. Tags sent while a
-reset sequence runs are dropped and counted in DROPPED (interface
-specification, section Tag FIFO and drops).
+The TDC must keep tdc_clk running while ``rst_n`` is low. Which tags the
+block counts around a reset is stated in the interface specification,
+section Tag FIFO and drops.
 
 Resets
 ------
@@ -234,21 +234,9 @@ synchronized once into each clock domain. It must stay low for at least
 After it rises, and after each soft reset sent as a packet, the block runs
 a reset sequence on clk_osc and holds ``pkt_in_ready`` low until the
 sequence ends. The sequence and its lengths are in the interface
-specification (section Resets):
-
-============  ===================  ===================  ==========================
-reset         domains              phases               length in clk_osc cycles
-============  ===================  ===================  ==========================
-``rst_n``     all                  RESET, CLEAR         16 + 1,536 = 1,552 after
-                                                        ``rst_n`` rises
-CORE_RESET    core                 HOLD, RESET, CLEAR   64 + 16 + 1,536 = 1,616
-TDC_RESET     tdc side of every    HOLD, RESET          64 + 16 = 80
-              quadrant
-============  ===================  ===================  ==========================
-
-A soft reset is counted from the last word of its command. The lengths are
-minimums, so a controller that sends packets after a reset waits for
-``pkt_in_ready`` to rise.
+specification (section Resets). A CORE_RESET lasts longer while the
+commands ahead of it are answered, so a controller that sends packets after
+a reset waits for ``pkt_in_ready`` to rise.
 
 Scan
 ----

@@ -115,8 +115,8 @@ clear pins under the clock-to-clock bound, and the latch's clear is timed
 for recovery and removal within clk_nav. The synchronizer's test_mode
 bypass holds the clear inactive in scan_shift, where the delayed run flag
 carries chain data. A fallback stops core_clk for about 175 ns, longer than
-the 60 ns that a tag FIFO holds at full rate, so tags can be dropped; they
-are counted, and received tags equal processed plus dropped.
+the 160 ns that a tag FIFO holds at full rate, so tags can be dropped; they
+are counted in DROPPED.
 
 core_clk has at most 5.1 ns of insertion delay from the clk_osc and clk_nav
 pins to every sink and at most 0.7 ns of skew across the top and all four
