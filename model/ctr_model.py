@@ -728,7 +728,7 @@ class CtrModel:
 
     def stream_dump(self):
         unmasked = self.unmasked_at(self.dump["e1"])
-        # interface specification, Partition interface: bin overflows, not HIST_OVERFLOW (1.3)
+        # interface specification, Dump and coarse search: bin overflows, not HIST_OVERFLOW (1.3)
         saturated = any(self.quads[q].bin_overflow for q in unmasked)
         summed = [0] * BINS
         for q, quad in enumerate(self.quads):

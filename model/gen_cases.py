@@ -1328,9 +1328,10 @@ def lag_case(name, nav, seeds, segments, time0, code_words):
 
 
 def thaw_lag_stream(name, nav, code_words):
-    """Epochs start 1 ms behind the tags and catch up one every few core cycles, so a
-    dump's E2 comes due while its stream still reads. Which tags before E2 go unbinned
-    depends on core timing, so the case checks properties, not counts."""
+    """Epochs start 1 ms behind the tags and follow each other about 0.8 us apart while
+    they catch up, so a dump's E2 comes due while its stream still reads. Which tags
+    before E2 go unbinned depends on core timing, so the case checks properties, not
+    counts."""
     segments = [Segment(q, 0, 32000, 128, UNIFORM) for q in range(4)]
     case = lag_case(name, nav, [0x1B1B, 0x2C2C, 0x3D3D, 0x4E4E], segments, -100000 * 256,
                     code_words)
