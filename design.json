@@ -69,13 +69,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=dump_osc,dump_nav",
+      "+test=workload,period_write,period_write_nav",
+      "+test=dump_osc,dump_nav,dump_after_search,dump_after_search_nav",
       "+test=hits",
-      "+test=silent,switch",
-      "+test=saturate",
-      "+test=dump_chain",
-      "+test=silent_masked,masked_dumps,masked_dumps_nav",
+      "+test=silent,switch,thaw_lag,thaw_lag_nav",
+      "+test=saturate,overflow_flags,overflow_flags_nav",
+      "+test=dump_chain,restart_thaw,restart_thaw_nav",
+      "+test=silent_masked,masked_dumps,masked_dumps_nav,thaw_dark,thaw_dark_nav",
       "+test=unmask_osc,unmask_nav,masked_overflow,masked_overflow_nav",
       "+test=idle_read,idle_read_nav,idle_mid,idle_mid_nav",
       "+test=idle_last,idle_last_nav,idle_replaced,idle_replaced_nav",
