@@ -1,8 +1,10 @@
 # top-level scenario testbench: cases, model tests, Verilator runs
 
 BENCH_TOP_DIR   ?= build/bench_top
-BENCH_TOP_RUNS  ?= workload dump_osc,dump_nav hits silent,switch saturate dump_chain \
-                   silent_masked,masked_dumps,masked_dumps_nav unmask_osc,unmask_nav,masked_overflow,masked_overflow_nav \
+BENCH_TOP_RUNS  ?= workload,period_write,period_write_nav dump_osc,dump_nav,dump_after_search,dump_after_search_nav \
+                   hits silent,switch,thaw_lag,thaw_lag_nav saturate,overflow_flags,overflow_flags_nav \
+                   dump_chain,restart_thaw,restart_thaw_nav silent_masked,masked_dumps,masked_dumps_nav,thaw_dark,thaw_dark_nav \
+                   unmask_osc,unmask_nav,masked_overflow,masked_overflow_nav \
                    idle_read,idle_read_nav,idle_mid,idle_mid_nav idle_last,idle_last_nav,idle_replaced,idle_replaced_nav \
                    thaw_carried,thaw_carried_nav,reset_window,reset_window_nav
 BENCH_THREADS   ?= 4
