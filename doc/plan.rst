@@ -413,16 +413,18 @@ cell (sg13g2_dlygate4sd1_1, about 0.2 ns) at a time, each kept only while
 it narrows the gap between the mean arrivals at the two pins, and none once
 they are within 50 ps.
 
-Release 1.2 ECO
----------------
+Functional ECO scripts
+----------------------
 
-Release 1.2 changes the partition and the top as an ECO on the routed
-databases of release 1.1 (interface specification, sections Activation,
-Dump and coarse search and Partition interface). The project's RTL and
-layout scripts stay those of release 1.1, so ``make`` still rebuilds its
-databases. The patches in eco/ (``rtl.patch``, ``model.patch``,
-``tests.patch``) are applied in that order to a copy of the project under
-``build/eco/src``, whose RTL is synthesized with the synthesis script and
+Release 1.2 was built as an ECO on the routed databases of release 1.1.
+Release 1.3 holds its changes in the RTL and builds the block from it, so
+the ECO's scripts (``eco.mk``, ``eco_layout.mk``, ``flow/eco_*.tcl``,
+``scripts/eco_*.py``, the patches in eco/ and the configurations
+``signoff/ctr_quad_eco.toml`` and ``signoff/ctr_top_eco.toml``) are kept
+outside the build and CI. They run at commit f77a451, where ``make
+eco-signoff`` applies the patches (``rtl.patch``, ``model.patch``,
+``tests.patch``, in that order) to a copy of the project under
+``build/eco/src`` and synthesizes its RTL with the synthesis script and
 constraints of release 1.1.
 
 Each level then takes the patch in stages, with a database after each

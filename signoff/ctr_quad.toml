@@ -69,8 +69,8 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[allow]]
 what = "constant_output"
-names = ["stat_flags[6]", "stat_flags[7]"]
-reason = "reserved status bits, specified as zero"
+names = ["stat_flags[7]"]
+reason = "reserved status bit, specified as zero"
 
 [[allow]]
 what = "unread_input"
