@@ -28,6 +28,7 @@ module ctr_clkrst (
   output logic sequence_busy,
   output logic select_pending,
   input  logic command_idle,
+  input  logic egress_empty,
 
   input  logic nav_lost_clear,
   output logic status_nav_selected,
@@ -79,6 +80,7 @@ module ctr_clkrst (
   logic                     clear_last;
   logic                     busy_status;
   logic                     core_idle;
+  logic                     idle_seen;
   logic                     drained;
 
   // clock roots, scan_clk on every tree in scan shift
@@ -168,9 +170,11 @@ module ctr_clkrst (
   assign core_rst_n = core_soft_rst_n & core_por_n;
   assign tdc_rst_n = tdc_soft_rst_n & tdc_por_n;
 
-  // A core reset holds until the commands ahead of it are answered, at least
-  // HOLD_CYCLES so that the idle flag has seen the last of them, and at most
-  // HOLD_LIMIT, which only back-pressured responses reach.
+  // A core reset holds until the commands ahead of it are answered and their
+  // answers have left the egress FIFO, which RESET clears: at least
+  // HOLD_CYCLES, so that the idle flag has seen the last command, and at most
+  // HOLD_LIMIT, which only back-pressured responses reach. Both flags must
+  // hold on two edges, since each crosses through its own synchronizer.
   ctr_sync u_command_idle_sync (
     .clk   (osc_clk),
     .rst_n (osc_rst_n),
@@ -178,7 +182,16 @@ module ctr_clkrst (
     .q     (core_idle)
   );
 
-  assign drained = core_idle & (phase_count <= PHASE_WIDTH'(HOLD_LIMIT - HOLD_CYCLES));
+  always_ff @(posedge osc_clk or negedge osc_rst_n) begin
+    if (!osc_rst_n) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= core_idle & egress_empty;
+    end
+  end
+
+  assign drained = idle_seen & core_idle & egress_empty &
+                   (phase_count <= PHASE_WIDTH'(HOLD_LIMIT - HOLD_CYCLES));
 
   // reset sequence
   always_comb begin

@@ -11,7 +11,8 @@ module ctr_pkt_tx (
   input  logic        packet_clear,
   output logic        pkt_out_valid,
   input  logic        pkt_out_ready,
-  output logic [31:0] pkt_out_data
+  output logic [31:0] pkt_out_data,
+  output logic        egress_empty
 );
 
   localparam logic [31:0] FILL_WORD = 32'hDEAD_BEEF;
@@ -51,6 +52,8 @@ module ctr_pkt_tx (
     .read_data   (word),
     .empty       (empty)
   );
+
+  assign egress_empty = empty;
 
   // a packet whose header left is always completed, with fill words if a
   // core reset cleared the rest of it

@@ -52,6 +52,7 @@ module ctr_top (
   logic                  rx_read;
   logic                  rx_empty;
   logic                  command_idle;
+  logic                  egress_empty;
   logic [32:0]           rx_data;
   logic                  tx_write;
   logic [32:0]           tx_data;
@@ -168,6 +169,7 @@ module ctr_top (
     .sequence_busy       (sequence_busy),
     .select_pending      (select_pending),
     .command_idle        (command_idle),
+    .egress_empty        (egress_empty),
     .nav_lost_clear      (nav_lost_clear),
     .status_nav_selected (status_nav_selected),
     .status_switch_busy  (status_switch_busy),
@@ -208,7 +210,8 @@ module ctr_top (
     .packet_clear  (packet_clear),
     .pkt_out_valid (pkt_out_valid),
     .pkt_out_ready (pkt_out_ready),
-    .pkt_out_data  (pkt_out_data)
+    .pkt_out_data  (pkt_out_data),
+    .egress_empty  (egress_empty)
   );
 
   // commands and registers
