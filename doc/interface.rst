@@ -353,8 +353,9 @@ answered by ERROR code 1, and its payload words are read and discarded.
 Packets are executed in arrival order. CORE_RESET, TDC_RESET and
 CLOCK_SELECT with ``len`` 0 act at ingress on clk_osc, need no core clock
 and are not passed to the core. A CORE_RESET's HOLD phase (see Resets)
-lasts until the core has executed every packet received before it, so each
-REG_READ ahead of it is answered. If responses are back-pressured for so
+lasts until the core has executed every packet received before it and the
+answers have left the egress FIFO, so each REG_READ ahead of it is
+answered. If responses are back-pressured for so
 long that HOLD reaches its limit, the core discards whatever it has not
 read when HOLD ends.
 
@@ -532,7 +533,8 @@ phase        clk_osc cycles     action
 HOLD         64 (TDC_RESET),    ``tag_hold``: quadrants drop and count new tags;
              64 to 4,096        FIFOs and pipelines drain into the core; a
              (CORE_RESET)       CORE_RESET holds until the core has executed
-                                every packet received before it
+                                every packet received before it and the
+                                egress FIFO is empty
 RESET        64                 domain reset asserted, FIFO pointers of both
                                 sides cleared together
 CLEAR        1,536              core resets only: each quadrant writes zero to all
