@@ -1341,6 +1341,8 @@ def thaw_lag_stream(name, nav, code_words):
     case.start_tags()
     case.wait_search(1)
     case.wait_cycle(case.timeline.cycle + 15000)
+    # long caught up, the epochs follow tag time again and their lag sums are exact
+    case.loose((), (2,))
     lag_properties(case)
     case.stop_after(False, 0xF)
     return case
@@ -1377,6 +1379,8 @@ def thaw_dark_stream(name, nav, code_words):
     case.raw([header(TDC_RESET, 0)])
     case.wait_search(1)
     case.wait_cycle(case.timeline.cycle + 15000)
+    # long caught up, the epochs follow tag time again and their lag sums are exact
+    case.loose((), (2,))
     lag_properties(case)
     case.stop_after(False, 0xF)
     return case
