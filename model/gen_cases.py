@@ -1576,7 +1576,8 @@ SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"
                ("thaw_carried", "thaw_carried_nav"), ("reset_window", "reset_window_nav"),
                ("masked_overflow", "masked_overflow_nav"), ("period_write", "period_write_nav"),
                ("thaw_lag", "thaw_lag_nav"), ("thaw_dark", "thaw_dark_nav"),
-               ("restart_thaw", "restart_thaw_nav")]
+               ("dump_after_search", "dump_after_search_nav"),
+               ("restart_thaw", "restart_thaw_nav"), ("overflow_flags", "overflow_flags_nav")]
 
 
 def main(names):
