@@ -42,11 +42,14 @@ OP_FIGURE = 0x0F
 OP_END = 0x10
 OP_BACKPRESSURE = 0x11
 OP_DUMP_STORM = 0x12
+OP_LOOSE = 0x13
 
 # read checks
 READ_EXACT = 0
 READ_LAST_TIME = 1
 READ_CAPTURE = 2
+READ_SAME = 3
+READ_MORE = 4
 
 ALL_QUADS = 0xF000
 PERIOD = 1 << 18
@@ -115,7 +118,8 @@ class Case:
         self.debt = 0
         self.anchored = False
         self.tags_started = False
-        self.mask_writes = []
+        self.epoch_writes = []
+        self.dumps = []
         self.earliest = 0
 
     def op(self, *words):
@@ -135,15 +139,22 @@ class Case:
         self.op(OP_RESET)
         self.model.power_on_reset()
 
-    def check_thaw_broadcast(self, what):
-        """The block refuses DUMP and FOLD and SUM accesses until the dump's thaw epoch is
-        broadcast, which may come after the search has ended."""
-        dump = self.model.dump
-        if dump is None or self.model.dump_busy:
-            return
-        e2 = dump["e2"]
-        if e2 not in self.model.epochs or self.broadcast_cycle(e2) + 16 > self.earliest:
-            raise ModelError(f"{self.name}: {what} before the thaw epoch {e2} may be broadcast")
+    def check_armed_thaw(self, e1):
+        """A DUMP whose E1 is not later than an armed E2 is refused until that E2 is
+        broadcast, so the host must not send one near that broadcast."""
+        latest = self.timeline.cycle + self.debt + HOST_CYCLES
+        for dump in self.dumps:
+            e2 = dump["e2"]
+            if e1 > e2 or not self.model.running:
+                continue
+            if e2 in self.model.thaw_armed:
+                cycle = self.epoch_cycle(e2 - 1)
+                if cycle <= latest + MASK_BEFORE:
+                    raise ModelError(f"{self.name}: DUMP {e1} may meet the broadcast of "
+                                     f"the thaw epoch {e2}")
+            elif e2 in self.model.epochs and self.broadcast_cycle(e2) + MASK_AFTER > self.earliest:
+                raise ModelError(f"{self.name}: DUMP {e1} may come before the thaw epoch "
+                                 f"{e2} is broadcast")
 
     def broadcast_cycle(self, number):
         """Tag cycle in which the model broadcast an epoch of the present run, from epoch 1."""
@@ -151,13 +162,15 @@ class Case:
         return self.cycle_of(times[len(times) - 1 - (self.model.last.number - number)])
 
     def write(self, address, data):
-        if R_FOLD <= address < R_SUM + 1024:
-            self.check_thaw_broadcast(f"access to {address:#06x}")
-        if address == R_CTRL and (data >> 4) & 0xF != self.model.mask and self.tags_started:
+        # a mask or period write acts from the next broadcast, so it must keep clear of one
+        moves_epoch = ((address == R_CTRL and (data >> 4) & 0xF != self.model.mask)
+                       or (address == R_EPOCH_PERIOD and self.model.running))
+        if moves_epoch and self.tags_started:
             if not self.anchored:
-                raise ModelError(f"{self.name}: a mask write must follow a wait for a tag cycle")
+                raise ModelError(f"{self.name}: a mask or period write must follow a wait "
+                                 f"for a tag cycle")
             cycle = self.timeline.cycle
-            self.mask_writes.append((cycle, cycle + self.debt + HOST_CYCLES))
+            self.epoch_writes.append((cycle, cycle + self.debt + HOST_CYCLES))
         self.expect_errors(self.model.reg_write(address, data))
         self.host(OP_WRITE, address, data)
 
@@ -198,8 +211,6 @@ class Case:
                                  f"within {what}")
 
     def read(self, address, kind=READ_EXACT, aux=0):
-        if R_FOLD <= address < R_SUM + 1024:
-            self.check_thaw_broadcast(f"access to {address:#06x}")
         q = (address >> 12) - 1
         if 0 <= q < 4 and address & 0xFFF == Q_QSTATUS:
             self.check_frozen_read(q)
@@ -255,10 +266,17 @@ class Case:
         self.raw([header(CLOCK_SELECT, 0, int(nav))])
 
     def dump(self, e1, e2):
-        self.check_thaw_broadcast("DUMP")
+        self.check_armed_thaw(e1)
         packets = self.model.request_dump(e1, e2)
+        if not packets:
+            self.dumps.append(self.model.dump)
         self.raw([header(DUMP, 2), e1, e2], [p[1] for p in packets])
         return not packets
+
+    def loose(self, telemetry_words, search_words):
+        """Result words that core timing decides are left unchecked."""
+        self.model.loose = True
+        self.op(OP_LOOSE, sum(1 << w for w in telemetry_words), sum(1 << w for w in search_words))
 
     def dump_storm(self, count, lead=600):
         """DUMPs sent back to back from late in search `count` to just past its end.
@@ -277,8 +295,10 @@ class Case:
         self.timeline.advance_to(stream + 2 * 1024 + 513 * span + 256)
         self.model.finish_search()
         e1 = self.model.last.number + 2
+        self.check_armed_thaw(e1)
         if self.model.request_dump(e1, e1 + 2):
             raise ModelError(f"{self.name}: the dump after search {count} is refused")
+        self.dumps.append(self.model.dump)
         self.op(OP_DUMP_STORM, e1, e1 + 2, count)
         self.debt = LATENCY_CYCLES
         self.anchored = False
@@ -411,16 +431,16 @@ class Case:
             self.read(quad(q, Q_POPPED), READ_CAPTURE, slot_base + 4 * q)
             self.read(quad(q, Q_OCCUPIED), READ_CAPTURE, slot_base + 4 * q + 1)
 
-    def check_mask_writes(self):
+    def check_epoch_writes(self):
         broadcasts = [self.cycle_of(t) for t in self.model.broadcast_times if t is not None]
-        for low, high in self.mask_writes:
+        for low, high in self.epoch_writes:
             for cycle in broadcasts:
                 if low - MASK_AFTER <= cycle <= high + MASK_BEFORE:
-                    raise ModelError(f"{self.name}: a mask write in cycles {low} to {high} "
-                                     f"lies near the broadcast triggered in cycle {cycle}")
+                    raise ModelError(f"{self.name}: a mask or period write in cycles {low} to "
+                                     f"{high} lies near the broadcast triggered in cycle {cycle}")
 
     def end(self):
-        self.check_mask_writes()
+        self.check_epoch_writes()
         self.wait_resp()
         self.op(OP_BACKPRESSURE, 0)
         self.op(OP_END)
@@ -1237,6 +1257,304 @@ def masked_overflow_nav(code_words):
     return masked_overflow_stream("masked_overflow_nav", True, code_words)
 
 
+def period_write_stream(name, nav, code_words):
+    """EPOCH_PERIOD changes 600 cycles after the broadcast of epoch 3, so epoch 4 still steps
+    T and phi by the old period and epoch 5 steps both by the new one."""
+    origin = 0x4E000000
+    true_rate = 0x62F4B3
+    stim = Stimulus(origin, 0x2B400000, true_rate, [0x3A3A, 0x4B4B, 0x5C5C, 0x6D6D], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 18000, 160, BIASED))
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256),
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16,
+           "period_reg": 0x80000}
+    setup(case, cfg, nav)
+    case.ctrl(True, False, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(3)
+    case.wait_cycle(case.epoch_cycle(2) + 600)
+    case.write(R_EPOCH_PERIOD, 0x0C61C9)
+    case.read(R_EPOCH_PERIOD)
+    case.stop_after(False, 0xF, 6)
+    case.final_reads()
+    return case
+
+
+def period_write(code_words):
+    return period_write_stream("period_write", False, code_words)
+
+
+def period_write_nav(code_words):
+    return period_write_stream("period_write_nav", True, code_words)
+
+
+LAG_BIN = 490 * 4 + 1
+
+
+def lag_properties(case, first_slot=0):
+    """Every tag maps into one row, so a stream that reads each word as it stands leaves every
+    other summed word at 0. Epochs past E2 bin every tag, so UNBINNED stops rising while
+    PROCESSED goes on."""
+    row = LAG_BIN >> 2
+    for q in range(4):
+        case.read(quad(q, Q_UNBINNED), READ_CAPTURE, first_slot + q)
+        case.read(quad(q, Q_PROCESSED), READ_CAPTURE, first_slot + 4 + q)
+    case.wait_cycle(case.timeline.cycle + case.debt + 3000)
+    for q in range(4):
+        case.read(quad(q, Q_UNBINNED), READ_SAME, first_slot + q)
+        case.read(quad(q, Q_PROCESSED), READ_MORE, first_slot + 4 + q)
+    for word in range(BINS // 2):
+        if word >> 1 == row:
+            case.read(R_SUM + word, READ_CAPTURE, first_slot + 8)
+        else:
+            case.read(R_SUM + word)
+
+
+def lag_case(name, nav, seeds, segments, time0, code_words):
+    origin = 0x20000000
+    stim = Stimulus(origin, 0, 0, seeds, CODE)
+    stim.segments += segments
+    case = Case(name, stim, 2000, code_words)
+    cfg = {"time0": (origin + time0) & MASK32, "phase0": LAG_BIN << 17, "rate0": 0, "gain": 0,
+           "spacing": 1, "poisson_w": 0}
+    setup(case, cfg, nav)
+    fold = [1 + (b % 5) for b in range(BINS)]
+    case.load_fold(fold, 2047, 3)
+    # lag sums and the stream's timing follow core cycles while the epochs catch up
+    case.loose((1, 2, 3, 4), (2,))
+    return case
+
+
+def thaw_lag_stream(name, nav, code_words):
+    """Epochs start 1 ms behind the tags and follow each other about 0.8 us apart while
+    they catch up, so a dump's E2 comes due while its stream still reads. Which tags
+    before E2 go unbinned depends on core timing, so the case checks properties, not
+    counts."""
+    segments = [Segment(q, 0, 32000, 128, UNIFORM) for q in range(4)]
+    case = lag_case(name, nav, [0x1B1B, 0x2C2C, 0x3D3D, 0x4E4E], segments, -100000 * 256,
+                    code_words)
+    case.ctrl(True, False, 0xF)
+    case.wait_resp()
+    assert case.dump(20, 22)
+    case.start_tags()
+    case.wait_search(1)
+    case.wait_cycle(case.timeline.cycle + 15000)
+    # long caught up, the epochs follow tag time again and their lag sums are exact
+    case.loose((), (2,))
+    lag_properties(case)
+    case.stop_after(False, 0xF)
+    return case
+
+
+def thaw_lag(code_words):
+    return thaw_lag_stream("thaw_lag", False, code_words)
+
+
+def thaw_lag_nav(code_words):
+    return thaw_lag_stream("thaw_lag_nav", True, code_words)
+
+
+def thaw_dark_stream(name, nav, code_words):
+    """Epochs lead the tags by 30 us until a TDC reset just after a DUMP leaves every
+    quadrant dark for 200 us. When the tags return the epochs catch up past E1 and E2
+    within a stream. Properties only, as in thaw_lag."""
+    dark = 3000 + 2 * 1024 + 360
+    back = dark + 20000
+    segments = []
+    for q in range(4):
+        segments.append(Segment(q, 0, dark - 60, 128, UNIFORM))
+        segments.append(Segment(q, back, 30000, 128, UNIFORM))
+    case = lag_case(name, nav, [0x5F5F, 0x6A6A, 0x7B7B, 0x8C8C], segments, 3000 * 256,
+                    code_words)
+    case.ctrl(True, False, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(3)
+    case.wait_cycle(dark - 60)
+    last = case.model.last.number
+    assert case.dump(last + 2, last + 4)
+    case.wait_cycle(dark)
+    case.raw([header(TDC_RESET, 0)])
+    case.wait_search(1)
+    case.wait_cycle(case.timeline.cycle + 15000)
+    # long caught up, the epochs follow tag time again and their lag sums are exact
+    case.loose((), (2,))
+    lag_properties(case)
+    case.stop_after(False, 0xF)
+    return case
+
+
+def thaw_dark(code_words):
+    return thaw_dark_stream("thaw_dark", False, code_words)
+
+
+def thaw_dark_nav(code_words):
+    return thaw_dark_stream("thaw_dark_nav", True, code_words)
+
+
+def dump_after_search_stream(name, nav, code_words):
+    """The search ends with E2 still more than two epochs away. A DUMP whose E1 is E2 is
+    refused while E2 is armed; one from E2 + 1 is accepted, and E2 still thaws."""
+    origin = 0x61000000
+    true_rate = 0x5A0000
+    stim = Stimulus(origin, 0x13570000, true_rate, [0x9A9A, 0xABAB, 0xBCBC, 0xCDCD], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 17000, 160, BIASED))
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
+           "rate0": true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16}
+    setup(case, cfg, nav)
+    case.load_fold(FOLD, 400, 1)
+    case.ctrl(True, True, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+    first = case.model.last.number + 2
+    thaw = first + 5
+    assert case.dump(first, thaw)
+    case.wait_search(1)
+    case.read(R_STATUS)
+    case.read_sum_rows(busiest_rows(case, 2))
+    case.read(R_FOLD + 9)
+    case.write(R_FOLD + 9, fold_words(FOLD)[9])
+    assert not case.dump(thaw, thaw + 2), "E1 up to an armed E2 must be refused"
+    assert case.dump(thaw + 1, thaw + 3)
+    case.read(R_STATUS)
+    case.wait_search(2)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(0,))
+    return case
+
+
+def dump_after_search(code_words):
+    return dump_after_search_stream("dump_after_search", False, code_words)
+
+
+def dump_after_search_nav(code_words):
+    return dump_after_search_stream("dump_after_search_nav", True, code_words)
+
+
+def restart_thaw_stream(name, nav, code_words):
+    """CTRL.RUN falls after the search and before E2. The dump has ended, so SUM, FOLD and a
+    new DUMP are served, and after the restart the epoch numbered E2 thaws."""
+    origin = 0x33000000
+    true_rate = 0x4C0000
+    stim = Stimulus(origin, 0x0F0F0000, true_rate, [0x1E1E, 0x2F2F, 0x3030, 0x4141], CODE)
+    for q in range(4):
+        stim.segments.append(Segment(q, 0, 40000, 128, BIASED))
+    case = long_case_at(name, nav, stim, code_words)
+    case.write(R_SEARCH_SPAN, 1)
+    case.ctrl(True, True, 0xF)
+    case.wait_resp()
+    case.start_tags()
+    case.wait_telem(2)
+    first = case.model.last.number + 2
+    thaw = first + 7
+    assert case.dump(first, thaw)
+    case.wait_search(1)
+    case.wait_cycle(case.epoch_cycle(first + 2) + 500)
+    case.ctrl(False, True, 0xF)
+    case.wait_cycle(case.timeline.cycle + 5000)
+    case.read(R_STATUS)
+    case.read_sum_rows(busiest_rows(case, 2))
+    case.read(R_FOLD + 17)
+    assert case.dump(thaw + 1, thaw + 3)
+    case.read(R_STATUS)
+
+    # restart with epochs of 2^18 from a time ahead of the tags
+    start = case.timeline.cycle + case.debt + 1000
+    case.write(R_EPOCH_PERIOD, PERIOD)
+    case.write(R_EPOCH_TIME0, case.stimulus.origin + start * 256)
+    case.write(R_PHASE0, stim.phase_at(start * 256))
+    case.ctrl(True, True, 0xF)
+    case.wait_search(2)
+    case.read_sum_rows(busiest_rows(case, 4))
+    case.stop_after(True, 0xF)
+    case.final_reads(full_lags=(0,))
+    return case
+
+
+def long_case_at(name, nav, stim, code_words):
+    case = Case(name, stim, 1500, code_words)
+    cfg = {"time0": stim.origin + 64 * 256, "phase0": stim.phase_at(64 * 256) + HALF_CHIP // 4,
+           "rate0": stim.true_rate, "gain": 0x52, "spacing": 1, "poisson_w": 16,
+           "period_reg": LONG_PERIOD}
+    setup(case, cfg, nav)
+    case.load_fold(FOLD, 1100, 1)
+    return case
+
+
+def restart_thaw(code_words):
+    return restart_thaw_stream("restart_thaw", False, code_words)
+
+
+def restart_thaw_nav(code_words):
+    return restart_thaw_stream("restart_thaw_nav", True, code_words)
+
+
+def overflow_flags_stream(name, nav, code_words, crossing=65600, tail=72):
+    """Quadrants 0 and 1 fill bin 1234 past 65,535 with quadrant 1 masked. The host clears
+    quadrant 0's HIST_OVERFLOW, yet its overflow makes the first result SATURATED. Quadrant 1
+    keeps its HIST_OVERFLOW through that stream, which clears its overflow, so the second
+    dump, with every quadrant unmasked and no new overflow, is not SATURATED."""
+    origin = 0x00000000
+    time0 = 16 * 256
+    base_bin = 1234
+    solo_end = 16 + crossing + tail
+    stim = Stimulus(origin, 0, 0, [0x21, 0x22, 0x23, 0x24], CODE)
+    for q in (0, 1):
+        stim.segments.append(Segment(q, 0, solo_end, 256, UNIFORM))
+    # the others' first tags come before epoch 0, so that they bin nothing until the second dump
+    for q in (2, 3):
+        stim.segments.append(Segment(q, 0, 12, 256, UNIFORM))
+    shared_start = solo_end + 6 * LONG_EPOCH
+    for q in range(4):
+        stim.segments.append(Segment(q, shared_start, 3000, 64, UNIFORM))
+    case = Case(name, stim, 2500, code_words)
+    cfg = {"time0": origin + time0, "phase0": base_bin << 17, "rate0": 0, "gain": 0,
+           "spacing": 1, "poisson_w": 0, "period_reg": LONG_PERIOD}
+    setup(case, cfg, nav)
+    fold = [1 + (b % 5) for b in range(BINS)]
+    case.load_fold(fold, base_bin - 1, 2)
+    case.ctrl(True, False, 0xD)
+    case.wait_resp()
+    case.start_tags()
+
+    case.wait_cycle(solo_end + 64)
+    case.read(quad(0, Q_QSTATUS))
+    case.read(quad(1, Q_QSTATUS))
+    case.write(quad(0, Q_QSTATUS_CLEAR), 1)
+    case.read(quad(0, Q_QSTATUS))
+    first = case.model.last.number + 2
+    assert case.dump(first, first + 2)
+    case.wait_search(1)
+    case.wait_cycle(case.epoch_cycle(first + 2) + 600)
+    for q in range(4):
+        case.read(quad(q, Q_QSTATUS))
+    case.read_sum_rows([base_bin >> 2])
+    case.ctrl(True, False, 0xF)
+    case.wait_cycle(shared_start + 3000 + 64)
+    second = case.model.last.number + 2
+    assert case.dump(second, second + 2)
+    case.wait_search(2)
+    case.wait_cycle(case.epoch_cycle(second + 2) + 600)
+    case.read_sum_rows([base_bin >> 2])
+    case.stop_after(False, 0xF, second + 3)
+    case.final_reads()
+    return case
+
+
+def overflow_flags(code_words):
+    return overflow_flags_stream("overflow_flags", False, code_words)
+
+
+def overflow_flags_nav(code_words):
+    return overflow_flags_stream("overflow_flags_nav", True, code_words)
+
+
 def busiest_rows(case, count):
     summed = case.model.dump["summed"]
     weight = [sum(summed[4 * r:4 * r + 4]) for r in range(BINS // 4)]
@@ -1247,18 +1565,30 @@ BUILDERS = [workload, dump_osc, dump_nav, hits, silent, switch, saturate, dump_c
             silent_masked, masked_dumps, masked_dumps_nav, unmask_osc, unmask_nav,
             idle_read, idle_read_nav, idle_mid, idle_mid_nav, idle_last, idle_last_nav,
             idle_replaced, idle_replaced_nav, thaw_carried, thaw_carried_nav, reset_window,
-            reset_window_nav, masked_overflow, masked_overflow_nav]
+            reset_window_nav, masked_overflow, masked_overflow_nav, period_write, period_write_nav,
+            thaw_lag, thaw_lag_nav, thaw_dark, thaw_dark_nav, dump_after_search,
+            dump_after_search_nav, restart_thaw, restart_thaw_nav, overflow_flags,
+            overflow_flags_nav]
 # cases that differ only in the core clock, so the model must give them one result
 SAME_RESULT = [("masked_dumps", "masked_dumps_nav"), ("unmask_osc", "unmask_nav"),
                ("idle_read", "idle_read_nav"), ("idle_mid", "idle_mid_nav"),
                ("idle_last", "idle_last_nav"), ("idle_replaced", "idle_replaced_nav"),
                ("thaw_carried", "thaw_carried_nav"), ("reset_window", "reset_window_nav"),
-               ("masked_overflow", "masked_overflow_nav")]
+               ("masked_overflow", "masked_overflow_nav"), ("period_write", "period_write_nav"),
+               ("thaw_lag", "thaw_lag_nav"), ("thaw_dark", "thaw_dark_nav"),
+               ("dump_after_search", "dump_after_search_nav"),
+               ("restart_thaw", "restart_thaw_nav"), ("overflow_flags", "overflow_flags_nav")]
 
 
-def main():
+def main(names):
+    """Writes every case, or only the named ones."""
     cases = {}
+    unknown = set(names) - {build.__name__ for build in BUILDERS}
+    if unknown:
+        raise SystemExit(f"unknown cases: {', '.join(sorted(unknown))}")
     for build in BUILDERS:
+        if names and build.__name__ not in names:
+            continue
         case = generate(build)
         cases[case.name] = case
         print(f"{case.name}: {len(case.script)} script words, "
@@ -1266,10 +1596,12 @@ def main():
               f"{len(case.model.search_results)} search results, "
               f"tags {[len(t) for t in case.tags]}, last cycle {case.timeline.cycle}")
     for first, second in SAME_RESULT:
+        if first not in cases or second not in cases:
+            continue
         a, b = cases[first].model, cases[second].model
         if a.telemetry != b.telemetry or a.search_results != b.search_results:
             raise ModelError(f"{first} and {second} have different model results")
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])
