@@ -105,7 +105,17 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
         if {$domain in $taken || ![string match $pattern $domain]} continue
         lappend taken $domain
         lappend domains $domain
-        lappend members {*}[scan_order $insts]
+        # a tree's run of flops ends on a lockup latch where the chain goes
+        # on into the next tree, and no synchronizer's first stage may feed one
+        set ordered [scan_order $insts]
+        set last [llength $ordered]
+        while {$last > 0 && [string match $first_stage_pattern [string map {\\ {}} [[lindex $ordered $last-1] getName]]]} {
+          incr last -1
+        }
+        if {$last > 0} {
+          set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
+        }
+        lappend members {*}$ordered
       }
     }
     set total [llength $members]

@@ -52,16 +52,21 @@ set_input_delay -clock tdc_clk -min 1.0 $tag_inputs
 # test ports, static here, each against the mean clock arrival of the
 # registers it meets. A partition's first chain (its scan_in[0] and
 # scan_out[0]: chip bits 0, 4, 8 and 12) holds that partition's tdc_clk
-# registers. The top's first chain, 16, takes the top's 10 clk_nav and
-# then its clk_osc registers (746), so it ends on clk_osc. Every other
-# chain end is on core_clk, and every other chain start on core_clk or on a
-# clock that crosses from it.
+# registers. The top's first chain, 16, starts on the top's clk_nav
+# registers and then takes its clk_osc registers, so it ends on clk_osc.
+# Every other chain end is on core_clk, and every other chain start on
+# core_clk or on a clock that crosses from it.
 set tdc_scan_bits {0 4 8 12}
+set nav_scan_in_bits {16}
 set osc_scan_out_bits {16}
-foreach list {core_scan_in core_scan_out tdc_scan_in tdc_scan_out osc_scan_out} { set $list {} }
+foreach list {core_scan_in core_scan_out tdc_scan_in tdc_scan_out nav_scan_in osc_scan_out} { set $list {} }
 for {set bit 0} {$bit <= 20} {incr bit} {
   set side [expr {$bit in $tdc_scan_bits ? "tdc" : "core"}]
-  lappend ${side}_scan_in "scan_in\[$bit\]"
+  if {$bit in $nav_scan_in_bits} {
+    lappend nav_scan_in "scan_in\[$bit\]"
+  } else {
+    lappend ${side}_scan_in "scan_in\[$bit\]"
+  }
   if {$bit in $osc_scan_out_bits} { set side osc }
   lappend ${side}_scan_out "scan_out\[$bit\]"
 }
@@ -76,6 +81,9 @@ set_input_delay {*}$tdc_outside -max [expr {0.4 * $tdc_period}] [get_ports $tdc_
 set_input_delay {*}$tdc_outside -min 0.0 [get_ports $tdc_scan_in]
 set_output_delay {*}$tdc_outside -max [expr {0.4 * $tdc_period}] [get_ports $tdc_scan_out]
 set_output_delay {*}$tdc_outside -min 0.0 [get_ports $tdc_scan_out]
+set nav_outside [at_mean_arrival clk_nav]
+set_input_delay {*}$nav_outside -max [expr {0.4 * $nav_period}] [get_ports $nav_scan_in]
+set_input_delay {*}$nav_outside -min 0.0 [get_ports $nav_scan_in]
 set_output_delay {*}$outside -max [expr {0.4 * $osc_period}] [get_ports $osc_scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports $osc_scan_out]
 
