@@ -65,18 +65,42 @@ PARTITIONS = [f"u_quad{q}" for q in range(4)]
 # Both benches have released rst_n by then, the switch bench after 24 clk_osc
 # cycles and the clk_nav stop bench after 100 ns.
 RESET_PS = 250000
+# Only the first stage of a synchronizer may be caught by a timing check: bit 0
+# of the stage register below an instance whose name holds _sync, with the
+# register kind that synthesis appends ($_DFF_PP0_). A lockup latch behind it
+# adds _lockup and is no first stage.
+FIRST_STAGE = re.compile(r"(^|\.)[^.]*_sync[^.]*\.([^.]+\.)*stage\[0\](\$_[A-Z]+_[A-Z0-9]+_)?$")
+TCHK_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 
 
 def timing_checks(report):
-    """Time in ps and instance below the netlist of every violation listed."""
+    """Every violation listed, its instance named below the netlist."""
     lines = report.read_text().splitlines()
-    if not lines or not lines[0].startswith("t\tinstance"):
+    if not lines or lines[0].split("\t") != TCHK_HEADER:
         raise ValueError(f"{report}: no header")
     rows = []
     for line in lines[1:]:
-        fields = line.split("\t")
-        rows.append((int(fields[0]), re.sub(r"^\w+\.dut\.routed\.", "", fields[1])))
+        row = dict(zip(TCHK_HEADER, line.split("\t")))
+        row["instance"] = re.sub(r"^\w+\.dut\.routed\.", "", row["instance"])
+        for key in ("t", "t_ref", "t_event", "limit", "short_by"):
+            row[key] = int(row[key])
+        rows.append(row)
     return rows
+
+
+def judge_checks(rows, run, report):
+    """A FAIL for violations after the reset outside a synchronizer's first stage."""
+    later = [row for row in rows if row["t"] >= RESET_PS]
+    rest = [row for row in later if not FIRST_STAGE.search(row["instance"])]
+    if not rest:
+        return [f"PASS {run} timing checks: {len(later)} violations after reset, all on synchronizer first stages"]
+    found = [f"FAIL {run} timing checks: {len(rest)} of {len(later)} violations after reset outside a "
+             f"synchronizer's first stage, see {report}"]
+    for row in rest[:5]:
+        found.append(f"      {row['check']} on {row['instance']} at {row['t'] / 1000:.3f} ns: reference "
+                     f"{row['t_ref'] / 1000:.3f} ns, event {row['t_event'] / 1000:.3f} ns, limit {row['limit']} ps, "
+                     f"short by {row['short_by']} ps")
+    return found
 
 
 def annotation(log, run, bench):
@@ -129,7 +153,8 @@ def switch(args):
                     found.append(f"FAIL switch SDF: unreadable timing check report {report}")
                     continue
                 checks.append((bench, corner, rows))
-                found.append(f"note: timing checks are not judged, {len(rows)} violations listed in {report}")
+                run = f"{'switch' if bench == 'scenario' else 'nav_stop'}_{corner}"
+                found += judge_checks(rows, run, report)
     if args.doc:
         Path(args.doc).write_text(switch_doc(args, runs, found, checks))
         found.append(f"note: figures written to {args.doc}")
@@ -217,19 +242,23 @@ def switch_doc(args, runs, found, checks):
         table_rows, others = [], {}
         for bench, corner, rows in checks:
             name = "switch case" if bench == "scenario" else "clk_nav stops"
-            later = [instance for time, instance in rows if time >= RESET_PS]
-            synchronizers = [instance for instance in later if "_sync" in instance]
-            rest = [instance for instance in later if "_sync" not in instance]
+            later = [row["instance"] for row in rows if row["t"] >= RESET_PS]
+            first = [instance for instance in later if FIRST_STAGE.search(instance)]
+            rest = [instance for instance in later if not FIRST_STAGE.search(instance)]
             for instance in rest:
                 others.setdefault(instance, []).append(f"{name} at {corner}")
-            table_rows.append([name, corner, len(rows), len(rows) - len(later), len(synchronizers), len(rest)])
+            table_rows.append([name, corner, len(rows), len(rows) - len(later), len(first), len(rest),
+                               "FAIL" if rest else "PASS"])
         lines += ["Timing checks", "-------------", ""]
         lines += paragraph(
-            "The cell models' timing checks are listed in each run's folder, not judged. Violations before "
+            "The cell models' timing checks are listed in each run's folder. Violations before "
             f"{RESET_PS / 1e6:g} us fall in the start from an unknown state and the reset, which both benches "
-            "release by then. Synchronizer stages are the registers whose names hold _sync.")
-        lines += table("timing check violations listed",
-                       ["bench", "corner", "all", "before reset ends", "synchronizers", "elsewhere"], table_rows)
+            "release by then. After that only a synchronizer's first stage may violate a check, since it samples "
+            "a signal of another clock. It is bit 0 of the stage register of a synchronizer, whose instance name "
+            "holds _sync. A violation on any other register, a synchronizer's second stage included, fails the run.")
+        lines += table("timing check violations",
+                       ["bench", "corner", "all", "before reset ends", "first stages", "elsewhere", "result"],
+                       table_rows)
         if others:
             lines += paragraph("After the reset the violations elsewhere fall on " + ", ".join(
                 f"{instance} ({len(runs)} in {', '.join(sorted(set(runs)))})"
