@@ -50,3 +50,17 @@ if {[regexp {Found ([1-9]\d*) partially unannotated} $annotation] || [llength $u
 # Without -compute_unused_arcs the set and reset arcs, which timing leaves
 # out, would be written as 0 and the timed runs would clear flops at once.
 write_sdf -divider . -compute_unused_arcs $::env(OUT)
+
+# The scan data checks are dropped, since the timed runs hold scan_en low and
+# no flop takes its scan data pin. A chain's lockup latch brings clk_nav data
+# to the first clk_osc flop at any phase, a crossing that the functional
+# constraints leave without a hold check, and the cell models check it all the
+# same. The scan shift runs take no delays.
+set sdf [open $::env(OUT) r]
+set lines [split [read $sdf] "\n"]
+close $sdf
+set kept [lsearch -all -inline -not -regexp $lines {^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) SCD\)}]
+set sdf [open $::env(OUT) w]
+puts -nonewline $sdf [join $kept "\n"]
+close $sdf
+puts "write_sdf: [expr {[llength $lines] - [llength $kept]}] scan data checks dropped"
