@@ -91,16 +91,30 @@ def timing_checks(report):
 def judge_checks(rows, run, report):
     """A FAIL for violations after the reset outside a synchronizer's first stage."""
     later = [row for row in rows if row["t"] >= RESET_PS]
-    rest = [row for row in later if not FIRST_STAGE.search(row["instance"])]
+    rest = {}
+    for row in later:
+        if not FIRST_STAGE.search(row["instance"]):
+            rest.setdefault(row["instance"], []).append(row)
     if not rest:
         return [f"PASS {run} timing checks: {len(later)} violations after reset, all on synchronizer first stages"]
-    found = [f"FAIL {run} timing checks: {len(rest)} of {len(later)} violations after reset outside a "
-             f"synchronizer's first stage, see {report}"]
-    for row in rest[:5]:
-        found.append(f"      {row['check']} on {row['instance']} at {row['t'] / 1000:.3f} ns: reference "
-                     f"{row['t_ref'] / 1000:.3f} ns, event {row['t_event'] / 1000:.3f} ns, limit {row['limit']} ps, "
-                     f"short by {row['short_by']} ps")
-    return found
+    count = sum(len(found) for found in rest.values())
+    lines = [f"FAIL {run} timing checks: {count} of {len(later)} violations after reset outside a synchronizer's "
+             f"first stage, on {len(rest)} register{'s' if len(rest) > 1 else ''}, see {report}"]
+    for instance, found in sorted(rest.items(), key=lambda item: item[1][0]["t"])[:5]:
+        first = found[0]
+        lines.append(f"      {instance}: {len(found)}, the first a {first['check']} at {first['t'] / 1000:.3f} ns "
+                     f"(reference {first['t_ref'] / 1000:.3f} ns, event {first['t_event'] / 1000:.3f} ns, "
+                     f"limit {first['limit']} ps, short by {first['short_by']} ps)")
+    return lines
+
+
+def tchk(args):
+    """Verdict of one timed run's timing check report."""
+    try:
+        rows = timing_checks(Path(args.report))
+    except (OSError, ValueError, IndexError):
+        return [f"FAIL {args.name} timing checks: unreadable report {args.report}"]
+    return judge_checks(rows, args.name, args.report)
 
 
 def annotation(log, run, bench):
@@ -225,7 +239,8 @@ def switch_doc(args, runs, found, checks):
     lines += paragraph(
         f"Each bench runs at zero delay and with SDF at the {corners} corners. The SDF of each level is written "
         "from the parasitics of its final layout and the corner's Liberty views, the partition's own timing view "
-        "among them for the top, and each partition copy takes the partition's SDF. With cell delays every pulse "
+        "among them for the top, and each partition copy takes the partition's SDF. The SDF leaves out the scan "
+        "flops' checks of their scan data pins, since both benches hold scan_en low. With cell delays every pulse "
         "of a steady source is shortened by the difference of its rise and fall delay from the source pin to the "
         "mux output. The monitor measures that difference on steady cycles of both sources and takes it, and one "
         "step of the 1 ps precision, off the limit.")
@@ -271,8 +286,11 @@ def switch_doc(args, runs, found, checks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", choices=["xprop", "switch"])
-    parser.add_argument("--log", required=True)
+    # its own name, since --run names the layout's run
+    parser.add_argument("simulation", choices=["xprop", "switch", "tchk"])
+    parser.add_argument("--log")
+    parser.add_argument("--report", help="tchk: the timing check report of one run")
+    parser.add_argument("--name", default="switch", help="tchk: the run's name in the verdict")
     parser.add_argument("--nav-log")
     parser.add_argument("--netlists", nargs="*", default=[])
     parser.add_argument("--sdf-dir")
@@ -285,9 +303,11 @@ def main():
     args = parser.parse_args()
     if args.doc and not (args.run and args.commit):
         parser.error("--doc needs --run and --commit")
+    if (args.simulation == "tchk") != (args.log is None) or (args.simulation == "tchk" and not args.report):
+        parser.error("tchk takes --report, xprop and switch take --log")
     if args.netlists:
         print("netlists: " + " ".join(args.netlists))
-    found = xprop(args) if args.run == "xprop" else switch(args)
+    found = {"xprop": xprop, "switch": switch, "tchk": tchk}[args.simulation](args)
     for line in found:
         print(line)
     return 1 if any(line.startswith("FAIL") for line in found) else 0
