@@ -21,7 +21,8 @@ NETSIM_KIT := $(NETSIM_CELLS)/sg13g2_stdcell.v $(NETSIM_CELLS)/sg13g2_udp.v \
   $(NETSIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Every run starts from X in four states. At zero delay the kit's cells run
-# without their specify blocks, and the timed runs only report timing checks.
+# without their specify blocks. The timed runs report timing checks, which
+# scripts/netsim_check.py judges.
 NETSIM_TIMED = timeout $(NETSIM_WALL) taskset -c $(NETSIM_CPUS) poppy sim --seed 1 --threads $(NETSIM_THREADS) \
   --build-threads $(NETSIM_THREADS)
 NETSIM = $(NETSIM_TIMED) -nospecify -notimingchecks
@@ -40,7 +41,7 @@ define scan_level
 endef
 
 .PHONY: scan-sim xprop-sim switch-sim switch-sim-doc netsim scan-sim-selftest xprop-sim-selftest switch-sim-selftest \
-  netsim-selftest
+  switch-checks-selftest netsim-selftest
 
 scan-sim:
 	@mkdir -p $(NETSIM_DIR)/scan_quad $(NETSIM_DIR)/scan_top; status=0; \
@@ -182,4 +183,37 @@ switch-sim-selftest:
 	  echo "PASS switch-sim-selftest: tests/cases/switch_bad rejected for short core clock pulses"; \
 	else echo "FAIL switch-sim-selftest: tests/cases/switch_bad not rejected for short core clock pulses"; exit 1; fi
 
-netsim-selftest: scan-sim-selftest xprop-sim-selftest switch-sim-selftest
+# The damaged SDF raises the data hold limit of an ordinary flop, a second and
+# a first synchronizer stage; the switch case runs once with it at the fast
+# corner. It takes the SDF and file list of the last switch-sim, or writes them.
+CHECKS_BAD_DIR := $(NETSIM_DIR)/switch_checks_bad
+CHECKS_BAD_SDF := $(CHECKS_BAD_DIR)/ctr_top_fast.sdf
+
+switch-checks-selftest: $(SPEFS)
+	@if [ ! -f $(SDF_DIR)/ctr_top_fast.sdf ] || [ ! -f $(SDF_DIR)/ctr_quad_fast.sdf ]; then $(call sdf_views); fi
+	@$(call netsim_files,$(SDF_DIR)/files.f,$(SDF_DIR)/ctr_quad.v $(SDF_DIR)/ctr_top_routed.v $(TIMED_TOP) \
+	  $(SCENARIO_TB) $(SWITCH_TB))
+	@rm -rf $(CHECKS_BAD_DIR); mkdir -p $(CHECKS_BAD_DIR)
+	@$(PYTHON) tests/cases/switch_checks_bad/damage.py $(SDF_DIR)/ctr_top_fast.sdf $(CHECKS_BAD_SDF) \
+	  > $(CHECKS_BAD_DIR)/damage.txt
+	@shift=$$(awk '$$1 == "clk_osc" && $$2 == "fast" && $$3 == "flops" { print $$7 }' \
+	  $(TOP_DIR)/6_final.insertion_func_osc.txt 2>/dev/null); \
+	$(NETSIM_TIMED) -f $(SDF_DIR)/files.f --top ctr_top_tb --top switch_scenario_probe +define+NETLIST=dut.routed \
+	  -sdf_macro none -sdf max:ctr_top_tb.dut.routed=$(CHECKS_BAD_SDF) \
+	  $(foreach q,0 1 2 3,-sdf max:ctr_top_tb.dut.routed.u_quad$(q)=$(SDF_DIR)/ctr_quad_fast.sdf) \
+	  +define+PORT_SHIFT_NS=$${shift:-2.5} -tchk_report $(CHECKS_BAD_DIR)/checks_scenario.txt +test=switch \
+	  +period_ns=8.333 > $(CHECKS_BAD_DIR)/scenario.log 2>&1 || true
+	@status=0; $(PYTHON) scripts/netsim_check.py tchk --report $(CHECKS_BAD_DIR)/checks_scenario.txt \
+	  --name switch_fast > $(CHECKS_BAD_DIR)/verdict.txt || status=$$?; cat $(CHECKS_BAD_DIR)/damage.txt \
+	  $(CHECKS_BAD_DIR)/verdict.txt; \
+	ordinary=$$(sed -n 's/^ordinary: //p' $(CHECKS_BAD_DIR)/damage.txt); \
+	second=$$(sed -n 's/^second stage: //p' $(CHECKS_BAD_DIR)/damage.txt); \
+	first=$$(sed -n 's/^first stage: //p' $(CHECKS_BAD_DIR)/damage.txt); \
+	if [ $$status -eq 1 ] && grep -q "^FAIL switch_fast timing checks: .* on 2 registers," $(CHECKS_BAD_DIR)/verdict.txt \
+	    && grep -qF "      $$ordinary: " $(CHECKS_BAD_DIR)/verdict.txt && grep -qF "      $$second: " $(CHECKS_BAD_DIR)/verdict.txt \
+	    && ! grep -qF "$$first" $(CHECKS_BAD_DIR)/verdict.txt \
+	    && cut -f 2 $(CHECKS_BAD_DIR)/checks_scenario.txt | grep -qxF "ctr_top_tb.dut.routed.$$first"; then \
+	  echo "PASS switch-checks-selftest: tests/cases/switch_checks_bad rejected for the ordinary flop and the second stage alone"; \
+	else echo "FAIL switch-checks-selftest: tests/cases/switch_checks_bad not rejected for exactly its two flops"; exit 1; fi
+
+netsim-selftest: scan-sim-selftest xprop-sim-selftest switch-sim-selftest switch-checks-selftest
