@@ -27,6 +27,8 @@ module ctr_clkrst (
   input  logic select_target,
   output logic sequence_busy,
   output logic select_pending,
+  input  logic command_idle,
+  input  logic egress_empty,
 
   input  logic nav_lost_clear,
   output logic status_nav_selected,
@@ -35,10 +37,11 @@ module ctr_clkrst (
 );
 
   localparam int HOLD_CYCLES    = 64;
-  localparam int RESET_CYCLES   = 16;
+  localparam int HOLD_LIMIT     = 4096;
+  localparam int RESET_CYCLES   = 64;
   localparam int CLEAR_CYCLES   = 1536;
   localparam int HOLDOFF_CYCLES = 480;
-  localparam int PHASE_WIDTH    = $clog2(CLEAR_CYCLES);
+  localparam int PHASE_WIDTH    = $clog2(HOLD_LIMIT);
   localparam int HOLDOFF_WIDTH  = $clog2(HOLDOFF_CYCLES + 1);
 
   typedef enum logic [1:0] {
@@ -76,6 +79,9 @@ module ctr_clkrst (
   logic                     clear_seen;
   logic                     clear_last;
   logic                     busy_status;
+  logic                     core_idle;
+  logic                     idle_seen;
+  logic                     drained;
 
   // clock roots, scan_clk on every tree in scan shift
   ctr_test_clock_mux u_osc_test_mux (
@@ -164,20 +170,43 @@ module ctr_clkrst (
   assign core_rst_n = core_soft_rst_n & core_por_n;
   assign tdc_rst_n = tdc_soft_rst_n & tdc_por_n;
 
+  // A core reset holds until the commands ahead of it are answered and their
+  // answers have left the egress FIFO, which RESET clears: at least
+  // HOLD_CYCLES, so that the idle flag has seen the last command, and at most
+  // HOLD_LIMIT, which only back-pressured responses reach. Both flags must
+  // hold on two edges, since each crosses through its own synchronizer.
+  ctr_sync u_command_idle_sync (
+    .clk   (osc_clk),
+    .rst_n (osc_rst_n),
+    .d     (command_idle),
+    .q     (core_idle)
+  );
+
+  always_ff @(posedge osc_clk or negedge osc_rst_n) begin
+    if (!osc_rst_n) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= core_idle & egress_empty;
+    end
+  end
+
+  assign drained = idle_seen & core_idle & egress_empty &
+                   (phase_count <= PHASE_WIDTH'(HOLD_LIMIT - HOLD_CYCLES));
+
   // reset sequence
   always_comb begin
     phase_next       = phase;
     phase_count_next = phase_count;
     core_kind_next   = core_kind;
     tdc_kind_next    = tdc_kind;
-    if (phase_count != '0) begin
+    if ((phase_count != '0) && !((phase == PHASE_HOLD) && core_kind && drained)) begin
       phase_count_next = phase_count - PHASE_WIDTH'(1);
     end else begin
       unique case (phase)
         PHASE_IDLE: begin
           if (core_reset_request || tdc_reset_request) begin
             phase_next       = PHASE_HOLD;
-            phase_count_next = PHASE_WIDTH'(HOLD_CYCLES - 1);
+            phase_count_next = core_reset_request ? PHASE_WIDTH'(HOLD_LIMIT - 1) : PHASE_WIDTH'(HOLD_CYCLES - 1);
             core_kind_next   = core_reset_request;
             tdc_kind_next    = tdc_reset_request;
           end
