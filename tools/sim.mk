@@ -212,7 +212,8 @@ switch-checks-selftest: $(SPEFS)
 	if [ $$status -eq 1 ] && grep -q "^FAIL switch_fast timing checks: .* on 2 registers," $(CHECKS_BAD_DIR)/verdict.txt \
 	    && grep -qF "      $$ordinary: " $(CHECKS_BAD_DIR)/verdict.txt && grep -qF "      $$second: " $(CHECKS_BAD_DIR)/verdict.txt \
 	    && ! grep -qF "$$first" $(CHECKS_BAD_DIR)/verdict.txt \
-	    && cut -f 2 $(CHECKS_BAD_DIR)/checks_scenario.txt | grep -qxF "ctr_top_tb.dut.routed.$$first"; then \
+	    && awk -F '\t' -v name="ctr_top_tb.dut.routed.$$first" '$$2 == name { found = 1 } END { exit !found }' \
+	      $(CHECKS_BAD_DIR)/checks_scenario.txt; then \
 	  echo "PASS switch-checks-selftest: tests/cases/switch_checks_bad rejected for the ordinary flop and the second stage alone"; \
 	else echo "FAIL switch-checks-selftest: tests/cases/switch_checks_bad not rejected for exactly its two flops"; exit 1; fi
 
