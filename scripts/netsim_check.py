@@ -65,18 +65,56 @@ PARTITIONS = [f"u_quad{q}" for q in range(4)]
 # Both benches have released rst_n by then, the switch bench after 24 clk_osc
 # cycles and the clk_nav stop bench after 100 ns.
 RESET_PS = 250000
+# Only the first stage of a synchronizer may be caught by a timing check: bit 0
+# of the stage register below an instance whose name holds _sync, with the
+# register kind that synthesis appends ($_DFF_PP0_). A lockup latch behind it
+# adds _lockup and is no first stage.
+FIRST_STAGE = re.compile(r"(^|\.)[^.]*_sync[^.]*\.([^.]+\.)*stage\[0\](\$_[A-Z]+_[A-Z0-9]+_)?$")
+TCHK_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 
 
 def timing_checks(report):
-    """Time in ps and instance below the netlist of every violation listed."""
+    """Every violation listed, its instance named below the netlist."""
     lines = report.read_text().splitlines()
-    if not lines or not lines[0].startswith("t\tinstance"):
+    if not lines or lines[0].split("\t") != TCHK_HEADER:
         raise ValueError(f"{report}: no header")
     rows = []
     for line in lines[1:]:
-        fields = line.split("\t")
-        rows.append((int(fields[0]), re.sub(r"^\w+\.dut\.routed\.", "", fields[1])))
+        row = dict(zip(TCHK_HEADER, line.split("\t")))
+        row["instance"] = re.sub(r"^\w+\.dut\.routed\.", "", row["instance"])
+        for key in ("t", "t_ref", "t_event", "limit", "short_by"):
+            row[key] = int(row[key])
+        rows.append(row)
     return rows
+
+
+def judge_checks(rows, run, report):
+    """A FAIL for violations after the reset outside a synchronizer's first stage."""
+    later = [row for row in rows if row["t"] >= RESET_PS]
+    rest = {}
+    for row in later:
+        if not FIRST_STAGE.search(row["instance"]):
+            rest.setdefault(row["instance"], []).append(row)
+    if not rest:
+        return [f"PASS {run} timing checks: {len(later)} violations after reset, all on synchronizer first stages"]
+    count = sum(len(found) for found in rest.values())
+    lines = [f"FAIL {run} timing checks: {count} of {len(later)} violations after reset outside a synchronizer's "
+             f"first stage, on {len(rest)} register{'s' if len(rest) > 1 else ''}, see {report}"]
+    for instance, found in sorted(rest.items(), key=lambda item: item[1][0]["t"])[:5]:
+        first = found[0]
+        lines.append(f"      {instance}: {len(found)}, the first a {first['check']} at {first['t'] / 1000:.3f} ns "
+                     f"(reference {first['t_ref'] / 1000:.3f} ns, event {first['t_event'] / 1000:.3f} ns, "
+                     f"limit {first['limit']} ps, short by {first['short_by']} ps)")
+    return lines
+
+
+def tchk(args):
+    """Verdict of one timed run's timing check report."""
+    try:
+        rows = timing_checks(Path(args.report))
+    except (OSError, ValueError, IndexError):
+        return [f"FAIL {args.name} timing checks: unreadable report {args.report}"]
+    return judge_checks(rows, args.name, args.report)
 
 
 def annotation(log, run, bench):
@@ -129,7 +167,8 @@ def switch(args):
                     found.append(f"FAIL switch SDF: unreadable timing check report {report}")
                     continue
                 checks.append((bench, corner, rows))
-                found.append(f"note: timing checks are not judged, {len(rows)} violations listed in {report}")
+                run = f"{'switch' if bench == 'scenario' else 'nav_stop'}_{corner}"
+                found += judge_checks(rows, run, report)
     if args.doc:
         Path(args.doc).write_text(switch_doc(args, runs, found, checks))
         found.append(f"note: figures written to {args.doc}")
@@ -200,7 +239,8 @@ def switch_doc(args, runs, found, checks):
     lines += paragraph(
         f"Each bench runs at zero delay and with SDF at the {corners} corners. The SDF of each level is written "
         "from the parasitics of its final layout and the corner's Liberty views, the partition's own timing view "
-        "among them for the top, and each partition copy takes the partition's SDF. With cell delays every pulse "
+        "among them for the top, and each partition copy takes the partition's SDF. The SDF leaves out the scan "
+        "flops' checks of their scan data pins, since both benches hold scan_en low. With cell delays every pulse "
         "of a steady source is shortened by the difference of its rise and fall delay from the source pin to the "
         "mux output. The monitor measures that difference on steady cycles of both sources and takes it, and one "
         "step of the 1 ps precision, off the limit.")
@@ -217,19 +257,23 @@ def switch_doc(args, runs, found, checks):
         table_rows, others = [], {}
         for bench, corner, rows in checks:
             name = "switch case" if bench == "scenario" else "clk_nav stops"
-            later = [instance for time, instance in rows if time >= RESET_PS]
-            synchronizers = [instance for instance in later if "_sync" in instance]
-            rest = [instance for instance in later if "_sync" not in instance]
+            later = [row["instance"] for row in rows if row["t"] >= RESET_PS]
+            first = [instance for instance in later if FIRST_STAGE.search(instance)]
+            rest = [instance for instance in later if not FIRST_STAGE.search(instance)]
             for instance in rest:
                 others.setdefault(instance, []).append(f"{name} at {corner}")
-            table_rows.append([name, corner, len(rows), len(rows) - len(later), len(synchronizers), len(rest)])
+            table_rows.append([name, corner, len(rows), len(rows) - len(later), len(first), len(rest),
+                               "FAIL" if rest else "PASS"])
         lines += ["Timing checks", "-------------", ""]
         lines += paragraph(
-            "The cell models' timing checks are listed in each run's folder, not judged. Violations before "
+            "The cell models' timing checks are listed in each run's folder. Violations before "
             f"{RESET_PS / 1e6:g} us fall in the start from an unknown state and the reset, which both benches "
-            "release by then. Synchronizer stages are the registers whose names hold _sync.")
-        lines += table("timing check violations listed",
-                       ["bench", "corner", "all", "before reset ends", "synchronizers", "elsewhere"], table_rows)
+            "release by then. After that only a synchronizer's first stage may violate a check, since it samples "
+            "a signal of another clock. It is bit 0 of the stage register of a synchronizer, whose instance name "
+            "holds _sync. A violation on any other register, a synchronizer's second stage included, fails the run.")
+        lines += table("timing check violations",
+                       ["bench", "corner", "all", "before reset ends", "first stages", "elsewhere", "result"],
+                       table_rows)
         if others:
             lines += paragraph("After the reset the violations elsewhere fall on " + ", ".join(
                 f"{instance} ({len(runs)} in {', '.join(sorted(set(runs)))})"
@@ -242,8 +286,11 @@ def switch_doc(args, runs, found, checks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", choices=["xprop", "switch"])
-    parser.add_argument("--log", required=True)
+    # its own name, since --run names the layout's run
+    parser.add_argument("simulation", choices=["xprop", "switch", "tchk"])
+    parser.add_argument("--log")
+    parser.add_argument("--report", help="tchk: the timing check report of one run")
+    parser.add_argument("--name", default="switch", help="tchk: the run's name in the verdict")
     parser.add_argument("--nav-log")
     parser.add_argument("--netlists", nargs="*", default=[])
     parser.add_argument("--sdf-dir")
@@ -256,9 +303,11 @@ def main():
     args = parser.parse_args()
     if args.doc and not (args.run and args.commit):
         parser.error("--doc needs --run and --commit")
+    if (args.simulation == "tchk") != (args.log is None) or (args.simulation == "tchk" and not args.report):
+        parser.error("tchk takes --report, xprop and switch take --log")
     if args.netlists:
         print("netlists: " + " ".join(args.netlists))
-    found = xprop(args) if args.run == "xprop" else switch(args)
+    found = {"xprop": xprop, "switch": switch, "tchk": tchk}[args.simulation](args)
     for line in found:
         print(line)
     return 1 if any(line.startswith("FAIL") for line in found) else 0
