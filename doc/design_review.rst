@@ -8,14 +8,13 @@ second reading added cases R14 to R18, and a reading of the reshaped
 outline and the fifth top scan chain added R19 and R20. The amendments for
 the clk_nav stop path and for masks in dumps added R21 to R25, and the
 release 1.2 ECO for a quadrant's first tag during the stream added R27 to
-R30, and its implementation R31. Every test
-and run named in the last column passes as of run R36 (runs/), on the RTL
-and on the routed netlists where the column names a netlist simulation,
-except R26, which stays open. R26 was found after the amendments, when the
-control bench was run in the event simulation with the cells' timing. The
-tests of R27 to R31 are those of release 1.2, which pass on its patched RTL
-in the sign-off of run R37 and fail on the RTL of release 1.1
-(runs/r37_eco.rst).
+R30, and its implementation R31. Faults found at the ports of release 1.2
+added R32 to R39, which release 1.3 mends. Every test and run named in the
+last column passes as of run R38 (runs/), on the RTL and on the routed
+netlists where the column names a netlist simulation, except R26, which
+stays open. R26 was found after the amendments, when the control bench was
+run in the event simulation with the cells' timing. The tests of R32 to R39
+fail on the RTL of release 1.2 (runs/r38_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +355,90 @@ in the sign-off of run R37 and fail on the RTL of release 1.1
      - Scenario bench runs ``thaw_carried`` and ``thaw_carried_nav``
        (a masked quadrant dark across the first dump's THAW and the second
        dump's E1); the model's unit test of the three orders of flags.
+   * - R32
+     - The host writes EPOCH_PERIOD during an epoch with the loop running.
+       The NCO adds the new period to T for the next epoch but advances the
+       phase by r times the old one, so the NCO's phase lies far from the
+       code phase at its own epoch time (434 half-chips for a period write
+       from 0x80000 to 0x0C61C9).
+     - serious
+     - A step register takes EPOCH_PERIOD at each broadcast and serves both
+       sums of the next step. The specification states which epoch a write
+       first acts on (Delay-lock loop and NCO).
+     - Scenario bench runs ``period_write`` and ``period_write_nav``; fail
+       on release 1.2.
+   * - R33
+     - Epochs lag the tags (EPOCH_TIME0 behind them, or after a long dark
+       spell), so each epoch is activated at its broadcast and E2 comes
+       1.6 us into the stream. The partition's hold turned binning off again
+       in every cycle after the THAW, for good, and an increment took the
+       histogram's read port from a stream read, so a word was neither read
+       nor cleared.
+     - serious
+     - The top broadcasts E2 only once the stream has been read. The hold
+       starts once, at the first held read, and a THAW activation ends it.
+     - Scenario bench runs ``thaw_lag``, ``thaw_dark`` and their
+       ``_nav`` twins (properties: UNBINNED still once the epochs pass E2,
+       every summed word outside the tags' row 0, no assertion); partition
+       bench run ``stream_hold``.
+   * - R34
+     - Five REG_READs queued ahead of a CORE_RESET get four answers: HOLD
+       was 64 clk_osc cycles, and a quadrant read takes the core about 18.
+       Answers still in the egress FIFO when RESET cleared it were lost too.
+     - serious
+     - A CORE_RESET's HOLD lasts until the command unit is idle with the
+       ingress FIFO empty and the egress FIFO empty, at least 64 and at most
+       4,096 cycles (interface specification, section Resets).
+     - Control bench run ``reset_reads`` (1 to 12 reads, on both clocks,
+       some answered before the egress side sends the ones ahead).
+   * - R35
+     - After the search of a dump, DUMP, FOLD and SUM stayed refused and
+       STATUS bit 4 stayed set until E2's broadcast, for as long as the NCO
+       was stopped once CTRL.RUN was cleared.
+     - serious
+     - Dump pending covers the dump to the end of its stream only. The THAW
+       of E2 stays armed beside a later dump's. A DUMP whose E1 is not later
+       than an armed, unbroadcast E2 is refused.
+     - Scenario bench runs ``dump_after_search``, ``restart_thaw`` and their
+       ``_nav`` twins.
+   * - R36
+     - A TDC_RESET whose RESET phase met a clk_nav fallback left the
+       FIFO's read pointer uncleared, since the 16-cycle clear crossed on a
+       core_clk that stopped for about 23 clk_osc cycles. The quadrants then
+       popped 10 to 19 phantom tags of time 0.
+     - serious
+     - RESET lasts 64 clk_osc cycles, so the read side sees the clear for
+       more than 16 core cycles across a fallback.
+     - Control bench run ``nav_stop_tdc_reset`` (clk_nav stops high or low
+       0 to 152 cycles after the TDC_RESET's word).
+   * - R37
+     - SATURATED took the quadrants' HIST_OVERFLOW at the decision. That
+       flag is the host's to clear, and a masked quadrant keeps it across a
+       stream that clears the overflowed bin, so a dump could be flagged
+       for a bin that it no longer held, or not flagged for one it held.
+     - minor
+     - Each quadrant records bin overflows since its last stream
+       (stat_flags[6]), and SATURATED takes that record.
+     - Scenario bench runs ``overflow_flags`` and ``overflow_flags_nav``;
+       partition bench run ``saturation`` (the flag across QSTATUS_CLEAR, a
+       stream and a core reset).
+   * - R38
+     - A quadrant held for a stream whose first tag activated a pending
+       epoch without flags reported frozen after the hold, until its next
+       THAW, since the activation copied the hold's binning state into the
+       FREEZE state that frozen reports.
+     - minor
+     - The FREEZE and THAW state is kept apart from the hold, and frozen
+       reports it after the hold.
+     - Partition bench run ``stream_hold``.
+   * - R39
+     - The timed clock-switch simulation listed the cell models' timing
+       check violations without judging them. Those on an ingress FIFO
+       entry came from its scan data pin, driven by chain 16's lockup latch
+       at any phase of clk_osc, a pin that no functional run uses.
+     - minor
+     - The SDF of the timed runs leaves out the scan data checks, and every
+       violation after reset outside a synchronizer's first stage fails the
+       run.
+     - ``make switch-sim``; ``make switch-checks-selftest`` (a damaged SDF
+       that must fail).
