@@ -4,6 +4,7 @@ CTL_DIR ?= build/bench_ctl
 CTL_TOP := ctr_top_ctl_tb
 CTL_BENCH := tb/ctr_top_ctl_tb.sv
 CTL_THREADS ?= 4
+CTL_CPUS ?= 0-$(shell echo $$(($(CTL_THREADS) - 1)))
 CTL_SEED ?= 1
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -58,7 +59,7 @@ $(CTL_DIR)/verilator_cells.v: $(CELL_MODELS)/sg13g2_stdcell.v
 $(CTL_DIR)/verilator.f: $(CTL_DIR)/files.f $(CTL_DIR)/verilator_cells.v
 	sed 's|^$(CELL_MODELS)/sg13g2_stdcell.v$$|$(CTL_DIR)/verilator_cells.v|' $< > $@
 
-VERILATOR_BUILD = taskset -c 0-$$(($(CTL_THREADS) - 1)) verilator --binary --timing -j $(CTL_THREADS) -Wno-fatal -Wno-lint \
+VERILATOR_BUILD = taskset -c $(CTL_CPUS) verilator --binary --timing -j $(CTL_THREADS) -Wno-fatal -Wno-lint \
   -Wno-style --timescale 1ns/1ps --top-module $(CTL_TOP) -f $(CTL_DIR)/verilator.f
 
 $(CTL_DIR)/vl/V$(CTL_TOP): $(CTL_DIR)/verilator.f
@@ -71,7 +72,7 @@ verilator: $(CTL_DIR)/vl/V$(CTL_TOP)
 	@set -e; start=$$(date +%s.%N); \
 	for r in $(CTL_RUNS); do \
 	  args="+$$(echo $$r | sed 's/:/ +/g') $(PERIOD)"; name=$$(echo $$r | sed 's/^test=//; s/[:+=]/_/g'); \
-	  taskset -c 0 $(CTL_DIR)/vl/V$(CTL_TOP) $$args > $(CTL_DIR)/vl_$$name.log 2>&1 || true; \
+	  taskset -c $(firstword $(subst -, ,$(CTL_CPUS))) $(CTL_DIR)/vl/V$(CTL_TOP) $$args > $(CTL_DIR)/vl_$$name.log 2>&1 || true; \
 	  echo "$$name: $$(grep -E '^BENCH (PASS|FAIL)' $(CTL_DIR)/vl_$$name.log | tail -1)"; \
 	done; \
 	echo "verilator runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"
@@ -82,7 +83,7 @@ poppy: $(CTL_DIR)/files.f
 	  args="+$$(echo $$r | sed 's/:verilator+rand+reset+2//; s/:verilator+seed+[0-9]*//; s/:/ +/g') $(PERIOD)"; \
 	  extra=""; case $$r in *rand+reset*) extra="--two-state=random:$(CTL_SEED) --two-state-module ctr_top";; esac; \
 	  name=$$(echo $$r | sed 's/^test=//; s/[:+=]/_/g'); \
-	  taskset -c 0-$$(($(CTL_THREADS) - 1)) poppy sim -f $(CTL_DIR)/files.f --top $(CTL_TOP) --seed $(CTL_SEED) \
+	  taskset -c $(CTL_CPUS) poppy sim -f $(CTL_DIR)/files.f --top $(CTL_TOP) --seed $(CTL_SEED) \
 	    --build-threads $(CTL_THREADS) --threads 1 -notimingchecks $$extra $$args > $(CTL_DIR)/poppy_$$name.log 2>&1 || true; \
 	  echo "$$name: $$(grep -E '^BENCH (PASS|FAIL)' $(CTL_DIR)/poppy_$$name.log | tail -1)"; \
 	done
@@ -90,7 +91,7 @@ poppy: $(CTL_DIR)/files.f
 # passes only when the injected fault ends the run in BENCH FAIL
 fault: $(CTL_DIR)/vl_fault/V$(CTL_TOP)
 	@log=$(CTL_DIR)/vl_fault_no_clear.log; \
-	taskset -c 0 $< $(FAULT_RUN) > $$log 2>&1 || true; \
+	taskset -c $(firstword $(subst -, ,$(CTL_CPUS))) $< $(FAULT_RUN) > $$log 2>&1 || true; \
 	result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	echo "nav_loss_no_clear: $$result"; \
 	grep -q 'fault: the nav latch clear never asserts' $$log || { echo "fault not injected, see $$log"; exit 1; }; \

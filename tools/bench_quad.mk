@@ -1,4 +1,5 @@
-# make -f tools/bench_quad.mk [bench-quad | bench-quad-build | bench-quad-run RUN=N], from the project root
+# make -f tools/bench_quad.mk [bench-quad | bench-quad-build | bench-quad-run RUN=N | bench-quad-poppy [RUN=N]],
+# from the project root
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -39,7 +40,7 @@ QUAD_RUN_COUNT := $(words $(subst |, ,$(subst $(space),~,$(QUAD_RUNS))))
 # spaces inside a run stand as ~ while the list is split, since plusargs hold _
 run_args = $(subst ~, ,$(word $(1),$(subst |, ,$(subst $(space),~,$(QUAD_RUNS)))))
 
-.PHONY: bench-quad bench-quad-build bench-quad-run bench-quad-exec bench-quad-files
+.PHONY: bench-quad bench-quad-build bench-quad-run bench-quad-exec bench-quad-files bench-quad-poppy
 
 $(QUAD_BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -84,5 +85,20 @@ bench-quad-exec:
 	taskset -c $(QUAD_BENCH_CPUS) $(QUAD_BENCH_DIR)/obj/Vctr_quad_tb $(call run_args,$(RUN)) \
 	  +period_ns=$(QUAD_BENCH_PERIOD) > $$log 2>&1 || true; \
 	echo "$$(date +%s.%N) - $$start" | bc > $$log.time
+
+rparen := )
+
+# the runs in Poppy, one after another (or RUN=N alone), without the verilator plusargs
+QUAD_POPPY_THREADS ?= 4
+bench-quad-poppy: $(QUAD_BENCH_DIR)/files.f
+	@mkdir -p $(QUAD_BENCH_DIR)/logs
+	@for n in $(if $(RUN),$(RUN),$$(seq 1 $(QUAD_RUN_COUNT))); do \
+	  log=$(QUAD_BENCH_DIR)/logs/poppy_run$$n.log; \
+	  case $$n in $(foreach n,$(shell seq 1 $(QUAD_RUN_COUNT)),$(n)$(rparen) args="$(filter-out +verilator+%,$(call run_args,$(n)))";;) esac; \
+	  start=$$(date +%s.%N); \
+	  taskset -c $(QUAD_BENCH_CPUS) poppy sim -f $(QUAD_BENCH_DIR)/files.f --top ctr_quad_tb --seed 1 \
+	    --build-threads $(QUAD_POPPY_THREADS) --threads 1 -notimingchecks $$args +period_ns=$(QUAD_BENCH_PERIOD) > $$log 2>&1 || true; \
+	  printf '%-3s %-60s %7.1f s  %s\n' $$n "$$args" $$(echo "$$(date +%s.%N) - $$start" | bc) "$$(grep -v '^- ' $$log | grep -E 'BENCH (PASS|FAIL)' | tail -n 1)"; \
+	done
 
 FORCE:
