@@ -22,8 +22,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CTL_RUNS := \
   test=regs \
   test=backpressure:seed=3 \
-  test=core_reset \
-  test=tdc_reset \
+  test=core_reset,reset_reads \
+  test=tdc_reset,nav_stop_tdc_reset \
   test=por_reset:seed=4 \
   test=reset_combo:seed=5:verilator+rand+reset+2:verilator+seed+5 \
   test=reset_sweep \
