@@ -66,7 +66,8 @@
       "+test=fifo +seed=7",
       "+test=resets +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=stream_hold +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -228,7 +228,9 @@ module ctr_quad_tb;
 
   bit m_track    = 1'b0;
   bit m_binning  = 1'b1;
+  bit m_frozen   = 1'b0;
   bit m_overflow = 1'b0;
+  bit m_overflow_since_stream = 1'b0;
   bit m_late     = 1'b0;
   bit m_refused  = 1'b0;
 
@@ -253,7 +255,6 @@ module ctr_quad_tb;
   bit m_unbinned_unknown = 1'b0;
   bit m_seen_known     = 1'b0;
   bit m_toggle_ref     = 1'b0;
-  bit m_frozen_unknown = 1'b0;
 
   // tdc side: idle markers and the fifo fill while the core clock is stopped
   bit          m_seen        = 1'b0;
@@ -351,7 +352,8 @@ module ctr_quad_tb;
     m_pend_valid = 1'b0;
     if (m_pend_flags == FREEZE) m_binning = 1'b0;
     if (m_pend_flags == THAW) m_binning = 1'b1;
-    if (m_pend_flags != 2'b00) m_frozen_unknown = 1'b0;
+    if (m_pend_flags[1]) m_frozen = 1'b0;
+    else if (m_pend_flags[0]) m_frozen = 1'b1;
     m_snap_count++;
   endfunction
 
@@ -400,8 +402,12 @@ module ctr_quad_tb;
       end
       if (m_binning) begin
         binned = 1'b1;
-        if (m_bin[bin] == 16'hFFFF) m_overflow = 1'b1;
-        else m_bin[bin] = m_bin[bin] + 16'd1;
+        if (m_bin[bin] == 16'hFFFF) begin
+          m_overflow = 1'b1;
+          m_overflow_since_stream = 1'b1;
+        end else begin
+          m_bin[bin] = m_bin[bin] + 16'd1;
+        end
       end
     end
     note_slot(binned, bin);
@@ -493,7 +499,9 @@ module ctr_quad_tb;
     for (int b = 0; b < 2048; b++) m_bin[b] = 16'd0;
     m_track = 1'b0;
     m_binning = 1'b1;
+    m_frozen = 1'b0;
     m_overflow = 1'b0;
+    m_overflow_since_stream = 1'b0;
     m_late = 1'b0;
     m_late_unknown = 1'b0;
     m_refused = 1'b0;
@@ -748,7 +756,7 @@ module ctr_quad_tb;
         m_bin[2 * int'(dump_addr) + 1] = 16'd0;
       end
 
-      if (stat_flags[7:6] !== 2'b00) fail($sformatf("stat_flags[7:6] = %b", stat_flags[7:6]));
+      if (stat_flags[7] !== 1'b0) fail($sformatf("stat_flags[7] = %b", stat_flags[7]));
 
       // an epoch must not take effect before the tag or marker that reaches it
       if (m_pend_valid && stat_flags[5] === 1'b1 && core_cycle > broadcast_cycle + 8)
@@ -947,14 +955,15 @@ module ctr_quad_tb;
   // ------------------------------------------------------------------
   // registers at rest
 
-  // an idle quadrant reads frozen, which the bench can only tell with the fifo at rest
+  // An idle quadrant reads frozen, which the bench can only tell with the fifo at rest.
+  // A quadrant held for a stream bins nothing until its next THAW, but reads frozen
+  // after the hold only if it has activated a FREEZE epoch.
   function automatic bit frozen_known();
-    if (m_frozen_unknown) return 1'b0;
-    return !m_binning || m_tag_popped || drained;
+    return m_frozen || m_tag_popped || drained;
   endfunction
 
   function automatic bit frozen_expected();
-    return !m_binning || !m_tag_popped;
+    return m_frozen || !m_tag_popped;
   endfunction
 
   task automatic check_state(string where);
@@ -1000,6 +1009,9 @@ module ctr_quad_tb;
     if (frozen_known() && stat_flags[1] !== frozen_expected())
       fail($sformatf("%s: stat_flags[1] frozen = %b, expected %b", where, stat_flags[1], frozen_expected()));
     if (stat_flags[2] !== m_overflow) fail($sformatf("%s: stat_flags[2] = %b", where, stat_flags[2]));
+    if (stat_flags[6] !== m_overflow_since_stream)
+      fail($sformatf("%s: stat_flags[6] bin overflow since the last stream = %b, expected %b", where, stat_flags[6],
+                     m_overflow_since_stream));
     if (m_seen_known && stat_flags[3] !== (m_tags_since_por != 0))
       fail($sformatf("%s: stat_flags[3] = %b", where, stat_flags[3]));
     if (stat_flags[4] !== 1'b0) fail($sformatf("%s: stat_flags[4] clear busy", where));
@@ -1065,6 +1077,7 @@ module ctr_quad_tb;
     end
     dump_read = 1'b0;
     dump_addr = 10'(random32());
+    m_overflow_since_stream = 1'b0;
     repeat (6) @(posedge core_clk);
     if (dump_queue.size() != 0) fail($sformatf("%s: dump words left unchecked", where));
     if (shuffled) progress($sformatf("%s: dump of 1,024 words in random order, %0d mismatches", where,
@@ -1485,10 +1498,17 @@ module ctr_quad_tb;
     tdc_resume();
     exact_hits(10);
     quiet_check("overflow again");
+
+    // a core reset clears the overflow since the last stream
+    soft_reset(1'b1, 1'b0, "core reset after an overflow");
+    quiet_check("core reset after an overflow");
+    load_code(1'b0);
+    set_track(1'b1);
     tags_on = 1'b1;
     hits_on(odd, 40000, "odd bin");
     hits_on(odd, 65535, "odd bin again");
     tdc_edges(200);
+    quiet_check("odd bin past 65,535");
     hits_on((even + 2) % 2048, 300, "next word");
     hits_on((even + 2047) % 2048, 300, "previous word");
     set_traffic(600, 8);
@@ -1638,8 +1658,7 @@ module ctr_quad_tb;
     repeat (6) @(posedge core_clk);
     if (decided) begin
       progress($sformatf("%s: held, tag popped at edge %0d of the stream", where, pop));
-      // the scoreboard's frozen follows binning, which the hold keeps off until the thaw
-      m_frozen_unknown = 1'b1;
+      m_overflow_since_stream = 1'b0;
       if (low != 0) fail($sformatf("%s: stat_flags[1] low in cycle %0d of the stream, tag popped at edge %0d",
                                    where, low, pop));
       if (kept) fail($sformatf("%s: stat_flags[1] still high two cycles after the last read", where));
@@ -1651,8 +1670,12 @@ module ctr_quad_tb;
       m_binning = 1'b1;
       m_unbinned--;
       if (m_tag_mapped) begin
-        if (m_bin[m_tag_bin] == 16'hFFFF) m_overflow = 1'b1;
-        else m_bin[m_tag_bin] = m_bin[m_tag_bin] + 16'd1;
+        if (m_bin[m_tag_bin] == 16'hFFFF) begin
+          m_overflow = 1'b1;
+          m_overflow_since_stream = 1'b1;
+        end else begin
+          m_bin[m_tag_bin] = m_bin[m_tag_bin] + 16'd1;
+        end
       end
     end
     quiet_check(where);
@@ -2023,6 +2046,100 @@ module ctr_quad_tb;
     quiet_check("end of register run");
   endtask
 
+  // The first tag after a fifo clear reaches a quadrant held for a stream and activates
+  // the epoch that was pending at the decision. After the hold the quadrant reads frozen
+  // only if that epoch was a FREEZE, and it bins nothing until its next THAW.
+  task automatic held_stream(int delay, logic [1:0] flags, string where);
+    script_item_t items[$];
+    bit decided;
+    bit after;
+    int low;
+    int wrong;
+    tags_on = 1'b0;
+    tdc_fifo_clear();
+    tdc_edges(40);
+    settle();
+    if (!m_binning || m_tag_popped || m_pend_valid) fail($sformatf("bench: %s: quadrant not idle and binning", where));
+    if (stat_flags[1] !== 1'b1) fail($sformatf("%s: idle, stat_flags[1] frozen = %b, expected 1", where, stat_flags[1]));
+    broadcast({tdc_count, 8'hFF} - 32'(between(1, 4000)), random32(), random_rate(), flags);
+    m_binning = 1'b0;
+    for (int i = 0; i < delay; i++) items.push_back(idle_item());
+    for (int i = 0; i < 12; i++) begin
+      items.push_back(tag_item(8'(random32())));
+      repeat (below(3)) items.push_back(idle_item());
+    end
+    decided = 1'b0;
+    low = 0;
+    wrong = 0;
+    fork
+      run_script(items);
+      begin
+        @(posedge core_clk);
+        decided = stat_flags[1] === 1'b1;
+        #(DRIVE);
+        dump_read = 1'b1;
+        dump_addr = 10'd0;
+        for (int edge_index = 1; edge_index <= 1090; edge_index++) begin
+          @(posedge core_clk);
+          if (edge_index <= 1025 && stat_flags[1] !== 1'b1 && low == 0) low = edge_index;
+          if (edge_index == 1026) after = frozen_expected();
+          if (edge_index >= 1026 && stat_flags[1] !== after && wrong == 0) wrong = edge_index;
+          #(DRIVE);
+          if (edge_index < 1024) begin
+            dump_addr = 10'(edge_index);
+          end else begin
+            dump_read = 1'b0;
+            dump_addr = 10'(random32());
+          end
+        end
+      end
+    join
+    m_overflow_since_stream = 1'b0;
+    if (!decided) fail($sformatf("%s: stat_flags[1] low at the decision", where));
+    if (!m_tag_popped || m_pend_valid) fail($sformatf("bench: %s: the first tag did not reach the epoch in the stream", where));
+    if (low != 0) fail($sformatf("%s: stat_flags[1] low in cycle %0d of the stream", where, low));
+    if (wrong != 0)
+      fail($sformatf("%s: stat_flags[1] = %b at edge %0d of the stream, %0d after the hold, expected %b (%0s activated in the stream)",
+                     where, !after, wrong, wrong - 1025, after, flags == FREEZE ? "FREEZE" : "no FREEZE"));
+    else progress($sformatf("%s: stat_flags[1] %b after the hold", where, after));
+    quiet_check($sformatf("%s, after the hold", where));
+
+    // tags before the next THAW are counted in UNBINNED
+    items.delete();
+    for (int i = 0; i < 20; i++) begin
+      items.push_back(tag_item(8'(random32())));
+      repeat (below(4)) items.push_back(idle_item());
+    end
+    settle();
+    run_script(items);
+    quiet_check($sformatf("%s, tags before the thaw", where));
+    set_traffic(between(300, 1024), 8);
+    tags_on = 1'b1;
+    broadcast_ahead(between(60, 300), THAW);
+    wait_activation($sformatf("%s, thaw", where));
+    tdc_edges(between(100, 300));
+    quiet_check($sformatf("%s, binning after the thaw", where));
+  endtask
+
+  task automatic run_stream_hold();
+    power_on("stream hold");
+    load_code(1'b0);
+    set_track(1'b1);
+    set_traffic(between(300, 1024), 8);
+    tags_on = 1'b1;
+    broadcast_ahead(60, 2'b00);
+    wait_activation("first epoch");
+    tdc_edges(300);
+    freeze_and_dump(1'b0, 1'b0, "before the held streams");
+    quiet_check("before the held streams");
+    held_stream(2, 2'b00, "first tag 2 tdc cycles into the stream, epoch without flags");
+    held_stream(between(200, 400), 2'b00, "first tag mid-stream, epoch without flags");
+    held_stream(between(650, 750), 2'b00, "first tag late in the stream, epoch without flags");
+    held_stream(between(100, 600), FREEZE, "first tag in the stream, FREEZE epoch");
+    freeze_and_dump(1'b0, 1'b0, "final");
+    quiet_check("end of stream hold run");
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -2056,6 +2173,7 @@ module ctr_quad_tb;
       "fifo":       watchdog_us = 1000.0;
       "resets":     watchdog_us = 1500.0;
       "registers":  watchdog_us = 1000.0;
+      "stream_hold": watchdog_us = 1000.0;
       default:      watchdog_us = 100.0;
     endcase
     $display("test %s, seed %0d, core_clk %0.3f ns, tdc_clk %0.3f ns, tdc count from %h",
@@ -2070,6 +2188,7 @@ module ctr_quad_tb;
       "fifo":       run_fifo();
       "resets":     run_resets();
       "registers":  run_registers();
+      "stream_hold": run_stream_hold();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(posedge core_clk);
