@@ -33,7 +33,8 @@ QUAD_RUNS := \
   +test=fifo +seed=7|\
   +test=resets +seed=8|\
   +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9|\
-  +test=registers +seed=10
+  +test=registers +seed=10|\
+  +test=stream_hold +seed=11
 
 space := $(subst ,, )
 QUAD_RUN_COUNT := $(words $(subst |, ,$(subst $(space),~,$(QUAD_RUNS))))
