@@ -66,7 +66,7 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 [[extra_bench]]
 top = "ctr_top_ctl_tb"
 files = ["tb/ctr_top_ctl_tb.sv"]
-plusargs = ["+test=regs", "+test=backpressure +seed=3", "+test=core_reset", "+test=tdc_reset", "+test=por_reset +seed=4", "+test=reset_combo +seed=5 +verilator+rand+reset+2 +verilator+seed+5", "+test=reset_sweep", "+test=cut_ingress", "+test=cut_egress", "+test=clock_switch +seed=6", "+test=nav_loss", "+test=scan_clocks"]
+plusargs = ["+test=regs", "+test=backpressure +seed=3", "+test=core_reset,reset_reads", "+test=tdc_reset,nav_stop_tdc_reset", "+test=por_reset +seed=4", "+test=reset_combo +seed=5 +verilator+rand+reset+2 +verilator+seed+5", "+test=reset_sweep", "+test=cut_ingress", "+test=cut_egress", "+test=clock_switch +seed=6", "+test=nav_loss", "+test=scan_clocks"]
 
 [[crossing]]
 scheme = "synchroniser"

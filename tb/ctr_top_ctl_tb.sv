@@ -59,9 +59,11 @@ module ctr_top_ctl_tb;
 
   localparam int LAG_COUNT = 24;
   localparam int HOLD_CYCLES = 64;
-  localparam int RESET_CYCLES = 16;
+  localparam int HOLD_MAX = 4096;
+  localparam int RESET_CYCLES = 64;
   localparam int CLEAR_CYCLES = 1536;
   localparam int CORE_RESET_LEN = HOLD_CYCLES + RESET_CYCLES + CLEAR_CYCLES;
+  localparam int CORE_RESET_MAX = HOLD_MAX + RESET_CYCLES + CLEAR_CYCLES;
   localparam int TDC_RESET_LEN = HOLD_CYCLES + RESET_CYCLES;
   localparam int POR_LEN = RESET_CYCLES + CLEAR_CYCLES;
   localparam int SWITCH_HOLDOFF = 480;
@@ -76,6 +78,8 @@ module ctr_top_ctl_tb;
   localparam int SOFT_LATE = 4;
   localparam int POR_EARLY = 1;
   localparam int POR_LATE = 6;
+  // a CORE_RESET's hold ends once the core has drained, which it learns through a synchronizer
+  localparam int DRAIN_LATE = 8;
 
   // packet types
   localparam logic [7:0] T_REG_WRITE = 8'h01;
@@ -431,7 +435,7 @@ module ctr_top_ctl_tb;
   // the output stage can hold the start of a packet through the reset and send it afterwards
   function automatic bit fill_window(int unsigned first, int unsigned last);
     foreach (core_reset_starts[i])
-      if (first <= core_reset_starts[i] + RESET_CYCLES + CLEAR_CYCLES + 64 && last >= core_reset_starts[i])
+      if (first <= core_reset_starts[i] + CORE_RESET_MAX + 64 && last >= core_reset_starts[i])
         return 1'b1;
     return 1'b0;
   endfunction
@@ -601,7 +605,7 @@ module ctr_top_ctl_tb;
       meas_tdc_start = tdc_edge;
       want_next_hdr = 1'b1;
       if (kind == T_CORE_RESET) begin
-        core_reset_starts.push_back(osc_cycle + HOLD_CYCLES);
+        core_reset_starts.push_back(osc_cycle);
         if (core_reset_starts.size() > 8) void'(core_reset_starts.pop_front());
       end
     end else if (kind == T_CLOCK_SELECT && select_arm > 0) begin
@@ -844,6 +848,13 @@ module ctr_top_ctl_tb;
       note($sformatf("%s: pkt_in_ready low for %0d cycles (stated %0d)", what, meas_len, expected));
   endfunction
 
+  function automatic void check_range(string what, int low, int high);
+    if (meas_len < low || meas_len > high)
+      fail($sformatf("%s: pkt_in_ready low for %0d cycles, expected %0d to %0d", what, meas_len, low, high));
+    else
+      note($sformatf("%s: pkt_in_ready low for %0d cycles (%0d to %0d)", what, meas_len, low, high));
+  endfunction
+
   function automatic void check_first_cycle(string what);
     if (next_hdr_cycle != meas_end_cycle)
       fail($sformatf("%s: next packet accepted in cycle %0d, ready rose in cycle %0d", what, next_hdr_cycle, meas_end_cycle));
@@ -858,7 +869,8 @@ module ctr_top_ctl_tb;
     send_word(header(kind, 0));
     id = send_read(probe, probe_value, probe_mask, 1'b1);
     wait_meas(mark, 4000, what);
-    check_len(what, kind == T_CORE_RESET ? CORE_RESET_LEN : TDC_RESET_LEN, SOFT_EARLY, SOFT_LATE);
+    if (kind == T_CORE_RESET) check_len(what, CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE + DRAIN_LATE);
+    else check_len(what, TDC_RESET_LEN, SOFT_EARLY, SOFT_LATE);
     check_first_cycle(what);
     wait_cap(id, v);
   endtask
@@ -1645,7 +1657,7 @@ module ctr_top_ctl_tb;
     check_len("TDC_RESET before CORE_RESET", TDC_RESET_LEN, SOFT_EARLY, SOFT_LATE);
     check_first_cycle("CORE_RESET after TDC_RESET");
     wait_meas(mark + 1, 4000, "CORE_RESET");
-    check_len("CORE_RESET after TDC_RESET", CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE);
+    check_len("CORE_RESET after TDC_RESET", CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE + DRAIN_LATE);
     check_first_cycle("read after CORE_RESET");
     wait_cap(id, v);
     check_balance("TDC_RESET then CORE_RESET");
@@ -1659,7 +1671,7 @@ module ctr_top_ctl_tb;
     send_word(header(T_TDC_RESET, 0));
     id = send_read(R_DLL_GAIN, 32'h0, 32'hFF, 1'b1);
     wait_meas(mark, 4000, "CORE_RESET");
-    check_len("CORE_RESET before TDC_RESET", CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE);
+    check_len("CORE_RESET before TDC_RESET", CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE + DRAIN_LATE);
     check_first_cycle("TDC_RESET after CORE_RESET");
     wait_meas(mark + 1, 4000, "TDC_RESET");
     check_len("TDC_RESET after CORE_RESET", TDC_RESET_LEN, SOFT_EARLY, SOFT_LATE);
@@ -1690,6 +1702,8 @@ module ctr_top_ctl_tb;
   endtask
 
   // held responses back the core up, and pkt_out_ready is released h cycles after CORE_RESET
+  localparam int CUT_DRAIN = 800;
+
   task automatic cut_ingress_case(int pairs, int junk_len, bit long_first, int h, output int executed);
     logic [31:0] old_word [8], new_word [8], v;
     int mark, id, reads_seen;
@@ -1747,8 +1761,9 @@ module ctr_top_ctl_tb;
     end
     while (osc_cycle < meas_start + h) @(osc_sampled);
     rx_mode = RX_ON;
-    wait_meas(mark, 4000, what);
-    check_len(what, CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE);
+    wait_meas(mark, CORE_RESET_MAX + 100, what);
+    // the hold runs on until the core has answered what it took, which it can only do once released
+    check_range(what, CORE_RESET_LEN - SOFT_EARLY, CORE_RESET_LEN + h + CUT_DRAIN + SOFT_LATE);
     check_first_cycle(what);
     wait_cap(id, v);
     reads_seen = maybe_reads;
@@ -1761,8 +1776,9 @@ module ctr_top_ctl_tb;
       else if (v != old_word[j]) prefix_ok = 1'b0;
     end
     if (!prefix_ok) fail({what, ": folded-code writes before the reset are not an in-order prefix"});
-    if (executed < 3 || executed + 1 < reads_seen)
-      fail($sformatf("%s: %0d writes executed, %0d read responses seen", what, executed, reads_seen));
+    if (executed != pairs || reads_seen != pairs)
+      fail($sformatf("%s: %0d writes executed, %0d read responses seen, %0d of each sent before the reset", what,
+                     executed, reads_seen, pairs));
     check_reg(R_FOLD + 16'd20, 32'h20C0_FFEE, '1, {what, ": discarded payload executed"});
     note($sformatf("%s: %0d writes executed, %0d responses before the reset", what, executed, maybe_hits));
   endtask
@@ -1773,9 +1789,8 @@ module ctr_top_ctl_tb;
     long_release = '{0, 40, 56, 64, 90};
     init_bench(30);
 
-    // with every response held, the writes that ran show how many reads the core can answer before it stalls
     cut_ingress_case(7, 0, 1'b0, 100, held);
-    note($sformatf("the core stalls after %0d held read responses", held));
+    note($sformatf("%0d of 7 writes executed with the responses held for 100 cycles", held));
     for (int h = cut_from; h <= cut_to; h += cut_step) cut_ingress_case(held + 1, 8, 1'b0, h, executed);
     foreach (long_release[i]) cut_ingress_case(7, 0, 1'b1, long_release[i], executed);
     check_balance("ingress cuts");
@@ -1815,8 +1830,9 @@ module ctr_top_ctl_tb;
     mark = meas_count;
     send_word(header(T_CORE_RESET, 0));
     id = send_read(R_CTRL, 32'hF0, top_mask(R_CTRL), 1'b1);
-    wait_meas(mark, 4000, what);
-    check_len(what, CORE_RESET_LEN, SOFT_EARLY, SOFT_LATE);
+    wait_meas(mark, CORE_RESET_MAX + 100, what);
+    // with pkt_out_ready low the hold may run to its limit
+    check_range(what, CORE_RESET_LEN - SOFT_EARLY, CORE_RESET_MAX + SOFT_LATE);
     check_first_cycle(what);
     osc_wait(20);
     rx_mode = RX_ON;
@@ -2169,6 +2185,116 @@ module ctr_top_ctl_tb;
     check_balance("clk_nav loss");
   endtask
 
+  // reads back to back, then a CORE_RESET: every read is answered before the reset clears the egress side
+  task automatic reset_reads_case(int count, string clock);
+    int mark, outstanding;
+    string what;
+    what = $sformatf("%0d read%s ahead of CORE_RESET on %s", count, count == 1 ? "" : "s", clock);
+    read_counts();
+    wait_quiet();
+    mark = meas_count;
+    for (int i = 0; i < count; i++) expect_reg(qreg(i % 4, Q_PROCESSED), got_processed[i % 4]);
+    send_word(header(T_CORE_RESET, 0));
+    while (!(meas_active && meas_kind == "CORE_RESET") && meas_count == mark) @(osc_sampled);
+    outstanding = expect_q.size();
+    wait_meas(mark, CORE_RESET_MAX + 100, what);
+    osc_wait(20);
+    if (expect_q.size() > 0) begin
+      fail($sformatf("%s: %0d of %0d reads not answered (%0d outstanding when the reset was taken), first %s",
+                     what, expect_q.size(), count, outstanding, resp_text(expect_q[0])));
+      expect_q.delete();
+    end else begin
+      note($sformatf("%s: all answered, %0d outstanding when the reset was taken", what, outstanding));
+    end
+    // pkt_out_ready stays high, so the hold ends short of its limit
+    check_range(what, CORE_RESET_LEN - SOFT_EARLY, CORE_RESET_MAX - 1 + SOFT_LATE);
+    check_reg(R_CTRL, 32'hF0, top_mask(R_CTRL), {what, ": CTRL after the reset"});
+  endtask
+
+  task automatic test_reset_reads();
+    int counts [5];
+    init_bench(30);
+    tdc_wait(200);
+    check_balance("tags before the reads");
+
+    note("reads ahead of CORE_RESET, core on clk_osc");
+    for (int n = 1; n <= 12; n++) reset_reads_case(n, "clk_osc");
+
+    note("reads ahead of CORE_RESET, core on clk_nav");
+    select_clock(1'b1);
+    wait_status(S_NAV, S_NAV | S_BUSY, 40, "switch to clk_nav");
+    counts = '{1, 4, 5, 8, 12};
+    foreach (counts[i]) reset_reads_case(counts[i], "clk_nav");
+    check_reg(R_STATUS, S_NAV, S_NAV | S_BUSY | S_NAV_LOST, "clk_nav kept across the resets");
+    check_balance("reads ahead of CORE_RESET");
+  endtask
+
+  int unsigned base_counted [4];
+  int unsigned base_presented [4];
+
+  // PROCESSED + DROPPED against the tags presented, both counted from the last call
+  task automatic check_balance_step(string what);
+    int unsigned counted, offered;
+    osc_wait(150);
+    read_counts();
+    for (int q = 0; q < quads; q++) begin
+      counted = got_processed[q] + got_dropped[q] - base_counted[q];
+      offered = presented[q] - base_presented[q];
+      if (counted != offered)
+        fail($sformatf("%s: quadrant %0d PROCESSED + DROPPED grew by %0d (PROCESSED %0d, DROPPED %0d), %0d tags presented",
+                       what, q, counted, got_processed[q], got_dropped[q], offered));
+      base_counted[q] = got_processed[q] + got_dropped[q];
+      base_presented[q] = presented[q];
+    end
+  endtask
+
+  // clk_nav stops `stop_at` clk_osc cycles after the TDC_RESET word is taken and stays stopped
+  task automatic nav_stop_case(bit high, int stop_at);
+    int mark;
+    string what;
+    what = $sformatf("clk_nav stopped %0s %0d cycles into TDC_RESET", high ? "high" : "low", stop_at);
+    for (int q = 0; q < quads; q++) tag_burst[q] = $urandom_range(1, 12);
+    tdc_wait(16);
+    osc_wait(40);
+    mark = meas_count;
+    send_word(header(T_TDC_RESET, 0));
+    while (!(meas_active && meas_kind == "TDC_RESET") && meas_count == mark) @(osc_sampled);
+    osc_wait(stop_at);
+    nav_stop_high = high;
+    nav_run = 1'b0;
+    wait_meas(mark, 2000, what);
+    osc_wait(60);
+    check_balance_step(what);
+
+    nav_run = 1'b1;
+    osc_wait(40);
+    send_write(R_STATUS_CLEAR, 32'h4);
+    osc_wait(20);
+    select_clock(1'b1);
+    wait_status(S_NAV, S_NAV | S_BUSY | S_NAV_LOST, 80, {what, ": clk_nav selected again"});
+  endtask
+
+  task automatic test_nav_stop_tdc_reset();
+    int first, last, step;
+    first = 0;
+    last = TDC_RESET_LEN + 24;
+    step = 1;
+    void'($value$plusargs("stop_from=%d", first));
+    void'($value$plusargs("stop_to=%d", last));
+    void'($value$plusargs("stop_step=%d", step));
+    init_bench();
+    nav_run = 1'b1;
+    select_clock(1'b1);
+    wait_status(S_NAV, S_NAV | S_BUSY, 40, "switch to clk_nav");
+    check_balance_step("before the sweep");
+    note($sformatf("TDC_RESET with clk_nav stopping %0d to %0d cycles after its word", first, last));
+    for (int k = first; k <= last; k += step) begin
+      nav_stop_case(1'b1, k);
+      nav_stop_case(1'b0, k);
+    end
+    check_balance("end of the sweep");
+  endtask
+
   // test mode
   int unsigned scan_entry = 0;
 
@@ -2288,104 +2414,108 @@ module ctr_top_ctl_tb;
     check_reg(R_ID, ID_VALUE, '1, "ID after test mode");
   endtask
 
-  // each test stands in its own process, which keeps the generated code in smaller pieces
-  bit test_start = 1'b0;
-  bit test_done = 1'b0;
+  // each test stands in its own process, which keeps the generated code in smaller pieces.
+  // +test= takes a comma-separated list, run in order, each from its own rst_n.
+  string test_names [$] = '{"regs", "backpressure", "core_reset", "tdc_reset", "por_reset", "reset_combo", "reset_sweep", "cut_ingress", "cut_egress", "clock_switch", "nav_loss", "scan_clocks", "reset_reads", "nav_stop_tdc_reset"};
+  int    test_index = -1;
+  bit    test_done = 1'b0;
 
-  initial begin
-    wait (test_start);
-    if (test_name == "regs") begin
-      test_regs();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 0);
+    test_regs();
+    test_done = 1'b1;
+    wait (test_index != 0);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 1);
+    test_backpressure();
+    test_done = 1'b1;
+    wait (test_index != 1);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 2);
+    test_core_reset();
+    test_done = 1'b1;
+    wait (test_index != 2);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "tdc_reset") begin
-      test_tdc_reset();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 3);
+    test_tdc_reset();
+    test_done = 1'b1;
+    wait (test_index != 3);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "por_reset") begin
-      test_por_reset();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 4);
+    test_por_reset();
+    test_done = 1'b1;
+    wait (test_index != 4);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_combo") begin
-      test_reset_combo();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 5);
+    test_reset_combo();
+    test_done = 1'b1;
+    wait (test_index != 5);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_sweep") begin
-      test_reset_sweep();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 6);
+    test_reset_sweep();
+    test_done = 1'b1;
+    wait (test_index != 6);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "cut_ingress") begin
-      test_cut_ingress();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 7);
+    test_cut_ingress();
+    test_done = 1'b1;
+    wait (test_index != 7);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "cut_egress") begin
-      test_cut_egress();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 8);
+    test_cut_egress();
+    test_done = 1'b1;
+    wait (test_index != 8);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "clock_switch") begin
-      test_clock_switch();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 9);
+    test_clock_switch();
+    test_done = 1'b1;
+    wait (test_index != 9);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "nav_loss") begin
-      test_nav_loss();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 10);
+    test_nav_loss();
+    test_done = 1'b1;
+    wait (test_index != 10);
   end
 
-  initial begin
-    wait (test_start);
-    if (test_name == "scan_clocks") begin
-      test_scan_clocks();
-      test_done = 1'b1;
-    end
+  initial forever begin
+    wait (test_index == 11);
+    test_scan_clocks();
+    test_done = 1'b1;
+    wait (test_index != 11);
+  end
+
+  initial forever begin
+    wait (test_index == 12);
+    test_reset_reads();
+    test_done = 1'b1;
+    wait (test_index != 12);
+  end
+
+  initial forever begin
+    wait (test_index == 13);
+    test_nav_stop_tdc_reset();
+    test_done = 1'b1;
+    wait (test_index != 13);
   end
 
   initial begin
@@ -2399,11 +2529,28 @@ module ctr_top_ctl_tb;
     join_none
     note($sformatf("test %s, seed %0d, clk_osc %0.3f ns, clk_nav %0.3f ns, tdc_clk %0.3f ns", test_name, seed,
                    osc_period, nav_period, tdc_period));
-    if (test_name == "regs" || test_name == "backpressure" || test_name == "core_reset" || test_name == "tdc_reset" || test_name == "por_reset" || test_name == "reset_combo" || test_name == "reset_sweep" || test_name == "cut_ingress" || test_name == "cut_egress" || test_name == "clock_switch" || test_name == "nav_loss" || test_name == "scan_clocks") begin
-      test_start = 1'b1;
-      wait (test_done);
-    end else begin
-      fail({"unknown test ", test_name});
+    begin
+      string list [$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          list.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (list[i]) begin
+        int found [$];
+        found = test_names.find_first_index(x) with (x == list[i]);
+        if (found.size() == 0) begin
+          fail({"unknown test ", list[i]});
+          continue;
+        end
+        note({"start of test ", list[i]});
+        test_done = 1'b0;
+        test_index = found[0];
+        wait (test_done);
+        test_index = -1;
+      end
     end
     osc_wait(50);
     if (expect_q.size() != 0) fail($sformatf("%0d responses outstanding at the end", expect_q.size()));
