@@ -1703,6 +1703,9 @@ module ctr_top_ctl_tb;
 
   // held responses back the core up, and pkt_out_ready is released h cycles after CORE_RESET
   localparam int CUT_DRAIN = 800;
+  // READ_DATA packets that the egress FIFO and its output buffer hold (18 words), so one
+  // more read stalls the core with the CORE_RESET still able to enter the ingress FIFO
+  localparam int HELD_READS = 6;
 
   task automatic cut_ingress_case(int pairs, int junk_len, bit long_first, int h, output int executed);
     logic [31:0] old_word [8], new_word [8], v;
@@ -1785,13 +1788,12 @@ module ctr_top_ctl_tb;
 
   task automatic test_cut_ingress();
     int long_release [5];
-    int held, executed;
+    int executed;
     long_release = '{0, 40, 56, 64, 90};
     init_bench(30);
 
-    cut_ingress_case(7, 0, 1'b0, 100, held);
-    note($sformatf("%0d of 7 writes executed with the responses held for 100 cycles", held));
-    for (int h = cut_from; h <= cut_to; h += cut_step) cut_ingress_case(held + 1, 8, 1'b0, h, executed);
+    cut_ingress_case(7, 0, 1'b0, 100, executed);
+    for (int h = cut_from; h <= cut_to; h += cut_step) cut_ingress_case(HELD_READS + 1, 8, 1'b0, h, executed);
     foreach (long_release[i]) cut_ingress_case(7, 0, 1'b1, long_release[i], executed);
     check_balance("ingress cuts");
   endtask
