@@ -1701,12 +1701,12 @@ module ctr_top_ctl_tb;
     for (int i = 0; i < sweep_count / 4; i++) sweep_one(T_TDC_RESET, 2 * i, $sformatf("TDC_RESET on clk_nav offset %0d", 2 * i));
   endtask
 
-  // held responses back the core up, and pkt_out_ready is released h cycles after CORE_RESET
   localparam int CUT_DRAIN = 800;
   // READ_DATA packets that the egress FIFO and its output buffer hold (18 words), so one
   // more read stalls the core with the CORE_RESET still able to enter the ingress FIFO
   localparam int HELD_READS = 6;
 
+  // held responses back the core up, and pkt_out_ready is released h cycles after CORE_RESET
   task automatic cut_ingress_case(int pairs, int junk_len, bit long_first, int h, output int executed);
     logic [31:0] old_word [8], new_word [8], v;
     int mark, id, reads_seen;
