@@ -2188,14 +2188,19 @@ module ctr_top_ctl_tb;
   endtask
 
   // reads back to back, then a CORE_RESET: every read is answered before the reset clears the egress side
-  task automatic reset_reads_case(int count, string clock);
+  // the first `slow` reads go to quadrants, the rest to ID, which the core answers sooner than
+  // the egress side sends them, so that answers queue there at the end of the hold
+  task automatic reset_reads_case(int count, string clock, int slow = 99);
     int mark, outstanding;
     string what;
     what = $sformatf("%0d read%s ahead of CORE_RESET on %s", count, count == 1 ? "" : "s", clock);
+    if (slow < count) what = $sformatf("%s, the last %0d of ID", what, count - slow);
     read_counts();
     wait_quiet();
     mark = meas_count;
-    for (int i = 0; i < count; i++) expect_reg(qreg(i % 4, Q_PROCESSED), got_processed[i % 4]);
+    for (int i = 0; i < count; i++)
+      if (i >= slow) expect_reg(R_ID, ID_VALUE);
+      else expect_reg(qreg(i % 4, Q_PROCESSED), got_processed[i % 4]);
     send_word(header(T_CORE_RESET, 0));
     while (!(meas_active && meas_kind == "CORE_RESET") && meas_count == mark) @(osc_sampled);
     outstanding = expect_q.size();
@@ -2221,12 +2226,14 @@ module ctr_top_ctl_tb;
 
     note("reads ahead of CORE_RESET, core on clk_osc");
     for (int n = 1; n <= 12; n++) reset_reads_case(n, "clk_osc");
+    for (int slow = 0; slow <= 8; slow++) reset_reads_case(12, "clk_osc", slow);
 
     note("reads ahead of CORE_RESET, core on clk_nav");
     select_clock(1'b1);
     wait_status(S_NAV, S_NAV | S_BUSY, 40, "switch to clk_nav");
     counts = '{1, 4, 5, 8, 12};
     foreach (counts[i]) reset_reads_case(counts[i], "clk_nav");
+    for (int slow = 0; slow <= 8; slow += 2) reset_reads_case(12, "clk_nav", slow);
     check_reg(R_STATUS, S_NAV, S_NAV | S_BUSY | S_NAV_LOST, "clk_nav kept across the resets");
     check_balance("reads ahead of CORE_RESET");
   endtask
