@@ -116,7 +116,5 @@ addition:
   after the other, and not by one ``make signoff`` from a clean checkout
   of its commit. ``signoff run --release`` did not run on ``ctr_top_eco``.
   Both stand on the pending list (rows of the project's own).
-- The weaknesses that R37's record lists: the refusal window between a
-  search's end and E2's broadcast, the SATURATED flag of a masked
-  quadrant's kept HIST_OVERFLOW in a later dump, and the mutants that
-  survive with their reasons.
+- The weaknesses that R37's record lists, and the mutants that survive
+  with their reasons.

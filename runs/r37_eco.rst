@@ -143,14 +143,6 @@ Found while the ECO was built
 Weaknesses found and left
 -------------------------
 
-- The block refuses DUMP, FOLD and SUM between the end of a search and the
-  broadcast of the dump's E2, and keeps STATUS bit 4 set meanwhile, as
-  release 1.1 does. The specification says only "while a dump or search is
-  in progress", and the model accepts such accesses, so the generator
-  keeps its cases out of that window.
-- A masked quadrant's kept HIST_OVERFLOW counts in the SATURATED flag of a
-  later dump that unmasks it, in the block and in the model, although the
-  flag was set before the previous dump. No case reaches it.
 - The model takes the ``frozen`` flag of a held quadrant that has popped a
   tag as unknown, since it cannot place the end of the stream in tag time;
   only the partition bench checks that the flag falls once the hold ends.
