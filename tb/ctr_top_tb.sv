@@ -43,7 +43,7 @@ module ctr_top_tb;
   localparam logic [7:0] TYPE_SEARCH_RESULT = 8'hA0;
   localparam logic [7:0] TYPE_ERROR         = 8'hE0;
 
-  localparam int RESET_MIN_CYCLES = 16 + 1536;
+  localparam int RESET_MIN_CYCLES = 64 + 1536;
 
   // ports
   logic        clk_osc, clk_nav, tdc_clk, scan_clk, rst_n;

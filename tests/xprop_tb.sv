@@ -7,7 +7,7 @@ module xprop_tb;
   localparam real TDC_NS = 10.0;
   localparam real SCAN_NS = 40.0;
   localparam real RESET_NS = 100.0;
-  localparam int  SEQUENCE_CYCLES = 16 + 1536;
+  localparam int  SEQUENCE_CYCLES = 64 + 1536;
   localparam int  LATE_CYCLES = 8;
   localparam int  WATCH_CYCLES = 400;
   localparam logic [31:0] ID_VALUE = 32'h5E1C_0001;
