@@ -478,4 +478,16 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 14,791 / 22,307
      - `R37 <r37_eco.rst>`_
-
+   * - R38
+     - 7b03e30
+     - both
+     - clean ``make signoff`` of release 1.3 (the RTL mends of design review
+       R32 to R39): SIGNOFF PASS at both levels (29, 30); six own checks
+       pass, xprop-sim passes after aecc66e on the same build
+     - +0.455 / +0.331 (sign-off), +0.233 (flat)
+     - 0
+     - +0.075 / +0.109 (sign-off), +0.074 (flat)
+     - 0
+     - 0
+     - 14,644 / 22,286
+     - `R38 <r38_signoff.rst>`_
