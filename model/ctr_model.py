@@ -265,7 +265,7 @@ class Quadrant:
     def broadcast(self, epoch, cycle=None):
         if self.pending is not None and cycle is not None:
             self.overwritten = cycle
-        # interface specification, Activation: flags carried over (1.2)
+        # interface specification, Activation: flags carried over
         freeze = epoch.number if epoch.flags & FREEZE else None
         if self.pending is not None and not epoch.flags & (FREEZE | THAW):
             carried = self.pending.flags & (FREEZE | THAW)
@@ -304,7 +304,7 @@ class Quadrant:
                 self.freeze_number = self.pending_freeze
             if self.current.flags & THAW:
                 self.binning = True
-            # interface specification, Histogram: a held quadrant bins again at THAW (1.2)
+            # interface specification, Histogram: a held quadrant bins again at THAW
             if self.current.flags:
                 self.held = False
             self.snap_count += 1
@@ -670,7 +670,7 @@ class CtrModel:
                 raise ModelError(f"quadrant {q} entry at {t:#010x} comes just after a broadcast "
                                  f"overwrote its pending epoch, which it may have activated first")
             quad.overwritten = None
-        # interface specification, Dump and coarse search: no binning in a held quadrant (1.2)
+        # interface specification, Dump and coarse search: no binning in a held quadrant
         stream = self.dump.get("stream_time") if self.dump is not None else None
         near = (quad.held and quad.silent and not marker and stream is not None
                 and ((cycle - (stream >> 8)) & CYCLE_MASK) < DECISION_GUARD)
@@ -703,7 +703,7 @@ class CtrModel:
         is frozen."""
         if self.dump is None or self.dump["streamed"]:
             return
-        # interface specification, Dump and coarse search: stream start on E1 (1.2)
+        # interface specification, Dump and coarse search: stream start on E1
         if not self.dump.get("e1_activated"):
             return
         e1 = self.dump["e1"]
@@ -736,11 +736,11 @@ class CtrModel:
                 for b in range(BINS):
                     summed[b] += quad.hist[b]
                 # interface specification, Dump and coarse search: HIST_OVERFLOW cleared
-                # here only, so a quadrant masked at E1 keeps it (1.2)
+                # here only, so a quadrant masked at E1 keeps it
                 quad.hist_overflow = False
             quad.hist = [0] * BINS
             quad.bin_overflow = False
-            # interface specification, Dump and coarse search: no binning in a held quadrant (1.2)
+            # interface specification, Dump and coarse search: no binning in a held quadrant
             if quad.binning:
                 quad.binning = False
                 quad.held = True

@@ -341,7 +341,7 @@ def test_committed_cases_of_both_clocks_expect_one_result(pair):
         assert first and first == second, f"{name} of {pair[0]} and {pair[1]}"
 
 
-# release 1.3: period writes, armed thaws, bin overflows
+# period writes, armed thaws, bin overflows
 
 def test_period_write_acts_from_the_next_broadcast():
     model = running_model(0xF)

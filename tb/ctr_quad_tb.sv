@@ -1608,7 +1608,7 @@ module ctr_quad_tb;
     req_fifo_clear_tdc = 1'b0;
   endtask
 
-  // The top of release 1.2 reads word 0 in the cycle after the edge at which it saw
+  // The top reads word 0 in the cycle after the edge at which it saw
   // frozen, then one word a cycle. The first tag after a fifo clear goes in `lead` core
   // edges before that edge, and counts as held until the bench knows whether a stream
   // started; pop is the edge of its pop, counted from that edge.
