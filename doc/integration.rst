@@ -4,26 +4,21 @@ Selkirk-CTR integration notes
 ``ctr_top`` is handed to the chip top as one hard block on IHP SG13G2, with
 its four partitions and 18 SRAM macros inside. The block's behaviour is in
 the interface specification, and its floorplan, clocking and sizes in the
-implementation plan. Release 1.2 is the block of run R37 (commit eb4b2ea),
-an ECO on the routed databases of release 1.1, the block of run R36
-(commit d0af495), whose layout is that of R34. The figures below come from
-R37 where the ECO changed them and from R36 otherwise. Release 1.0 is the
-block of run R19, whose figures are in its release note.
+implementation plan. Release 1.3 is the block of run R38 (commit 7b03e30),
+and every figure below comes from R38. Releases 1.0 to 1.2 are the blocks
+of runs R19, R36 and R37, whose figures are in their release notes.
 
-What release 1.2 changes for the chip top
+What release 1.3 changes for the chip top
 -----------------------------------------
 
-The pins, their order and shapes, the outline, the keep-out, the supply
-pins and the constraints of all three modes are those of release 1.1. The
-block's GDS, netlists, SPEF, SDF and timing views change: each partition
-gains 52 cells and loses 21, the top gains 109 and loses
-64, and no other cell moves. Partition chain 1 and top chain 20
-are two and six flops longer (section Scan). The dump of a quadrant whose
-first tag arrives during the stream now reads and clears every word, and
-HIST_OVERFLOW stays set in a quadrant masked at a dump's E1 (interface
-specification, section Dump and coarse search). ``make eco-handoff``
-builds the views of release 1.2 into ``build/eco/handoff/`` and reads them
-back, as ``make handoff`` does for release 1.1.
+The pins, their order and shapes, the outline, the keep-out and the supply
+pins are those of release 1.2. In the constraints of both functional modes,
+``scan_in[16]`` counts its budget from the mean clk_nav arrival, since scan
+chain 16 starts on the top's clk_nav registers; every other budget is
+unchanged. The reset sequences are longer, and a CORE_RESET lasts until the
+commands ahead of it are answered (interface specification, section
+Resets). The block's GDS, netlists, SPEF, SDF and timing views are new, and
+the scan chains' lengths change (section Scan).
 
 Outline
 -------
@@ -86,8 +81,8 @@ measured with the supply fed at the TopMetal2 straps, are:
 =========================  ======  ===========================
 level                      limit   measured static drop
 =========================  ======  ===========================
-partition                  1.0%    0.076% (R36)
-top                        1.5%    0.079% (R36)
+partition                  1.0%    0.114% (R38)
+top                        1.5%    0.139% (R38)
 =========================  ======  ===========================
 
 Clocks
@@ -123,18 +118,18 @@ are:
 =====================  ========================================  ==============  ===========
 clock                  to                                        limit           insertion
 =====================  ========================================  ==============  ===========
-core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.12 ns
+core_clk, func_osc     every flop and macro, from ``clk_osc``    5.1 ns, skew    3.09 ns
                                                                  0.7 ns          skew 0.29
-core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.10 ns
+core_clk, func_nav     every flop and macro, from ``clk_nav``    5.1 ns, skew    3.17 ns
                                                                  0.7 ns          skew 0.29
-clk_osc                its registers (mean), the packet side     none            2.93 ns
+clk_osc                its registers (mean), the packet side     none            2.85 ns
                        among them
-tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.04 ns
+tdc_clk                the partitions' capture and FIFO          skew 0.5 ns     0.09 ns
                        registers
-scan_clk, scan_shift   every register (mean)                     none            4.05 ns
+scan_clk, scan_shift   every register (mean)                     none            3.27 ns
 =====================  ========================================  ==============  ===========
 
-The insertions and skews are those of the clock table of R36 (the clock
+The insertions and skews are those of the clock table of R38 (the clock
 table document); the mean arrivals of clk_osc and scan_clk come from the
 hand-off's clock table of the same build.
 
@@ -180,11 +175,15 @@ with the layout.
      - input delay 1.0 to 4.5 ns
      - tdc_clk at its pin
    * - ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in`` but bits 0,
-       4, 8 and 12, ``scan_out`` but bits 0, 4, 8, 12 and 16
+       4, 8, 12 and 16, ``scan_out`` but bits 0, 4, 8, 12 and 16
      - func_osc, func_nav
      - input and output delay 0.0 ns to 40% of the core_clk period
        (3.33 ns, 3.91 ns); static in these modes
      - the mean core_clk arrival at the block's registers
+   * - ``scan_in[16]`` (top chain 16 starts on a clk_nav register)
+     - func_osc, func_nav
+     - input delay 0.0 to 3.91 ns; static in these modes
+     - the mean clk_nav arrival at the block's registers
    * - ``scan_out[16]`` (top chain 16 ends on a clk_osc register)
      - func_osc, func_nav
      - output delay 0.0 to 3.33 ns; static in these modes
@@ -248,24 +247,22 @@ tdc_clk registers. Chains 16 to 20 are at the top. They take the top's
 flops tree by tree, in the order clk_nav, clk_osc, tdc_clk and core_clk,
 with a lockup latch wherever a chain passes from one tree to the next. In
 scan_shift (``test_mode`` and ``scan_en`` high) scan_clk drives every tree.
-A chain holds at most 800 flops. The lengths are those of R37's scan chain
-reports, and the partition's apply to all four copies. Release 1.2 put its
-new registers into partition chain 1 and top chain 20, beside the flops
-nearest to them.
+A chain holds at most 800 flops. The lengths are those of R38's scan chain
+reports, and the partition's apply to all four copies.
 
 ===========================  =======================  =================  ============  ============
 chains                       where                    tree               flops         lockups
 ===========================  =======================  =================  ============  ============
 0, 4, 8, 12                  chain 0 of u_quad0 to 3  tdc_clk            683           0
-1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           775           0
-2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           773           0
-3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           772           0
-16                           top                      clk_nav, clk_osc   717           1
-17                           top                      clk_osc, tdc_clk,  717           2
+1, 5, 9, 13                  chain 1 of u_quad0 to 3  core_clk           776           0
+2, 6, 10, 14                 chain 2 of u_quad0 to 3  core_clk           776           0
+3, 7, 11, 15                 chain 3 of u_quad0 to 3  core_clk           774           0
+16                           top                      clk_nav, clk_osc   731           1
+17                           top                      clk_osc, tdc_clk,  731           2
                                                       core_clk
-18                           top                      core_clk           717           0
-19                           top                      core_clk           717           0
-20                           top                      core_clk           723           0
+18                           top                      core_clk           731           0
+19                           top                      core_clk           731           0
+20                           top                      core_clk           729           0
 ===========================  =======================  =================  ============  ============
 
 Only the shift is a timed mode. A capture cycle (``test_mode`` high,
@@ -292,9 +289,8 @@ level      metal fill on        density rules
 =========  ===================  ==========================================
 partition  Metal1 to TopMetal1  not in its sign-off (TopMetal2 belongs to
                                 the top)
-top        Metal1 to TopMetal2  every rule met, Activ 36.87% against at
-                                least 35% (R34, commit 74807e4;
-                                R36, the same layout, passes again)
+top        Metal1 to TopMetal2  every rule met, Activ 36.79% against at
+                                least 35% (R38)
 =========  ===================  ==========================================
 
 Checks left to the chip
