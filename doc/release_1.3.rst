@@ -5,12 +5,13 @@ Release 1.3 mends seven faults that release 1.2 had at its ports and makes
 the timed clock-switch simulation judge its timing checks (design review
 R32 to R39). Release 1.2 was an ECO on the routed databases of release 1.1;
 release 1.3 holds release 1.2's changes and the mends in the RTL and builds
-the block from it. Release 1.3 is tagged ``v1.3``, a tag that a fresh clone
-of main may not carry. Its layout inputs (RTL, constraints, flow scripts
-and settings) are those of commit 7b03e30, from which run R38 built and
-signed off the block; the commits after it change the four-state reset
-bench and the scenario bench's minimum reset length (aecc66e), comments of
-the model and the partition bench, documents and records.
+the block from it. Release 1.3 is commit 151b54d, tagged ``v1.3``, a tag
+that a fresh clone of main may not carry. Its layout inputs (RTL,
+constraints, flow scripts and settings) are those of commit 7b03e30, from
+which run R38 built and signed off the block; the commits after it change
+the four-state reset bench and the scenario bench's minimum reset length
+(aecc66e), comments of the model and the partition bench, documents and
+records.
 
 Changes
 -------

@@ -18,19 +18,19 @@ corner.
 
 ## Status
 
-Release 1.3 (tagged `v1.3`, release note in doc/) is the block of run R38,
-one `make signoff` from a clean checkout of commit 7b03e30 (74 min), which
-gave **SIGNOFF PASS at both levels** (29 checks for the partition and 30 for
-the top). Six of the project's seven own checks passed in the run; the
-four-state reset simulation failed on its bench's old reset length and
-passes on R38's build since commit aecc66e set it to the specification's.
-The release bars (`signoff run --release`) passed on the same build at
-commit aecc66e, the partition with 30 checks and the top with 31 (mutants
-86.7% and 80% by the design's own bench alone, against 85% and 70%). Release
-1.3 mends seven faults that release 1.2 had at its ports and makes the timed
-clock-switch simulation judge its timing checks (design review R32 to R39).
-It holds release 1.2's changes in the RTL and builds the block from it; the
-record is runs/r38_signoff.rst.
+Release 1.3 (commit 151b54d, tagged `v1.3`, release note in doc/) is the
+block of run R38, one `make signoff` from a clean checkout of commit 7b03e30
+(74 min), which gave **SIGNOFF PASS at both levels** (29 checks for the
+partition and 30 for the top). Six of the project's seven own checks passed
+in the run; the four-state reset simulation failed on its bench's old reset
+length and passes on R38's build since commit aecc66e set it to the
+specification's. The release bars (`signoff run --release`) passed on the
+same build at commit aecc66e, the partition with 30 checks and the top with
+31 (mutants 86.7% and 80% by the design's own bench alone, against 85% and
+70%). Release 1.3 mends seven faults that release 1.2 had at its ports and
+makes the timed clock-switch simulation judge its timing checks (design
+review R32 to R39). It holds release 1.2's changes in the RTL and builds the
+block from it; the record is runs/r38_signoff.rst.
 
 Release 1.2 (commit fe4fa41, tagged `v1.2`) was an ECO on the routed
 databases of release 1.1, signed off by run R37 (runs/r37_eco.rst). Its
