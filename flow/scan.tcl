@@ -81,6 +81,20 @@ proc scan_order {insts} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 3 }
 }
 
+# the flops with the last one that may end a run moved to the end: no
+# synchronizer's first stage, and none of the barred registers; empty if
+# none may
+proc end_on_allowed {flops first_stage_pattern barred} {
+  set last [llength $flops]
+  while {$last > 0} {
+    set name [[lindex $flops $last-1] getName]
+    if {![string match $first_stage_pattern [string map {\\ {}} $name]] && ![dict exists $barred $name]} break
+    incr last -1
+  }
+  if {$last == 0} { return {} }
+  concat [lreplace $flops $last-1 $last-1] [list [lindex $flops $last-1]]
+}
+
 # chains by clock domain and location, each at most max_length long,
 # with a lockup latch where a chain passes from one tree to the next
 proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
@@ -108,13 +122,8 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
         # a tree's run of flops ends on a lockup latch where the chain goes
         # on into the next tree, and no synchronizer's first stage may feed one
         set ordered [scan_order $insts]
-        set last [llength $ordered]
-        while {$last > 0 && [string match $first_stage_pattern [string map {\\ {}} [[lindex $ordered $last-1] getName]]]} {
-          incr last -1
-        }
-        if {$last > 0} {
-          set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
-        }
+        set moved [end_on_allowed $ordered $first_stage_pattern {}]
+        if {[llength $moved]} { set ordered $moved }
         lappend members {*}$ordered
       }
     }
@@ -129,11 +138,8 @@ proc stitch_scan_chains {plan first_chain max_length first_stage_pattern} {
       # no chain may end on a synchronizer's first stage, and each ends on a
       # register whose data are known after reset (unknown_registers), so
       # that scan_out is known after reset
-      set last [llength $part]
-      while {$last > 0 && ([string match $first_stage_pattern [string map {\\ {}} [[lindex $part $last-1] getName]]]
-                           || [dict exists $unknown [[lindex $part $last-1] getName]])} { incr last -1 }
-      if {$last == 0} { error "scan: chain $chain has no register that may end it" }
-      set part [concat [lreplace $part $last-1 $last-1] [list [lindex $part $last-1]]]
+      set part [end_on_allowed $part $first_stage_pattern $unknown]
+      if {![llength $part]} { error "scan: chain $chain has no register that may end it" }
       set lockups [connect_chain $db $block $chain $part]
       lappend report [list $chain [llength $part] $lockups [flop_domain [lindex $part end]] [[lindex $part end] getName]]
       incr chain
