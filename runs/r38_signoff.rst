@@ -121,6 +121,11 @@ bench, gate-simulation and coverage runs of R38. The scenario cases
 their property checks (UNBINNED still rising after E2). The control-bench
 runs of 1.2 fail on the reset lengths of 1.3 as well.
 
+After the run, commit 0a8e1e0 folded the scan stitching's two end-of-run
+loops into one procedure. Placement rerun with it at both levels (the
+flow's content stamps then skip the later stages) gave placed DEFs and
+scan chain reports byte for byte R38's, and the final DEFs stand.
+
 Release bars
 ------------
 
