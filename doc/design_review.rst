@@ -254,11 +254,11 @@ fail on the RTL of release 1.2 (runs/r38_signoff.rst).
        ``silent_masked``'s telemetry.
    * - R24
      - A fallback under full traffic stops core_clk for about 175 ns
-       against the 60 ns that a tag FIFO holds, so tags are dropped.
+       against the 160 ns that a tag FIFO holds, so tags are dropped.
      - minor
      - No fix. The drops are counted in DROPPED, and PROCESSED plus DROPPED
-       equals the tags received (interface specification, section Clocks
-       and clock switching).
+       equals the tags received (interface specification, section Tag FIFO
+       and drops).
      - Control bench run ``nav_loss`` checks the count identity.
    * - R25
      - The latch clear's synchronizer takes its asynchronous input from a
