@@ -6,6 +6,11 @@ func_osc at the slow corner (setup) and the fast corner (hold), with 5%
 derates and the specification's uncertainties, as the flow's own reports
 give it unless the row names a sign-off run. Cells are standard cells
 without fill. The records below the table give the cause and the fix.
+Probes, runs of one level on a scratch build that found what the next
+layout needed, failed ones included, have no rows here: each is tabled
+with its commit and finding in the record of the run that it led to (R22,
+R25, R29, R31, R38). Their P numbers are not unique across records (R31
+and R38 both have a P22 to P24).
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +488,8 @@ without fill. The records below the table give the cause and the fix.
      - both
      - clean ``make signoff`` of release 1.3 (the RTL mends of design review
        R32 to R39): SIGNOFF PASS at both levels (29, 30); six own checks
-       pass, xprop-sim passes after aecc66e on the same build
+       pass and xprop-sim fails on its bench's old reset length (1,552
+       cycles expected, 1,603 seen), passing after aecc66e on the same build
      - +0.455 / +0.331 (sign-off), +0.233 (flat)
      - 0
      - +0.075 / +0.109 (sign-off), +0.074 (flat)
